@@ -1,0 +1,309 @@
+Monohull-PVR specification
+==========================
+
+Monohull-PVR tracks every page that the archival controller programs over its
+eight channels, retries the pages that fail their program status or their read
+check, and keeps the parity of three open stripes in six two-port SRAMs. The
+controller writes SLC NAND in 4 KiB pages and in stripes of seven data pages
+and one parity page. The block is one flat level, ``monohull_pvr``, in IHP
+SG13G2, with its core clock at 115 MHz. What is seen at the ports and registers
+is given in the interface specification. This document gives the units, their
+timing and the physical plan behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``g_ch[0..7].u_seq``
+     - ``pvr_channel_seq``
+     - command issue, reissue queue, new-command slot, status buffer
+   * - ``u_tracker``
+     - ``pvr_page_tracker``
+     - 32 page entries in flops, stripe states, relocation pipeline, pass
+       queue, parity pages, completion
+   * - ``u_reloc``
+     - ``pvr_relocation``
+     - free lists, spare and current blocks, bad-block map, member table
+   * - ``u_parity``
+     - ``pvr_parity_engine``, ``pvr_stripe_acc`` x3
+     - beat broadcast, RMW loops, pass reads, drain, clear
+   * - ``u_rcheck``
+     - ``pvr_read_check``
+     - reference FIFO, compare, popcount, threshold
+   * - ``u_axi``
+     - ``pvr_axi_reader``
+     - AR arbitration (ID 0 read check, ID 1 pass), R register
+   * - ``u_ingress``
+     - ``pvr_host_ingress``
+     - descriptor decode, admission request, framing check
+   * - ``u_ahb``, ``u_bridge``, ``u_regs``
+     - ``pvr_ahb_slave``, ``pvr_reg_bridge``, ``pvr_regfile``
+     - AHB-Lite slave (hclk), request and acknowledge crossing, registers,
+       counters and queues (clk_core)
+   * - wrappers
+     - ``pvr_sram_2p512x32``, ``pvr_sram_1p512x32``, ``pvr_sram_1p256x32``,
+       ``pvr_clock_gate``, ``pvr_sync``, ``pvr_reset_sync``
+     - SRAM macros, ``sg13g2_slgcp_1`` clock gates, two-flop synchronizers,
+       reset synchronizers
+
+The top level, ``rtl/monohull_pvr.v``, fixes every signal between the units.
+The rules below say what each signal does. A pulse is high for one cycle. All
+units run on ``clk_core`` with the synchronized core reset, except the AHB-Lite
+slave and the ``hclk`` half of the bridge.
+
+Common rules
+~~~~~~~~~~~~
+
+* Every port input is registered before it reaches any decision, and every
+  port output comes from a register, so no path runs from an input port to an
+  output port.
+* Error reports use one port per source: ``err_valid``, ``err_code``,
+  ``err_tag``, ``err_channel``, ``err_info`` and ``err_ready``. A source holds
+  its report until ``err_ready``. The register file takes one report a cycle in
+  the fixed order tracker, read check, ingress, relocation, and its own.
+* Registers that load rarely and are wide (tracker entries, reissue queue
+  entries, reference FIFO words, queue words in the register file) are clocked
+  through ``pvr_clock_gate`` with the load enable, and hold no reset. Control
+  state has an asynchronous reset.
+
+Host ingress
+~~~~~~~~~~~~
+
+States IDLE, DESC, DATA and DISCARD. In IDLE ``wr_ready`` is high while
+``enable`` is set and no error report is held. A taken beat is a descriptor. If
+it carries ``wr_last`` it is reported as ``DESCRIPTOR_LAST`` (info = handle) and
+dropped. Otherwise the unit moves to DESC with ``wr_ready`` low and raises
+``adm_valid`` with the channel, handle and row until ``adm_grant``, which comes
+with ``adm_tag`` and ``adm_acc``. In DATA ``wr_ready`` is high and every taken
+beat b is sent to the parity engine in the next cycle on ``hb_*`` (address b,
+accumulator ``adm_acc``). ``host_busy`` is high from the grant to the cycle
+after the last data beat.
+
+* Beat 511 with ``wr_last``: ``page_done`` with the tag, back to IDLE.
+* Beat 511 without ``wr_last``: ``page_done`` and ``page_late``,
+  ``FRAME_LATE`` reported (info = handle), then DISCARD, which takes and drops
+  beats up to and including the next ``wr_last``.
+* ``wr_last`` on beat k below 511: ``page_early`` with the tag and
+  ``page_early_beats`` = k + 1, ``FRAME_EARLY`` reported, back to IDLE.
+
+AXI4 reader
+~~~~~~~~~~~
+
+One AR output register. A read-check request (``rc_ar_*``, ID 0, length 16) is
+taken only while ``pass_hold`` is low. A pass request (``ps_ar_*``, ID 1) is
+taken at any time. ``rc_busy`` is high while a read-check request sits in the AR
+register or a read-check burst has not returned its last beat. The R channel is
+registered at the port: ``axi_rready`` is a register that is high whenever the
+unit is out of reset, and in the cycle after each R handshake ``rc_r_valid`` or
+``ps_r_valid`` (by ID) is high with ``r_data``, ``r_last`` and ``r_err``
+(``axi_rresp`` not 0).
+
+Read check
+~~~~~~~~~~
+
+A read-back page starts with its first beat. The unit holds ``rb_ready`` low on
+the first beat until it has registered the tag, put it on ``lk_tag`` and
+registered ``lk_ok`` and ``lk_handle`` from the tracker. If ``lk_ok`` is low the
+page is reported as ``UNEXPECTED_READBACK`` and its beats are taken and dropped
+up to ``rb_last``. Otherwise the unit issues 16-beat reads (ID 0) of the handle's
+512 beats in order, each only when the 32-word reference FIFO has room for the
+whole burst, counting beats already requested, and only while ``pass_hold`` is
+low. ``rb_ready`` is high while the FIFO holds a word for the next beat. Each
+beat is XORed with its reference word, and the bits set are counted (a popcount
+pipeline of two or three stages) into a 16-bit page count. At the end of the
+page the result goes to the tracker on ``res_valid``, ``res_tag`` and
+``res_fail`` (count above ``threshold``, or a framing fault), held until
+``res_ready``. The next page's first beat waits while a result is held. An
+``rb_last`` before beat 511 ends the page as failed; the reference words still
+to come for it are dropped as they arrive. A missing ``rb_last`` on beat 511
+ends the page by count and the stream is dropped up to the next ``rb_last``.
+Both are reported as ``READBACK_FRAME``. A beat with ``r_err`` is reported as
+``AXI_ERROR`` once for the page.
+
+Parity engine and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``pvr_stripe_acc`` holds one stripe's 4 KiB in two ``pvr_sram_2p512x32``
+(``u_lo`` for bits 31 to 0 and ``u_hi`` for bits 63 to 32 of each beat). Port A
+only reads and port B only writes. Its input registers (operation, address,
+beat) sit beside the macros, and every ``DOUT`` bit goes straight into a
+capture flop with no logic between.
+
+For a beat handed to the engine in cycle t (``hb_valid``, or ``ps_r_valid`` with
+the pass's accumulators), the accumulators' input registers load at the end of
+t, port A reads in t + 1, the capture flops load at the end of t + 2, the XOR
+register loads at the end of t + 3 and port B writes in t + 4. Since ``hb_*``
+and ``ps_r_valid`` come one cycle after their port handshakes, the write takes
+place five cycles after the handshake. A beat goes to one accumulator (host
+page) or two (a pass: out and in), or one (a removal pass). The tracker never
+sends a host beat and a pass beat in the same cycle, and never lets two
+operations use one accumulator at once.
+
+Pass. On ``pass_start`` the engine issues the handle's reads on ``ps_ar_*``:
+``pass_beats`` beats from beat 0, in bursts of at most 256 beats, the second
+request right after the first. Address is ``{4'b0, handle, beat, 3'b0}``. The
+beats are counted as they arrive, and ``pass_done`` pulses in the cycle of the
+last beat's accumulator write. ``pass_err`` is high with ``pass_done`` if any
+beat of the pass had ``r_err``.
+
+Drain. On ``drain_start`` the engine reads ``drain_acc`` from address 0 to 511
+into an eight-word output FIFO, issuing a read only when the FIFO has room for
+it counting reads in flight, and streams the FIFO on ``par_*`` with
+``par_tag`` = ``drain_tag`` and ``par_last`` on beat 511. ``drain_done`` pulses
+after the ``par_last`` handshake. One return bus serves the three
+accumulators, since only one drains at a time.
+
+Clear. ``clear_start[a]`` makes accumulator a write zero to all 512 addresses
+through port B, one a cycle, and ``clear_done[a]`` pulses after the last one.
+Clears of different accumulators may overlap each other and any other
+operation on the other accumulators.
+
+Channel retry sequencer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Status. A two-entry status buffer takes ``sts_*``, with ``sts_ready`` high while
+it has room. Its head is offered on ``st_valid``, ``st_tag`` and ``st_fail``,
+and leaves on ``st_grant``.
+
+Commands. The command output register drives ``cmd_data`` and ``cmd_valid``.
+When it is empty or its command is being taken, it loads the head of the
+reissue queue if that entry is eligible, otherwise the new-command slot if
+full. ``iss_valid`` and ``iss_tag`` pulse in the cycle after each command
+handshake. ``nc_write`` fills the new-command slot (``nc_empty`` low until its
+command moves to the output register). ``rq_write`` appends ``rq_data`` to the
+reissue queue (``DEPTH`` entries), eligible at once when ``rq_eligible`` is set.
+When the queue is empty, the entry is eligible and the output register is
+empty or being taken, the entry goes straight into the output register, so
+``cmd_valid`` is high in the cycle after ``rq_write``. ``rq_mark`` makes the
+entry whose tag is ``rq_mark_tag`` eligible. ``rq_count`` is the number of
+entries held, the output register not counted.
+
+Relocation unit
+~~~~~~~~~~~~~~~
+
+Allocators. Each channel has a four-entry free list (``fb_valid`` pushes; a push
+to a full list is dropped and reported as ``PUSH_DROPPED``), a spare block and a
+current block with its next page. When channel c has no valid spare and its
+free list is not empty, the unit reads the map word of the list's head in a
+cycle when the map port is idle, and the following cycle either makes it the
+spare or drops it and reports ``BAD_SPARE`` (info = block). A mark-bad write of
+the same block between the read and the decision counts as bad. ``loc_avail[c]``
+says channel c has a location: a current block with pages left, or a spare.
+``loc_row`` is the location that ``loc_take`` with ``loc_channel`` takes in the
+same cycle: the current block's next page, or page 0 of the spare, which then
+becomes the current block. Both already leave out a block that ``mark_*``
+marks bad in the same cycle. A current block or spare that is marked bad is
+dropped.
+
+Bad-block map. ``mark_valid`` writes one bit (word {channel, block[10:5]},
+bit block[4:0]) through the macro's bit mask, in the next cycle, ahead of every
+other use of the port. Firmware reads and writes (``fw_sel`` 0, whole words)
+come next, and spare checks last.
+
+Member table. ``mt_valid`` pushes a write into a four-entry queue
+(``mt_ready`` low when full), written when the port is free, ahead of firmware
+reads (``fw_sel`` 1). ``fw_ack`` pulses with ``fw_rdata`` when a firmware access
+is done.
+
+Page tracker
+~~~~~~~~~~~~
+
+Entries. 32 entries, each with state, kind (data or parity), channel, row,
+handle, stripe sequence number, slot, retry count, and for a parity page the
+number of channels tried. The states are FREE, WRITING (host data under way),
+QUEUED (command in the channel, not yet issued), ISSUED, CHECK (waiting for
+read-back), VERIFIED, PARKED (relocation pending), PASS (relocated, waiting for
+its pass), REMOVE (waiting for a removal pass, then freed) and LOST (parity
+page at the limit on every channel). ``lk_ok`` is high when entry ``lk_tag`` is
+in CHECK, with its handle on ``lk_handle``.
+
+Accumulators and stripes. Each accumulator is CLEARING, FREE, OPEN, CLOSED or
+DRAINING, with its stripe's sequence number and next slot, and a count of the
+passes queued or running that use it. After reset all three are CLEARING
+(``clear_start`` for each). A free accumulator opens when no other is OPEN and
+the next sequence number is free (a 32-bit busy vector: set when a stripe
+opens, cleared by ``seq_ack``). A stripe closes when its next slot reaches 7 or
+on ``flush`` if an entry belongs to it.
+
+Admission. ``adm_valid`` is granted when ``cfg_enable`` is set, an accumulator
+is OPEN, an entry is FREE, ``nc_empty`` of the channel is set and no new
+command for it is pending, no pass is queued or running, the parity page
+creation does not want the same slot, and ``mt_ready`` is high. The entry takes
+the lowest free index as tag, state WRITING, the open stripe and its next slot.
+The member table row {sequence, slot} gets {1, 4'b0, channel, row}.
+``page_done`` places the data command in the channel's new-command slot and
+moves the entry to QUEUED. ``page_early`` queues a removal pass of
+``page_early_beats`` beats (entry REMOVE) and frees the slot's reservation.
+
+Event pipeline. The events are channel statuses (``st_valid``), the read-check
+result (``res_valid``), and parked entries that can now move. A round-robin
+arbiter picks one a cycle in cycle 1 and reads its entry into a stage register.
+In cycle 2 the decision is made and registered: a pass status moves ISSUED to
+CHECK; a status for an entry that is not ISSUED on that channel is reported as
+``UNEXPECTED_STATUS``; a read-check pass moves CHECK to VERIFIED; a failure
+marks the failed block bad (``mark_*``) and then either parks the entry (queue
+full counting relocations in flight, or ``loc_avail`` low), relocates it
+(``loc_take``, retry count plus one), or, at the retry limit, reports
+``RETRY_LIMIT`` and queues a removal pass (data page), or moves the parity page
+to the next channel. A relocated data page needs a pass unless its stripe is
+OPEN or no stripe is OPEN. One that needs a pass reserves the open stripe's next
+slot in cycle 2, which can close the stripe. In cycle 3 the command and member
+table row are formed and registered. In cycle 4 ``rq_write`` appends the
+command (eligible unless it needs a pass) and ``mt_valid`` writes the row. So a
+fail status taken in cycle 0 is valid on the command port in cycle 5.
+
+Passes. A queue of up to 32 pass requests (tag, out accumulator, in
+accumulator, beats) in relocation order. While the queue is not empty
+``pass_hold`` is high. The head starts (``pass_start``) once ``host_busy`` is
+low, no admission is being granted, and ``rc_busy`` is low. On ``pass_done``
+the entry's reissue queue entry is marked eligible (``rq_mark``), or a REMOVE
+entry is freed.
+
+Parity pages. The oldest CLOSED accumulator whose stripe has every data member
+VERIFIED and no pass queued or running on it becomes the parity candidate when
+no accumulator is DRAINING. With a FREE entry, ``ph_valid``, the parity
+channel's new-command slot empty and ``loc_avail`` for it, the tracker takes the
+entry (kind parity, slot 7), pops the handle (``ph_pop``), takes the location,
+writes the member table row and puts the parity command in the slot. When
+``iss_valid`` shows that command taken, ``drain_start`` runs and the
+accumulator is DRAINING; on ``drain_done`` it is CLEARING and on ``clear_done``
+FREE.
+
+Completion. A parity page that passes read check completes its stripe: when
+``cq_space`` is set and ``rel_space`` covers the stripe's entries, the tracker
+pushes the record (``cq_data`` = {member mask, sequence}), then, one a cycle,
+each data member's handle in slot order and the parity handle, frees the
+entries, and pulses ``ev_completed``. ``ev_verified`` pulses for each page that
+passes read check, ``ev_relocated`` for each relocation and ``ev_read_fail`` for
+each read-check failure.
+
+Registers and bridge
+~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave registers the address phase, and for a valid word access
+raises ``h_req`` (a pulse) with ``h_write``, ``h_addr`` (word address) and,
+for a write, ``h_wdata`` from the data phase. It holds ``ahb_hreadyout`` low
+until ``h_done``, then returns ``h_rdata`` or the ERROR response on ``h_err``.
+A bad size or alignment, or ``core_rst_n`` low, gives ERROR without a request.
+``irq_level`` is synchronized into ``hclk`` by ``pvr_sync`` and registered to
+``irq``.
+
+The bridge turns ``h_req`` into a toggle, synchronized into ``clk_core`` by
+``pvr_sync``, and raises ``c_req`` for one cycle with the address and data,
+which the ``hclk`` half holds stable while the request is outstanding. The
+register file answers with ``c_ack`` (any number of cycles later) and
+``c_rdata``, and the acknowledge toggle goes back through ``pvr_sync``. The
+``hclk`` half is reset by ``hrst_n`` or by the core reset synchronized into
+``hclk``, and then ends an outstanding request with ``h_err``. The core half is
+reset by the core reset or by ``hresetn`` synchronized into ``clk_core``.
+
+The register file decodes the word address, answers plain registers in one
+cycle, and passes ``MEMBER_TABLE`` and ``BAD_BLOCK_MAP`` accesses to the
+relocation unit over ``fw_*``. It holds the parity handle pool (4), the
+completion queue (32), the release queue (32), the error queue (16) and the
+counters, and drives ``irq_level``.
