@@ -33,7 +33,9 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_ahb", "+test=reset_random",
+                 "+test=reset_sweep", "+test=review_a", "+test=review_r1", "+test=review_b",
+                 "+test=review_c", "+test=sequence"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pvr_model.py",

@@ -51,18 +51,25 @@ Core reset alone
    ``rst_core_n``, so no status, read-back beat, host beat or R beat of a
    transfer started before the reset arrives after it. After the reset the
    block clears the three accumulators, which takes 512 cycles, before the first
-   stripe opens. An AHB-Lite access that is outstanding when the core reset
-   asserts, or that starts while the core is in reset, ends with an ERROR
-   response. An access that starts in the first ``hclk`` cycle after the core
-   reset has been released in ``hclk`` completes normally.
+   stripe opens. An AHB-Lite access that starts while the core is in reset
+   ends with an ERROR response. One that is outstanding when the core reset
+   asserts also ends with ERROR, unless the core had already answered it and
+   the answer reaches ``hclk`` within two ``hclk`` edges of the assertion; it
+   then completes normally with that answer. An access that starts in the first
+   ``hclk`` cycle after the core reset has been released in ``hclk`` (two
+   rising ``hclk`` edges after ``rst_core_n`` rises) completes normally.
 
 AHB-Lite reset alone
    The AHB-Lite slave and the ``hclk`` half of the bridge return to idle, and
    ``irq`` is low while ``hresetn`` is low. The core goes on working and keeps
    its registers. An access that was in flight may or may not have taken effect
    in the core, so firmware repeats it. A read of a popping register (``RELEASE``
-   or ``ERROR``) that was in flight may have removed its entry. An access in
-   the first ``hclk`` cycle after ``hresetn`` rises completes normally.
+   or ``ERROR``) that was in flight may have removed its entry. The slave sees
+   transfers from the first ``hclk`` cycle after ``hresetn`` has been released
+   in ``hclk``, two rising ``hclk`` edges after the pin rises, and an access in
+   that cycle completes normally. The AHB-Lite master must start no transfer to
+   the block before then, which a master released by the same synchronized
+   reset meets.
 
 Ports
 -----

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against the
+requirements. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run or layout run that covers it.
+Bench cases print ``CASE <name>`` lines in the named run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pass's page lands in one stripe's accumulator and another stripe's
+       member list when the open stripe closes during the pass.
+     - critical
+     - The page reserves the open stripe's next slot at relocation, the slot
+       counts toward the seven, and the pass runs into that stripe even if it
+       has closed since. Accumulators are cleared after their drain.
+     - bench ``test=review``, cases R1 admission and R1 flush, with the
+       parity check of both stripes
+   * - R2
+     - A full reissue queue holds status intake, the channel holds its command
+       port, and both wait for good.
+     - critical
+     - Every status and read-check result is taken. A relocation that finds its
+       queue full is parked in its tracker entry and relocated when an entry
+       frees.
+     - bench ``test=review``, case R2 (seven fails on one channel, more than the
+       queue holds)
+   * - R3
+     - After a core reset alone, stale statuses or half-sent pages arrive and
+       are taken for new ones.
+     - critical
+     - The channel data-path block, the host source and the buffer share
+       ``rst_core_n``. The integration notes say so, and the bench's models
+       reset with it.
+     - bench reset runs
+   * - R4
+     - A parity page that keeps failing holds its stripe and, after three
+       stripes, the whole block.
+     - critical
+     - The parity page is read-checked and retried by its buffer handle with no
+       pass. At the retry limit it moves to the next channel, and after all
+       eight it is reported as parity lost and waits for firmware (second
+       review, case 5).
+     - bench ``test=review``, case R4
+   * - R5
+     - An early ``wr_last`` leaves part of a page in the open stripe's parity.
+     - critical
+     - A removal pass XORs beats 0 to k of the page back out before its slot is
+       given up.
+     - bench ``test=review``, case R5
+   * - R6
+     - Every fourth Metal1 rail lies on a reserved Metal5 track, and a straight
+       via stack to it puts vias on that track.
+     - critical
+     - Via stacks to those rails step two tracks on Metal4 before Via4, and
+       Metal5 straps sit inside their three-track windows.
+     - reserved-track check on the placed design (CI) and on the final layout
+   * - R7
+     - A bad block at the head of a free list takes fail-to-requeue to 9
+       cycles.
+     - major
+     - Each channel keeps a spare block checked against the map in idle map
+       cycles. The fail path needs no map read, and the mark-bad write uses the
+       bit mask.
+     - bench ``test=review``, case R7, and ``fail_requeue_cycles`` in the
+       workload
+   * - R8
+     - A pass waits behind a host page or behind read-check bursts for hundreds
+       of cycles.
+     - major
+     - A pass goes at the next host page boundary with ``wr_ready`` held low,
+       and issues its reads only with no read-check burst outstanding.
+       Read-check bursts are 16 beats and are issued only with room for them.
+     - ``page_pass_cycles`` in ``test=workload``, with fails in mid host page
+       and in mid read check
+   * - R9
+     - One return bus made ``rb_ready`` wait on ``par_ready``.
+     - major
+     - The parity page is read-checked from its buffer copy over AXI4, so the
+       drain has the return bus to itself.
+     - bench ``test=review``, case R9
+   * - R10
+     - A flush of an empty open stripe programs stale parity.
+     - minor
+     - A flush of an open stripe with no member does nothing, and accumulators
+       are cleared after reset and after each drain.
+     - bench ``test=review``, case R10
+   * - R11
+     - The floorplan figures understated the height of the rows and the
+       distance from a channel's status register to the tracker.
+     - minor
+     - The specification gives both, and the fail-to-requeue path is
+       registered at both ends of the long wire.
+     - placed timing of the path at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A live stripe's sequence number is reused when 31 newer stripes complete
+       around it, and member-table rows are overwritten before firmware reads
+       them.
+     - critical
+     - A stripe opens only on a sequence number whose last stripe has
+       completed and whose completion record firmware has acknowledged.
+       ``COMPLETION`` only shows the head, and ``COMPLETION_ACK`` removes it.
+     - bench ``test=review``, case S1
+   * - 2
+     - Two fails in blocks of one map word, a cycle apart, each write back the
+       word they read, so one mark is lost.
+     - critical
+     - Mark-bad writes use the macro's bit mask and need no read.
+     - bench ``test=review``, case S2
+   * - 3
+     - Issuing the parity command after the drain hangs a data-path block that
+       waits for the command, and issuing it first lets a block program before
+       the parity is stored.
+     - major
+     - The drain starts only after the parity command is taken, and the
+       data-path block programs only after it has stored ``par_last``.
+     - bench ``test=review``, case S3
+   * - 4
+     - After an early ``wr_last`` the ingress drops the next, correct page up
+       to its ``wr_last``.
+     - critical
+     - Only a missing ``wr_last`` on beat 511 starts the discard. After an
+       early one, the next beat is a descriptor.
+     - bench ``test=review``, case S4
+   * - 5
+     - A stripe whose parity page is lost on every channel still releases its
+       handles, against the requirement that handles are released only after
+       the parity page has programmed and verified.
+     - critical
+     - The stripe keeps its entries and handles, the loss is reported, and
+       ``PARITY_RESTART`` relocates the parity page again.
+     - bench ``test=review``, case S5
+   * - 6
+     - A double-width clock trunk beside a reserved Metal5 track leaves too
+       little room for a minimum wire that the chip routes on that track.
+     - major
+     - Metal5 clock trunks go only on tracks of index 1 mod 4, the middle of
+       the three free tracks, and the reserved-track check holds every Metal5
+       shape to the kit's spacing from a minimum wire on each reserved track.
+     - reserved-track check on the final layout (not run yet: the block has
+       no clock tree yet)

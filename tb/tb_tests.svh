@@ -1,0 +1,1065 @@
+// Test sequences, one task per run
+
+  int host_row_next [8];
+
+  // A host page with fresh data in the buffer
+  function automatic int make_page(int channel, int frame = FRAME_NORMAL, int last_beat = 511, bit gaps = 1'b0);
+    int handle;
+    int serial;
+    bit [31:0] high;
+    handle = fresh_handle();
+    new_page_record(handle, 1'b0);
+    serial = host_row_next[channel];
+    host_row_next[channel]++;
+    high = random_word();
+    pages[handle].channel = 3'(channel);
+    pages[handle].row = {high[6:0], 11'((serial / 64) % 64), 6'(serial % 64)};
+    pages[handle].frame = frame;
+    pages[handle].last_beat = frame == FRAME_EARLY ? last_beat : 511;
+    pages[handle].extra_beats = frame == FRAME_LATE ? 3 : 0;
+    pages[handle].gaps = gaps;
+    buffer_fill(handle);
+    return handle;
+  endfunction
+
+  function automatic int queue_page(int channel);
+    int handle;
+    handle = make_page(channel);
+    host_queue.push_back(handle);
+    return handle;
+  endfunction
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_state(int handle, int state, int timeout, string label);
+    longint start;
+    start = cycle;
+    while (pages[handle].state < state && cycle - start < timeout)
+      @(posedge clk_core);
+    if (pages[handle].state < state)
+      mismatch($sformatf("%s: %s did not reach state %0d in %0d cycles", label, page_name(handle), state, timeout));
+  endtask
+
+  task automatic wait_host_idle(int timeout, string label);
+    longint start;
+    start = cycle;
+    while ((host_queue.size() > 0 || host_state != 0) && cycle - start < timeout)
+      @(posedge clk_core);
+    if (host_queue.size() > 0 || host_state != 0)
+      mismatch($sformatf("%s: host source still has %0d pages after %0d cycles", label, host_queue.size(), timeout));
+  endtask
+
+  // Wait until every page is released or dropped, flushing a partly filled stripe now and then.
+  task automatic drain(string label, int timeout, bit flush);
+    longint start;
+    longint last_flush;
+    start = cycle;
+    wait_host_idle(timeout, label);
+    last_flush = cycle;
+    while (!pages_settled() && cycle - start < timeout) begin
+      if (flush && cycle - last_flush > 1500) begin
+        firmware_flush();
+        last_flush = cycle;
+      end
+      @(posedge clk_core);
+    end
+    if (!pages_settled()) begin
+      mismatch($sformatf("%s: pages still open after %0d cycles", label, timeout));
+      print_open_pages();
+    end
+  endtask
+
+  task automatic wait_completions(int count, int timeout, string label);
+    longint start;
+    start = cycle;
+    while (completion_log.size() < count && cycle - start < timeout)
+      @(posedge clk_core);
+    if (completion_log.size() < count)
+      mismatch($sformatf("%s: %0d completions after %0d cycles, expected %0d", label, completion_log.size(),
+                         timeout, count));
+  endtask
+
+  // Power-on reset of both domains, then firmware set-up. The resets fall after time 0, so that every
+  // flop with an asynchronous reset sees an edge whatever its start value.
+  task automatic start_block(logic [31:0] control, int threshold, int retry_limit);
+    #(1.0);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    #(202.7);
+    hresetn = 1'b1;
+    #(11.3);
+    rst_core_n = 1'b1;
+    repeat (16) @(posedge hclk);
+    firmware_init(control, threshold, retry_limit);
+    firmware_enabled = 1'b1;
+  endtask
+
+  task automatic assert_resets(int kind);
+    if (kind != RESET_AHB)
+      rst_core_n = 1'b0;
+    if (kind != RESET_CORE)
+      hresetn = 1'b0;
+  endtask
+
+  task automatic release_resets(int kind);
+    if (kind != RESET_AHB)
+      rst_core_n = 1'b1;
+    if (kind != RESET_CORE)
+      hresetn = 1'b1;
+  endtask
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_CORE: return "core";
+      RESET_AHB: return "ahb";
+      default: return "both";
+    endcase
+  endfunction
+
+  // First accesses after a reset ends, called at the first hclk edge after the release with the bus held.
+  // After hresetn alone the first access must complete normally. After a core reset the accesses may
+  // end in ERROR only while the release crosses into hclk, which we bound at six hclk cycles.
+  task automatic probe_after_reset(int kind, logic [31:0] expected_threshold, output bit ok);
+    logic [31:0] value;
+    int result;
+    real rise;
+    real started;
+    ok = 1'b0;
+    if (kind == RESET_AHB) begin
+      ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
+      if (result != AHB_OKAY || value != expected_threshold)
+        mismatch($sformatf("first access after hresetn: %s, READ_THRESHOLD 0x%08h, expected 0x%08h",
+                           ahb_result_name(result), value, expected_threshold));
+      else
+        ok = 1'b1;
+      return;
+    end
+    rise = core_rise_time;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      started = $realtime;
+      ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
+      if (result == AHB_OKAY) begin
+        if (value != expected_threshold)
+          mismatch($sformatf("first good access after the core reset reads READ_THRESHOLD 0x%08h, expected 0x%08h",
+                             value, expected_threshold));
+        else
+          ok = 1'b1;
+        return;
+      end
+      if (result != AHB_ERROR) begin
+        mismatch($sformatf("access after the core reset ended with %s", ahb_result_name(result)));
+        return;
+      end
+      if (started - rise > 6.0 * hclk_period_ns) begin
+        mismatch($sformatf("access started %0.1f ns after rst_core_n rose ended with ERROR", started - rise));
+        return;
+      end
+      @(posedge hclk);
+    end
+    mismatch("no access completed after the core reset");
+  endtask
+
+  // Register values after a core reset
+  task automatic check_core_reset_values(string label);
+    firmware_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, label);
+    firmware_expect(REG_CONTROL, 32'h0000_0073, 32'h0, label);
+    firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'd64, label);
+    firmware_expect(REG_RETRY_LIMIT, 32'h0000_000F, 32'd3, label);
+    firmware_expect(REG_IRQ_ENABLE, 32'h0000_0003, 32'h0, label);
+    firmware_expect(REG_IRQ_STATUS, 32'h0000_0003, 32'h0, label);
+    firmware_expect(REG_FREE_LEVEL, 32'hFFFF_FFFF, 32'h0, label);
+    firmware_expect(REG_QUEUE_LEVEL, 32'h1F3F_3F07, 32'h0, label);
+    firmware_expect(REG_COMPLETION, 32'h8000_0000, 32'h0, label);
+    firmware_expect(REG_RELEASE, 32'h8000_0000, 32'h0, label);
+    firmware_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, label);
+    firmware_expect(REG_PAGES_VERIFIED, 32'hFFFF_FFFF, 32'h0, label);
+    firmware_expect(REG_RELOCATIONS, 32'hFFFF_FFFF, 32'h0, label);
+    firmware_expect(REG_READ_FAILS, 32'hFFFF_FFFF, 32'h0, label);
+    firmware_expect(REG_STRIPES_COMPLETED, 32'hFFFF_FFFF, 32'h0, label);
+  endtask
+
+  function automatic void expect_first_beat_after_clear(string label);
+    longint earliest;
+    earliest = -1;
+    foreach (pages[handle])
+      if (pages[handle].epoch == core_epoch && !pages[handle].parity && pages[handle].first_beat_cycle > 0 &&
+          (earliest < 0 || pages[handle].first_beat_cycle < earliest))
+        earliest = pages[handle].first_beat_cycle;
+    if (earliest < 0)
+      mismatch($sformatf("%s: no host page was taken after the core reset", label));
+    else if (earliest - core_release_cycle < 512)
+      mismatch($sformatf("%s: first data beat %0d cycles after the core reset, before the accumulators could clear",
+                         label, earliest - core_release_cycle));
+  endfunction
+
+  // Sustained workload and the three figures
+
+  task automatic test_workload();
+    int handles [$];
+    int channel;
+    int fast_fail;
+    int host_fail;
+    int readcheck_fail;
+    int over_threshold;
+    int at_threshold;
+    bit r7_ok;
+    bit r8_ok;
+    longint host_release_cycle;
+    int host_release_beat;
+    string detail;
+
+    bad_head_channel = 2;
+    start_block(CONTROL_ENABLE | CONTROL_ROTATE, 40, 3);
+    case_begin("workload");
+    case_begin("R7_bad_free_list_head");
+    case_begin("R8_pass_against_host_and_read_check");
+    for (int index = 0; index < 8; index++)
+      cmd_ready_percent[index] = 85;
+    program_min_cycles = 20;
+    program_max_cycles = 90;
+    readback_gap_percent = 3;
+    par_ready_percent = 90;
+
+    // 49 pages on every channel; a held channel is left out while its status waits
+    for (int index = 0; index < 49; index++) begin
+      channel = random_range(0, 7);
+      if (index == 1)
+        channel = 2;
+      while ((index >= 2 && index <= 4 && channel == 2) || (index > 9 && index <= 17 && channel == 4) ||
+             (index > 20 && index <= 30 && channel == 5))
+        channel = random_range(0, 7);
+      if (index == 9)
+        channel = 4;
+      if (index == 20)
+        channel = 5;
+      handles.push_back(make_page(channel, FRAME_NORMAL, 511, index == 3 || index == 17 || index == 33));
+    end
+
+    // page 1 fails twice before its stripe closes, on the channel whose free list starts with a bad block
+    fast_fail = handles[1];
+    pages[fast_fail].program_cycles = 24;
+    fail_handle_count[fast_fail] = 2;
+
+    // page 9 fails once its stripe has closed, in the middle of a host page
+    host_fail = handles[9];
+    fail_handle_count[host_fail] = 1;
+    status_release_at[host_fail] = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // page 20 fails once its stripe has closed, in the middle of a read check
+    readcheck_fail = handles[20];
+    fail_handle_count[readcheck_fail] = 1;
+    status_release_at[readcheck_fail] = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // read check one bit over the threshold, and exactly at it
+    over_threshold = handles[25];
+    at_threshold = handles[26];
+    readback_flip_force[over_threshold] = 41;
+    readback_flip_force[at_threshold] = 40;
+
+    foreach (handles[index])
+      host_queue.push_back(handles[index]);
+
+    // release page 9 while page 15 or later is mid-stream
+    while (!(host_state == 2 && host_pages_started >= 16 && host_beat >= 100 && host_beat <= 400))
+      @(posedge clk_core);
+    host_release_cycle = cycle;
+    host_release_beat = host_beat;
+    status_release_at[host_fail] = 0;
+    while (pages[host_fail].fail_cycle == 0)
+      @(posedge clk_core);
+
+    // release page 20 while a read-back is mid-page and page 27 or later is on the host stream
+    while (!(host_pages_started >= 28 && readback_active && readback_beat >= 100 && readback_beat <= 400))
+      @(posedge clk_core);
+    status_release_at[readcheck_fail] = 0;
+    while (pages[readcheck_fail].fail_cycle == 0)
+      @(posedge clk_core);
+
+    // one parity page fails its first program
+    while (host_pages_started < 36)
+      @(posedge clk_core);
+    fail_parity_count = 1;
+
+    drain("workload", 60000, 1'b1);
+
+    if (host_page_samples > 0)
+      $display("FIGURE host_page_cycles %0d", host_page_worst);
+    if (page_pass_samples > 0)
+      $display("FIGURE page_pass_cycles %0d", page_pass_worst);
+    if (fail_requeue_samples > 0)
+      $display("FIGURE fail_requeue_cycles %0d", fail_requeue_worst);
+    if (host_page_samples == 0 || host_page_worst > 512)
+      mismatch($sformatf("host_page_cycles %0d over %0d pages, the limit is 512", host_page_worst, host_page_samples));
+    if (page_pass_samples < 2 || page_pass_worst > 540)
+      mismatch($sformatf("page_pass_cycles %0d over %0d passes, the limit is 540", page_pass_worst, page_pass_samples));
+    if (fail_requeue_samples == 0 || fail_requeue_worst > 7)
+      mismatch($sformatf("fail_requeue_cycles %0d over %0d fails, the limit is 7", fail_requeue_worst,
+                         fail_requeue_samples));
+    if (fail_parity_count != 0)
+      mismatch("no parity page was programmed after the parity fail was armed");
+
+    detail = $sformatf("pages %0d, stripes %0d, passes %0d, parity streams %0d", handles.size(),
+                       completion_log.size(), passes_seen, parity_streams);
+    case_end("workload", completion_log.size() >= 7, detail);
+
+    r7_ok = first_relocation_block[2] == 1024 && pages[fast_fail].command_row[16:6] == 11'd1025 &&
+            pages[fast_fail].commands == 3 && fail_requeue_last[2] >= 0 && fail_requeue_last[2] <= 7;
+    case_end("R7_bad_free_list_head", r7_ok,
+             $sformatf("block %0d dropped, relocations to blocks %0d and %0d, fail_requeue_cycles %0d on channel 2",
+                       bad_head_block, first_relocation_block[2], pages[fast_fail].command_row[16:6],
+                       fail_requeue_last[2]));
+
+    r8_ok = status_host_beat[host_fail] > 0 && status_readback_beat[readcheck_fail] > 0 &&
+            pages[host_fail].passes == 1 && pages[readcheck_fail].passes == 1 &&
+            page_pass_samples >= 2 && page_pass_worst <= 540;
+    case_end("R8_pass_against_host_and_read_check", r8_ok,
+             $sformatf("fail released at host beat %0d and taken %0d cycles later at beat %0d, fail at read-back beat %0d, worst page_pass_cycles %0d",
+                       host_release_beat, pages[host_fail].fail_cycle - host_release_cycle,
+                       status_host_beat[host_fail], status_readback_beat[readcheck_fail], page_pass_worst));
+  endtask
+
+  // Core reset alone in mid-traffic (R3)
+
+  task automatic test_reset_core();
+    int handles [$];
+    int slow_page;
+    int pass_page;
+    logic [31:0] value;
+    int result;
+    bit probe_ok;
+    string detail;
+
+    start_block(CONTROL_ENABLE, 64, 3);
+    case_begin("R3_core_reset_alone");
+    for (int index = 0; index < 21; index++)
+      handles.push_back(queue_page(index == 3 ? 6 : random_range(0, 5)));
+
+    // a page whose status is still out on channel 6 at the reset, and a pass in progress
+    slow_page = handles[3];
+    pages[slow_page].program_cycles = 20000;
+    pass_page = handles[8];
+    fail_handle_count[pass_page] = 1;
+    status_release_at[pass_page] = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (host_pages_started < 16)
+      @(posedge clk_core);
+    status_release_at[pass_page] = 0;
+    while (!pass_active)
+      @(posedge clk_core);
+    wait_core_cycles(120);
+    firmware_quiesce();
+    detail = $sformatf("reset with pass %0d, host beat %0d of page %0d, statuses pending on channel 6: %0d",
+                       pass_active, host_beat, host_pages_started, pages[slow_page].awaiting_status);
+
+    // access during the reset gets ERROR and has no effect
+    ahb_acquire();
+    #(random_range(0, 900) * 0.01);
+    assert_resets(RESET_CORE);
+    @(posedge hclk);
+    ahb_transfer(1'b1, REG_IRQ_ENABLE, 32'h3, 3'd2, value, result);
+    if (result != AHB_ERROR)
+      mismatch($sformatf("write during the core reset ended with %s", ahb_result_name(result)));
+    @(posedge hclk);
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, value, result);
+    if (result != AHB_ERROR)
+      mismatch($sformatf("read during the core reset ended with %s", ahb_result_name(result)));
+    if ($realtime - core_fall_time < 250.0)
+      #(250.0 - ($realtime - core_fall_time));
+    release_resets(RESET_CORE);
+    @(posedge hclk);
+    probe_after_reset(RESET_CORE, 32'd64, probe_ok);
+    ahb_release();
+
+    check_core_reset_values("after core reset");
+    firmware_init(CONTROL_ENABLE, 64, 3);
+    firmware_enabled = 1'b1;
+    for (int index = 0; index < 14; index++)
+      handles.push_back(queue_page(random_range(0, 7)));
+    drain("after core reset", 40000, 1'b1);
+    expect_first_beat_after_clear("R3");
+    case_end("R3_core_reset_alone", probe_ok && completion_log.size() >= 2, detail);
+  endtask
+
+  // AHB-Lite reset alone in mid-traffic
+
+  task automatic test_reset_ahb();
+    longint activity_before;
+    bit probe_ok;
+    string detail;
+
+    start_block(CONTROL_ENABLE, 70, 3);
+    case_begin("ahb_reset_alone");
+    for (int index = 0; index < 21; index++)
+      void'(queue_page(random_range(0, 7)));
+    fail_handle_count[page_order[page_order.size() - 15]] = 1;
+    while (!(host_pages_started >= 5 && host_state == 2 && host_beat > 50))
+      @(posedge clk_core);
+    firmware_quiesce();
+    ahb_acquire();
+    #(random_range(0, 1200) * 0.01);
+    activity_before = south_handshakes;
+    assert_resets(RESET_AHB);
+    #(250.0);
+    activity_before = south_handshakes - activity_before;
+    release_resets(RESET_AHB);
+    @(posedge hclk);
+    probe_after_reset(RESET_AHB, 32'd70, probe_ok);
+    ahb_release();
+    if (activity_before == 0)
+      mismatch("no south-edge transfer took place while hresetn was low");
+    firmware_expect(REG_IRQ_ENABLE, 32'h3, 32'h3, "IRQ_ENABLE kept through hresetn");
+    firmware_expect(REG_CONTROL, 32'h73, CONTROL_ENABLE, "CONTROL kept through hresetn");
+    detail = $sformatf("%0d south-edge transfers while hresetn was low", activity_before);
+    firmware_enabled = 1'b1;
+    drain("after hresetn", 40000, 1'b1);
+    case_end("ahb_reset_alone", probe_ok && completion_log.size() >= 3, detail);
+  endtask
+
+  // Minimum-length resets from random points in traffic
+
+  task automatic test_reset_random();
+    int kind;
+    int wait_cycles;
+    bit probe_ok;
+    string name;
+    int completions_before;
+
+    start_block(CONTROL_ENABLE, 64, 3);
+    for (int round = 0; round < 3; round++) begin
+      kind = round == 0 ? RESET_CORE : (round == 1 ? RESET_AHB : RESET_BOTH);
+      name = $sformatf("min_reset_%s_mid_traffic", reset_name(kind));
+      case_begin(name);
+      for (int index = 0; index < 10; index++)
+        void'(queue_page(random_range(0, 7)));
+      fail_handle_count[page_order[page_order.size() - random_range(1, 9)]] = 1;
+      wait_cycles = random_range(600, 4500);
+      wait_core_cycles(wait_cycles);
+      firmware_quiesce();
+      ahb_acquire();
+      #(random_range(0, 1000) * 0.0137);
+      assert_resets(kind);
+      #(100.0);
+      release_resets(kind);
+      @(posedge hclk);
+      probe_after_reset(kind, 32'd64, probe_ok);
+      ahb_release();
+      completions_before = completion_log.size();
+      if (kind != RESET_AHB) begin
+        check_core_reset_values($sformatf("after %s reset", reset_name(kind)));
+        firmware_init(CONTROL_ENABLE, 64, 3);
+        for (int index = 0; index < 7; index++)
+          void'(queue_page(random_range(0, 7)));
+      end else begin
+        firmware_expect(REG_CONTROL, 32'h73, CONTROL_ENABLE, "CONTROL kept through hresetn");
+      end
+      firmware_enabled = 1'b1;
+      drain(name, 40000, 1'b1);
+      if (kind != RESET_AHB)
+        expect_first_beat_after_clear(name);
+      case_end(name, probe_ok && completion_log.size() > completions_before,
+               $sformatf("reset after %0d cycles of traffic", wait_cycles));
+    end
+  endtask
+
+  // Resets of minimum length swept across the cycles of one register access
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int result;
+    bit ok;
+    ok = 1'b1;
+    case_begin("registers");
+    check_core_reset_values("after power-on");
+    firmware_expect(REG_FLUSH, 32'hFFFF_FFFF, 32'h0, "FLUSH reads 0");
+    firmware_expect(REG_COMPLETION_ACK, 32'hFFFF_FFFF, 32'h0, "COMPLETION_ACK reads 0");
+    firmware_expect(12'h050, 32'hFFFF_FFFF, 32'h0, "unlisted address reads 0");
+    firmware_write(12'h050, 32'hFFFF_FFFF);
+    firmware_expect(12'h050, 32'hFFFF_FFFF, 32'h0, "unlisted address ignores writes");
+    firmware_write(REG_READ_THRESHOLD, 32'h0000_1234);
+    firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_1234, "READ_THRESHOLD");
+    firmware_write(REG_RETRY_LIMIT, 32'h5);
+    firmware_expect(REG_RETRY_LIMIT, 32'hF, 32'h5, "RETRY_LIMIT");
+    firmware_write(REG_CONTROL, 32'h72);
+    firmware_expect(REG_CONTROL, 32'h73, 32'h72, "CONTROL");
+    firmware_write(REG_CONTROL, 32'h0);
+    firmware_write(REG_IRQ_ENABLE, 32'h3);
+    firmware_expect(REG_IRQ_ENABLE, 32'h3, 32'h3, "IRQ_ENABLE");
+    firmware_write(REG_IRQ_ENABLE, 32'h0);
+
+    // a byte access and an unaligned address get ERROR
+    ahb_acquire();
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd0, value, result);
+    if (result != AHB_ERROR) begin
+      mismatch($sformatf("byte read ended with %s", ahb_result_name(result)));
+      ok = 1'b0;
+    end
+    @(posedge hclk);
+    ahb_transfer(1'b1, REG_READ_THRESHOLD + 12'h2, 32'h0, 3'd2, value, result);
+    if (result != AHB_ERROR) begin
+      mismatch($sformatf("unaligned write ended with %s", ahb_result_name(result)));
+      ok = 1'b0;
+    end
+    ahb_release();
+    firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_1234, "READ_THRESHOLD after an unaligned write");
+    case_end("registers", ok, "reset values, RW fields, ERROR for size and alignment");
+  endtask
+
+  task automatic sweep_point(int kind, bit write, real offset, output bit ok, output int outcome);
+    logic [31:0] value;
+    int result;
+    bit probe_ok;
+    bit running;
+    real assert_time;
+    real complete_time;
+    logic [11:0] address;
+    ok = 1'b1;
+    probe_ok = 1'b0;
+    address = write ? REG_IRQ_ENABLE : REG_READ_THRESHOLD;
+    ahb_acquire();
+    assert_time = $realtime + offset;
+    running = 1'b1;
+    fork
+      begin
+        #(offset);
+        assert_resets(kind);
+        #(100.0);
+        release_resets(kind);
+        while (running)
+          @(posedge hclk);
+        @(posedge hclk);
+        probe_after_reset(kind, kind == RESET_AHB ? 32'd100 : 32'd64, probe_ok);
+      end
+      begin
+        ahb_transfer(write, address, 32'h2, 3'd2, value, result);
+        complete_time = ahb_complete_time;
+        running = 1'b0;
+      end
+    join
+    ahb_release();
+    outcome = result;
+
+    // the access that was in flight
+    if (complete_time <= assert_time) begin
+      if (result != AHB_OKAY || (!write && value != 32'd100)) begin
+        mismatch($sformatf("%s reset at +%0.2f ns: access completed before it with %s, data 0x%08h",
+                           reset_name(kind), offset, ahb_result_name(result), value));
+        ok = 1'b0;
+      end
+    end else if (kind == RESET_CORE) begin
+      if (result == AHB_OKAY && complete_time - assert_time <= hclk_period_ns) begin
+        if (!write && value != 32'd100) begin
+          mismatch($sformatf("core reset at +%0.2f ns: read completing at the next edge returned 0x%08h", offset,
+                             value));
+          ok = 1'b0;
+        end
+      end else if (result != AHB_ERROR) begin
+        mismatch($sformatf("core reset at +%0.2f ns: access outstanding at the reset ended with %s %0.1f ns after it (data 0x%08h)",
+                           offset, ahb_result_name(result), complete_time - assert_time, value));
+        ok = 1'b0;
+      end
+    end else if (result != AHB_ABORTED) begin
+      mismatch($sformatf("%s reset at +%0.2f ns: access ended with %s", reset_name(kind), offset,
+                         ahb_result_name(result)));
+      ok = 1'b0;
+    end
+    ok = ok && probe_ok;
+
+    // registers afterwards, then the state for the next point
+    if (kind == RESET_AHB) begin
+      firmware_read(REG_IRQ_ENABLE, value);
+      if (!(value[1:0] == 2'd0 || (write && value[1:0] == 2'd2))) begin
+        mismatch($sformatf("ahb reset at +%0.2f ns: IRQ_ENABLE reads 0x%08h", offset, value));
+        ok = 1'b0;
+      end
+      firmware_write(REG_IRQ_ENABLE, 32'h2);
+      firmware_expect(REG_IRQ_ENABLE, 32'h3, 32'h2, "IRQ_ENABLE repeated after hresetn");
+      firmware_write(REG_IRQ_ENABLE, 32'h0);
+    end else begin
+      firmware_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after core reset");
+      firmware_write(REG_READ_THRESHOLD, 32'd100);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    int result;
+    real duration;
+    real start;
+    real step;
+    int points;
+    int outcome;
+    int outcomes [4];
+    bit ok;
+    bit point_ok;
+
+    #(1.0);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    #(202.7);
+    hresetn = 1'b1;
+    #(11.3);
+    rst_core_n = 1'b1;
+    repeat (16) @(posedge hclk);
+    test_registers();
+    firmware_write(REG_READ_THRESHOLD, 32'd100);
+
+    // length of one access without a reset
+    ahb_acquire();
+    start = $realtime;
+    ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
+    duration = ahb_complete_time - start;
+    ahb_release();
+    step = core_period_ns / 2.0;
+    points = 0;
+    if (result != AHB_OKAY || value != 32'd100 || duration > 100.0 * hclk_period_ns)
+      mismatch("register read before the sweep failed, so no point can be swept");
+    else
+      points = int'((duration + hclk_period_ns) / step) + 1;
+    note($sformatf("register access takes %0.1f ns; sweeping %0d points %0.3f ns apart", duration, points, step));
+
+    for (int kind = 0; kind < 3; kind++) begin
+      string name;
+      name = $sformatf("reset_sweep_%s", reset_name(kind));
+      case_begin(name);
+      ok = 1'b1;
+      foreach (outcomes[index])
+        outcomes[index] = 0;
+      for (int write = 0; write < 2; write++) begin
+        for (int point = 0; point < points; point++) begin
+          sweep_point(kind, write[0], point * step + 0.013, point_ok, outcome);
+          ok = ok && point_ok;
+          outcomes[outcome]++;
+        end
+      end
+      case_end(name, ok && points > 0, $sformatf("%0d points: %0d OKAY, %0d ERROR, %0d aborted", 2 * points, outcomes[AHB_OKAY],
+                                   outcomes[AHB_ERROR], outcomes[AHB_ABORTED]));
+    end
+  endtask
+
+  // Review cases R10, R9, R5 and second-review cases 3 and 4
+
+  task automatic test_review_a();
+    int stripe [$];
+    int single;
+    int parity_commands_before;
+    longint waited;
+    longint command_cycle;
+    longint stall_beats;
+    int good_before;
+    int early_long;
+    int good_after;
+    int late;
+    int good_middle;
+    int early_zero;
+    int descriptor_last;
+    int good_last;
+    int index;
+    bit ok;
+
+    start_block(CONTROL_ENABLE | (32'd7 << 4), 64, 3);
+
+    // R10, a flush of the empty open stripe after reset and after a stripe closes on its seventh page
+    case_begin("R10_flush_empty_stripe");
+    wait_core_cycles(700);
+    firmware_flush();
+    for (int channel = 0; channel < 7; channel++)
+      stripe.push_back(queue_page(channel));
+    wait_state(stripe[6], PAGE_WRITTEN, 8000, "R10");
+    firmware_flush();
+    wait_completions(1, 8000, "R10");
+    wait_core_cycles(1500);
+    parity_commands_before = parity_commands;
+    single = queue_page(3);
+    wait_state(single, PAGE_WRITTEN, 4000, "R10");
+    firmware_flush();
+    wait_completions(2, 8000, "R10");
+    ok = completion_log.size() >= 2 && parity_commands_before == 1;
+    if (ok)
+      ok = completion_log[0].sequence_number == 0 && completion_log[0].mask == 32'h7F &&
+           completion_log[1].sequence_number == 1 && completion_log[1].mask == 32'h01;
+    case_end("R10_flush_empty_stripe", ok,
+             $sformatf("parity pages before the second stripe %0d, stripes %0d and %0d", parity_commands_before,
+                       completion_log.size() > 0 ? completion_log[0].sequence_number : -1,
+                       completion_log.size() > 1 ? completion_log[1].sequence_number : -1));
+
+    // Second-review case 3 and R9. The parity channel holds cmd_ready low, then par_ready stalls mid-drain.
+    case_begin("second_review_3_parity_stream_after_command");
+    case_begin("R9_readback_during_parity_stall");
+    cmd_ready_hold[7] = 1'b1;
+    stripe.delete();
+    for (int channel = 0; channel < 7; channel++)
+      stripe.push_back(queue_page(channel));
+    for (int channel = 0; channel < 7; channel++)
+      stripe.push_back(queue_page(channel));
+    waited = 0;
+    while (!(cmd_valid[7] && cmd_data[7][6:5] == 2'd1) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000)
+      mismatch("S3: no parity command appeared on channel 7");
+    par_ready_stop_beat = 64;
+    waited = par_valid_cycles;
+    wait_core_cycles(800);
+    waited = par_valid_cycles - waited;
+    command_cycle = cycle;
+    cmd_ready_hold[7] = 1'b0;
+    while (parity_pending.size() == 0 && cycle - command_cycle < 100)
+      @(posedge clk_core);
+    command_cycle = parity_command_cycle;
+    while (parity_beat < 64 && cycle - command_cycle < 2000)
+      @(posedge clk_core);
+    case_end("second_review_3_parity_stream_after_command", waited == 0 && parity_first_valid_cycle > command_cycle,
+             $sformatf("parity command held 800 cycles with %0d par_valid cycles, accepted at cycle %0d, first beat at %0d",
+                       waited, command_cycle, parity_first_valid_cycle));
+    stall_beats = readback_beats_in_parity_stall;
+    wait_core_cycles(1500);
+    stall_beats = readback_beats_in_parity_stall - stall_beats;
+    par_ready_stop_beat = -1;
+    wait_host_idle(20000, "R9");
+    drain("R9", 30000, 1'b1);
+    case_end("R9_readback_during_parity_stall", stall_beats >= 512,
+             $sformatf("%0d read-back beats taken while par_ready was held low for 1500 cycles", stall_beats));
+
+    // R5 and second-review case 4, early and late wr_last among good pages of one stripe
+    case_begin("R5_early_and_late_wr_last");
+    case_begin("second_review_4_page_after_early_wr_last");
+    good_before = make_page(0);
+    early_long = make_page(1, FRAME_EARLY, 300);
+    good_after = make_page(2);
+    late = make_page(3, FRAME_LATE);
+    good_middle = make_page(4);
+    early_zero = make_page(5, FRAME_EARLY, 0);
+    descriptor_last = make_page(6, FRAME_DESCRIPTOR_LAST);
+    good_last = make_page(1);
+    host_queue.push_back(good_before);
+    host_queue.push_back(early_long);
+    host_queue.push_back(good_after);
+    host_queue.push_back(late);
+    host_queue.push_back(good_middle);
+    host_queue.push_back(early_zero);
+    host_queue.push_back(descriptor_last);
+    host_queue.push_back(good_last);
+    drain("R5", 30000, 1'b1);
+    ok = pages[early_long].commands == 0 && pages[early_zero].commands == 0 && pages[descriptor_last].commands == 0 &&
+         pages[early_long].passes == 1 && pages[early_zero].passes == 1 &&
+         pages[late].state == PAGE_RELEASED && pages[good_last].state == PAGE_RELEASED;
+    index = pages[good_before].release_index;
+    ok = ok && index >= 0 && pages[good_after].release_index == index && pages[late].release_index == index &&
+         pages[good_middle].release_index == index && pages[good_last].release_index == index;
+    if (ok)
+      ok = completion_log[index].mask == 32'h5D && pages[good_after].release_slot == 2 &&
+           pages[late].release_slot == 3 && pages[good_last].release_slot == 6;
+    case_end("R5_early_and_late_wr_last", ok,
+             $sformatf("stripe mask 0x%02h, slots %0d %0d %0d %0d %0d, early pages removed by passes of 301 and 1 beats (%0d, %0d)",
+                       index >= 0 ? completion_log[index].mask : 0, pages[good_before].release_slot,
+                       pages[good_after].release_slot, pages[late].release_slot, pages[good_middle].release_slot,
+                       pages[good_last].release_slot, pages[early_long].passes, pages[early_zero].passes));
+    case_end("second_review_4_page_after_early_wr_last",
+             pages[good_after].commands >= 1 && pages[good_after].state == PAGE_RELEASED &&
+             pages[good_after].first_beat_cycle > pages[early_long].last_beat_cycle,
+             $sformatf("next page admitted %0d cycles after the early wr_last",
+                       pages[good_after].first_beat_cycle - pages[early_long].last_beat_cycle));
+  endtask
+
+  // R1, a stripe closed by a flush or by an admission while a pass into it is pending
+
+  task automatic test_review_r1();
+    int stripe_a [$];
+    int held;
+    int stripe_b [$];
+    int stripe_c [$];
+    longint fail_at;
+    longint flush_done;
+    int offsets [6] = '{-3, 6, 11, 13, 15, 24};
+    int relocated [7];
+    int fourth [7];
+    int fifth [7];
+    int landed [7];
+    longint target;
+    string detail;
+    bit ok;
+
+    start_block(CONTROL_ENABLE | (32'd0 << 4), 64, 3);
+
+    // Stripe A closes holding page P. Stripe B has two pages and a third in progress when P fails, then a flush.
+    case_begin("R1_flush_during_pass");
+    held = make_page(5);
+    fail_handle_count[held] = 1;
+    status_release_at[held] = 64'h7FFF_FFFF_FFFF_FFFF;
+    host_queue.push_back(held);
+    for (int index = 0; index < 6; index++)
+      stripe_a.push_back(queue_page(index % 5));
+    for (int index = 0; index < 3; index++)
+      stripe_b.push_back(queue_page(index));
+    wait_state(stripe_b[2], PAGE_SENT, 20000, "R1 flush");
+    while (!(host_state == 2 && host_handle == stripe_b[2] && host_beat >= 100))
+      @(posedge clk_core);
+    status_release_at[held] = 0;
+    while (pages[held].fail_cycle == 0)
+      @(posedge clk_core);
+    fail_at = pages[held].fail_cycle;
+    firmware_flush();
+    flush_done = cycle;
+    for (int index = 0; index < 2; index++)
+      stripe_c.push_back(queue_page(index + 1));
+    drain("R1 flush", 30000, 1'b1);
+    ok = pages[held].passes == 1 && pages[held].release_index == pages[stripe_b[0]].release_index &&
+         pages[held].release_slot == 3 && pages[held].release_index >= 0 &&
+         completion_log[pages[held].release_index].mask == 32'h0F &&
+         pages[stripe_a[0]].release_index != pages[held].release_index;
+    case_end("R1_flush_during_pass", ok,
+             $sformatf("fail at cycle %0d, flush written by cycle %0d, pass ended at cycle %0d, P in slot %0d",
+                       fail_at, flush_done, pass_last_write_cycle, pages[held].release_slot));
+
+    // Each stripe starts with a page that fails later, so stripe i+1 has five slots when the
+    // failure of stripe i's first page lands at an offset from the end of its fifth host page
+    case_begin("R1_admission_during_pass");
+    for (int round = 0; round <= 6; round++) begin
+      relocated[round] = make_page(5 + round % 3);
+      if (round < 6) begin
+        fail_handle_count[relocated[round]] = 1;
+        status_release_at[relocated[round]] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      host_queue.push_back(relocated[round]);
+      for (int index = 1; index <= 5; index++) begin
+        int handle;
+        handle = queue_page((round + index) % 5);
+        if (index == 4)
+          fourth[round] = handle;
+        if (index == 5)
+          fifth[round] = handle;
+      end
+      if (round == 0)
+        void'(queue_page(4));
+    end
+    for (int round = 0; round < 6; round++) begin
+      while (pages[fourth[round + 1]].first_beat_cycle == 0)
+        @(posedge clk_core);
+      target = pages[fourth[round + 1]].first_beat_cycle + 511 + offsets[round];
+      status_release_at[relocated[round]] = target;
+      while (pages[relocated[round]].fail_cycle == 0)
+        @(posedge clk_core);
+      landed[round] = int'(pages[relocated[round]].fail_cycle - (pages[fourth[round + 1]].first_beat_cycle + 511));
+    end
+    drain("R1 admission", 60000, 1'b1);
+    ok = 1'b1;
+    detail = "";
+    for (int round = 0; round < 6; round++) begin
+      bit round_ok;
+      round_ok = pages[relocated[round]].passes == 1 &&
+                 pages[relocated[round]].release_index == pages[fourth[round + 1]].release_index &&
+                 pages[fifth[round + 1]].release_index == pages[fourth[round + 1]].release_index &&
+                 (pages[relocated[round]].release_slot == 5 || pages[relocated[round]].release_slot == 6);
+      ok = ok && round_ok;
+      detail = {detail, $sformatf(" fail at %0d: P slot %0d, next page slot %0d from %0d;", landed[round],
+                                  pages[relocated[round]].release_slot, pages[fifth[round + 1]].release_slot,
+                                  pages[fifth[round + 1]].first_beat_cycle -
+                                  (pages[fourth[round + 1]].first_beat_cycle + 511))};
+    end
+    case_end("R1_admission_during_pass", ok, detail);
+  endtask
+
+  // R2 and second-review case 2
+
+  task automatic test_review_b();
+    int first;
+    int second;
+    int failing [$];
+    longint apart;
+    logic [31:0] word;
+    int relocations;
+    bit ok;
+
+    start_block(CONTROL_ENABLE | (32'd0 << 4), 64, 3);
+
+    // two fails on channel 5 in blocks 66 and 67, one map word, handshakes one cycle apart
+    case_begin("second_review_2_two_fails_one_map_word");
+    first = make_page(5);
+    second = make_page(5);
+    pages[first].row[16:6] = 11'd66;
+    pages[second].row[16:6] = 11'd67;
+    fail_handle_count[first] = 1;
+    fail_handle_count[second] = 1;
+    status_hold[5] = 1'b1;
+    host_queue.push_back(first);
+    host_queue.push_back(second);
+    for (int index = 0; index < 5; index++)
+      void'(queue_page(index));
+    while (channel_statuses[5].size() < 2)
+      @(posedge clk_core);
+    status_hold[5] = 1'b0;
+    while (pages[second].fail_cycle == 0)
+      @(posedge clk_core);
+    apart = pages[second].fail_cycle - pages[first].fail_cycle;
+    wait_core_cycles(300);
+    firmware_read(map_address(5, 2), word);
+    drain("S2", 30000, 1'b1);
+    case_end("second_review_2_two_fails_one_map_word", apart == 1 && word == 32'h0000_000C,
+             $sformatf("status handshakes %0d cycle apart, map word {5, 2} reads 0x%08h", apart, word));
+
+    // eight fails on channel 3, more than any reissue queue depth, against a channel that stops on refusal
+    case_begin("R2_reissue_queue_overflow");
+    channel_depth[3] = 8;
+    status_hold[3] = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      failing.push_back(queue_page(3));
+      fail_handle_count[failing[index]] = 1;
+    end
+    for (int index = 0; index < 7; index++)
+      void'(queue_page(index == 3 ? 7 : index));
+    while (channel_statuses[3].size() < 8)
+      @(posedge clk_core);
+    relocations = relocated_commands[3];
+    status_hold[3] = 1'b0;
+    drain("R2", 60000, 1'b1);
+    ok = relocated_commands[3] - relocations >= 8;
+    foreach (failing[index])
+      ok = ok && pages[failing[index]].state == PAGE_RELEASED;
+    case_end("R2_reissue_queue_overflow", ok,
+             $sformatf("8 fails back to back, %0d relocated commands, sts3 refused for %0d cycles, %0d passes",
+                       relocated_commands[3] - relocations, status_refused_cycles[3], passes_seen));
+  endtask
+
+  // R4 and second-review case 5
+
+  task automatic test_review_c();
+    int members [$];
+    int doomed;
+    int parity;
+    int lost_parity;
+    longint start;
+    logic [31:0] level;
+    bit ok;
+
+    start_block(CONTROL_ENABLE | (32'd7 << 4), 64, 3);
+
+    // R4, channel 7 fails every program and is the parity channel
+    case_begin("R4_parity_channel_always_fails");
+    fail_all[7] = 1'b1;
+    for (int channel = 0; channel < 6; channel++)
+      members.push_back(queue_page(channel));
+    doomed = queue_page(7);
+    drain("R4", 40000, 1'b1);
+    fail_all[7] = 1'b0;
+    parity = -1;
+    if (pages[members[0]].release_index >= 0 && pages[members[0]].release_index < completion_log.size())
+      parity = completion_log[pages[members[0]].release_index].parity_handle;
+    if (!is_parity(parity))
+      parity = -1;
+    ok = parity >= 0 && pages[doomed].state == PAGE_DROPPED && pages[doomed].commands == 4;
+    if (ok)
+      ok = pages[parity].first_channel == 3'd7 && pages[parity].command_channel == 3'd0 &&
+           pages[parity].commands == 5;
+    case_end("R4_parity_channel_always_fails", ok,
+             $sformatf("parity page programmed %0d times, first on channel %0d, last on channel %0d; the page on channel 7 programmed %0d times and ended in state %0d",
+                       parity >= 0 ? pages[parity].commands : 0, parity >= 0 ? pages[parity].first_channel : 0,
+                       parity >= 0 ? pages[parity].command_channel : 0, pages[doomed].commands, pages[doomed].state));
+
+    // Second-review case 5, the parity page fails on every channel, then PARITY_RESTART
+    case_begin("second_review_5_parity_lost_then_restart");
+    firmware_write(REG_RETRY_LIMIT, 32'd1);
+    firmware_write(REG_CONTROL, CONTROL_ENABLE | (32'd2 << 4));
+    fail_parity_all = 1'b1;
+    members.delete();
+    members.push_back(queue_page(0));
+    members.push_back(queue_page(1));
+    members.push_back(queue_page(3));
+    wait_state(members[2], PAGE_WRITTEN, 8000, "S5");
+    firmware_flush();
+    lost_parity = -1;
+    start = cycle;
+    while (lost_parity < 0 && cycle - start < 30000) begin
+      foreach (pages[handle])
+        if (is_live(handle) && pages[handle].parity && pages[handle].parity_lost)
+          lost_parity = handle;
+      @(posedge clk_core);
+    end
+    if (lost_parity < 0) begin
+      mismatch("S5: no parity page reached the limit on every channel");
+      case_end("second_review_5_parity_lost_then_restart", 1'b0, "parity page never lost");
+      return;
+    end
+    while (!errors_settled() && cycle - start < 40000)
+      @(posedge clk_core);
+    firmware_expect_no_release = 1'b1;
+    wait_core_cycles(2000);
+    firmware_read(REG_QUEUE_LEVEL, level);
+    firmware_expect_no_release = 1'b0;
+    if (level[13:8] != 6'd0 || level[21:16] != 6'd0)
+      mismatch($sformatf("S5: QUEUE_LEVEL 0x%08h while the parity page is lost", level));
+    ok = errors_settled() && pages[lost_parity].commands == 16 && pages[lost_parity].command_channel == 3'd1;
+    fail_parity_all = 1'b0;
+    pages[lost_parity].parity_lost = 1'b0;
+    pages[lost_parity].channels_exhausted = 0;
+    pages[lost_parity].retries = 0;
+    pages[lost_parity].relocation_due = 1'b1;
+    pages[lost_parity].next_channel = 3'd2;
+    firmware_write(REG_PARITY_RESTART, 32'(pages[lost_parity].tag));
+    drain("S5", 30000, 1'b1);
+    ok = ok && pages[lost_parity].state == PAGE_RELEASED && pages[lost_parity].commands == 17 &&
+         pages[lost_parity].command_channel == 3'd2 && pages[members[0]].state == PAGE_RELEASED;
+    case_end("second_review_5_parity_lost_then_restart", ok,
+             $sformatf("PARITY_LOST after %0d programs, restarted on channel %0d", 16,
+                       pages[lost_parity].command_channel));
+  endtask
+
+  // Second-review case 1, a sequence number is reused only after COMPLETION_ACK
+
+  task automatic test_sequence();
+    int handle;
+    int waiting;
+    longint start;
+    logic [31:0] level;
+    logic [31:0] head;
+    bit ok;
+
+    start_block(CONTROL_ENABLE, 64, 3);
+    firmware_write(REG_IRQ_ENABLE, 32'h2);
+    for (int channel = 0; channel < 8; channel++)
+      cmd_ready_percent[channel] = 100;
+    program_min_cycles = 10;
+    program_max_cycles = 20;
+    readback_delay_min = 2;
+    readback_delay_max = 6;
+    readback_gap_percent = 0;
+    par_ready_percent = 100;
+    firmware_hold_ack = 1'b1;
+    case_begin("second_review_1_sequence_held_until_ack");
+
+    // 32 stripes of one page each take every sequence number
+    for (int index = 0; index < 32; index++) begin
+      handle = queue_page(index % 8);
+      wait_state(handle, PAGE_WRITTEN, 20000, "S1");
+      firmware_flush();
+    end
+    start = cycle;
+    level = 32'h0;
+    while (level[13:8] < 6'd32 && cycle - start < 40000) begin
+      wait_core_cycles(500);
+      firmware_read(REG_QUEUE_LEVEL, level);
+    end
+    firmware_read(REG_COMPLETION, head);
+
+    // the 33rd page must wait for the acknowledgement of stripe 0
+    waiting = queue_page(0);
+    wait_state(waiting, PAGE_SENT, 4000, "S1");
+    wait_core_cycles(2000);
+    ok = level[13:8] == 6'd32 && head[31] && head[4:0] == 5'd0 && pages[waiting].first_beat_cycle == 0;
+    firmware_hold_ack = 1'b0;
+    firmware_write(REG_IRQ_ENABLE, 32'h3);
+    wait_state(waiting, PAGE_WRITTEN, 20000, "S1");
+    firmware_flush();
+    drain("S1", 30000, 1'b1);
+    ok = ok && completion_log.size() == 33;
+    if (ok) begin
+      for (int index = 0; index < 33; index++)
+        ok = ok && completion_log[index].sequence_number == index % 32;
+      ok = ok && pages[waiting].first_beat_cycle > completion_log[0].ack_cycle;
+    end
+    case_end("second_review_1_sequence_held_until_ack", ok,
+             $sformatf("completion queue level %0d with acknowledgements held, page 33 admitted %0d cycles after the first one",
+                       level[13:8], completion_log.size() > 0 ?
+                       pages[waiting].first_beat_cycle - completion_log[0].ack_cycle : 0));
+  endtask
