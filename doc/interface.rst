@@ -45,8 +45,8 @@ clocks.
 Core reset alone
    Every page, stripe, queue, counter and register of the core is lost, and the
    registers return to their reset values. While ``rst_core_n`` is low and for
-   two ``clk_core`` cycles after it rises, every south-edge output valid and
-   ready is low. The blocks on the other side of the south ports (the channel
+   two ``clk_core`` cycles after it rises (the cycle in which it rises counts
+   as the first), every south-edge output valid and ready is low. The blocks on the other side of the south ports (the channel
    data-path block, the host write source and the AXI4 buffer) share
    ``rst_core_n``, so no status, read-back beat, host beat or R beat of a
    transfer started before the reset arrives after it. After the reset the
@@ -213,7 +213,7 @@ Program command
 
 Program status
    ``sts<c>_ready`` is high except while the channel's two-entry status buffer
-   is full, which it can only be for a few cycles. A status whose tag has no
+   is full, which it can only be for at most 32 cycles in a row. A status whose tag has no
    command issued on that channel is reported as ``UNEXPECTED_STATUS`` and
    dropped. A pass status sends the page to read check. A fail status starts a
    relocation.
@@ -291,7 +291,10 @@ Parity page
    handle, and starts programming only after it has stored the ``par_last``
    beat. The parity page then returns a status and a read-back like any data
    page, is read-checked against the buffer by its handle, and needs no pass.
-   After the stream the accumulator is cleared, which takes 512 cycles.
+   After the stream the accumulator is cleared, which takes 512 cycles. A
+   closed stripe whose members have all moved out or been removed still
+   programs its parity page, which is all zeros, and completes with member
+   mask 0.
 
 Parity failures
    A failed parity page is relocated on its channel until its retry count
@@ -347,9 +350,10 @@ Where requests meet
    * - A relocation needing a pass while a host page is in progress
      - The pass runs after the host page's last data beat and before the next
        host page's data beats.
-   * - A host page admitted after a pass has reserved a slot in the same stripe
-     - The host page takes the following slot. If that is the seventh, the
-       stripe closes and the pass still runs into it.
+   * - A relocation whose reservation takes the open stripe's seventh slot
+     - The stripe closes, and the pass still runs into it. Host pages are not
+       admitted while a pass is queued, so no host page takes a slot between
+       a reservation and its pass.
    * - A flush after a pass has reserved a slot in the open stripe
      - The stripe closes and the pass still runs into it.
    * - A pass and read check on AXI4

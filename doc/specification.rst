@@ -75,14 +75,19 @@ Host ingress
 ~~~~~~~~~~~~
 
 States IDLE, DESC, DATA and DISCARD. In IDLE ``wr_ready`` is high while
-``enable`` is set and no error report is held. A taken beat is a descriptor. If
+``enable`` is set and no error report is held, every other cycle, because a
+beat is decoded in the cycle after it is taken. A taken beat is a descriptor.
+The beat right after a page's last data beat is taken whatever ``enable`` says,
+since ``wr_ready`` is a register that is still high from DATA, and admission
+then waits for the tracker's own check of ``enable``. If
 it carries ``wr_last`` it is reported as ``DESCRIPTOR_LAST`` (info = handle) and
 dropped. Otherwise the unit moves to DESC with ``wr_ready`` low and raises
 ``adm_valid`` with the channel, handle and row until ``adm_grant``, which comes
 with ``adm_tag`` and ``adm_acc``. In DATA ``wr_ready`` is high and every taken
 beat b is sent to the parity engine in the next cycle on ``hb_*`` (address b,
 accumulator ``adm_acc``). ``host_busy`` is high from the grant to the cycle
-after the last data beat.
+after the last data beat. ``page_done``, ``page_late`` and ``page_early`` are
+registered pulses one cycle after the last beat appears on ``hb_*``.
 
 * Beat 511 with ``wr_last``: ``page_done`` with the tag, back to IDLE.
 * Beat 511 without ``wr_last``: ``page_done`` and ``page_late``,
@@ -96,7 +101,8 @@ AXI4 reader
 
 One AR output register. A read-check request (``rc_ar_*``, ID 0, length 16) is
 taken only while ``pass_hold`` is low. A pass request (``ps_ar_*``, ID 1) is
-taken at any time. ``rc_busy`` is high while a read-check request sits in the AR
+taken whenever the AR register is empty, so requests leave at most every other
+cycle. ``rc_busy`` is high while a read-check request sits in the AR
 register or a read-check burst has not returned its last beat. The R channel is
 registered at the port: ``axi_rready`` is a register that is high whenever the
 unit is out of reset, and in the cycle after each R handshake ``rc_r_valid`` or
@@ -108,8 +114,10 @@ Read check
 
 A read-back page starts with its first beat. The unit holds ``rb_ready`` low on
 the first beat until it has registered the tag, put it on ``lk_tag`` and
-registered ``lk_ok`` and ``lk_handle`` from the tracker. If ``lk_ok`` is low the
-page is reported as ``UNEXPECTED_READBACK`` and its beats are taken and dropped
+registered ``lk_ok`` and ``lk_handle`` from the tracker. A read-back can
+reach the block a few cycles before the tracker has handled its pass status,
+so a failed lookup is retried for 127 cycles before the page is reported as
+``UNEXPECTED_READBACK`` and its beats are taken and dropped
 up to ``rb_last``. Otherwise the unit issues 16-beat reads (ID 0) of the handle's
 512 beats in order, each only when the 32-word reference FIFO has room for the
 whole burst, counting beats already requested, and only while ``pass_hold`` is
@@ -123,7 +131,11 @@ page the result goes to the tracker on ``res_valid``, ``res_tag`` and
 to come for it are dropped as they arrive. A missing ``rb_last`` on beat 511
 ends the page by count and the stream is dropped up to the next ``rb_last``.
 Both are reported as ``READBACK_FRAME``. A beat with ``r_err`` is reported as
-``AXI_ERROR`` once for the page.
+``AXI_ERROR`` once for the page, ahead of a ``READBACK_FRAME`` for the same
+page. An error on a reference word that arrives after an early ``rb_last`` is
+dropped with the word. The 32:1 FIFO read is built from the kit's four-input
+mux (``pvr_mux4``), which synthesis otherwise maps to about four times as
+many cells.
 
 Parity engine and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,14 +164,16 @@ last beat's accumulator write. ``pass_err`` is high with ``pass_done`` if any
 beat of the pass had ``r_err``.
 
 Drain. On ``drain_start`` the engine reads ``drain_acc`` from address 0 to 511
-into an eight-word output FIFO, issuing a read only when the FIFO has room for
-it counting reads in flight, and streams the FIFO on ``par_*`` with
+into an eight-word output FIFO ahead of the ``par_*`` output register,
+issuing a read only when the FIFO has room for it counting reads in flight
+(the first beat is valid six cycles after ``drain_start``), and streams the FIFO on ``par_*`` with
 ``par_tag`` = ``drain_tag`` and ``par_last`` on beat 511. ``drain_done`` pulses
 after the ``par_last`` handshake. One return bus serves the three
 accumulators, since only one drains at a time.
 
-Clear. ``clear_start[a]`` makes accumulator a write zero to all 512 addresses
-through port B, one a cycle, and ``clear_done[a]`` pulses after the last one.
+Clear. ``clear_start[a]`` in cycle s makes accumulator a write zero to all 512
+addresses through port B, one a cycle from s + 2, and ``clear_done[a]`` pulses
+in the cycle of the last write, s + 513, as ``pass_done`` does.
 Clears of different accumulators may overlap each other and any other
 operation on the other accumulators.
 
@@ -175,7 +189,8 @@ When it is empty or its command is being taken, it loads the head of the
 reissue queue if that entry is eligible, otherwise the new-command slot if
 full. ``iss_valid`` and ``iss_tag`` pulse in the cycle after each command
 handshake. ``nc_write`` fills the new-command slot (``nc_empty`` low until its
-command moves to the output register). ``rq_write`` appends ``rq_data`` to the
+command moves to the output register; a new command is valid two cycles after
+``nc_write``). ``rq_write`` appends ``rq_data`` to the
 reissue queue (``DEPTH`` entries), eligible at once when ``rq_eligible`` is set.
 When the queue is empty, the entry is eligible and the output register is
 empty or being taken, the entry goes straight into the output register, so
@@ -205,10 +220,17 @@ bit block[4:0]) through the macro's bit mask, in the next cycle, ahead of every
 other use of the port. Firmware reads and writes (``fw_sel`` 0, whole words)
 come next, and spare checks last.
 
-Member table. ``mt_valid`` pushes a write into a four-entry queue
-(``mt_ready`` low when full), written when the port is free, ahead of firmware
-reads (``fw_sel`` 1). ``fw_ack`` pulses with ``fw_rdata`` when a firmware access
-is done.
+Member table. ``mt_valid`` writes the row in the next cycle, ahead of firmware
+reads (``fw_sel`` 1), so ``mt_ready`` is always high. ``fw_req`` is held high
+until ``fw_ack``, which pulses with ``fw_rdata`` when the access is done, and
+falls in the cycle after. Firmware writes to the member table are ignored.
+
+A spare check decides three cycles after its map read (the read, the capture
+flop, the decision). A spare moves up to current block as soon as the current
+block is used up or marked bad, so ``FREE_LEVEL`` shows a spare only while the
+current block still has pages. Only ``mark_*`` writes drop a spare or a current
+block. A firmware map write does not, so firmware writes the map while the free
+lists are empty, which is its use at start-up.
 
 Page tracker
 ~~~~~~~~~~~~
@@ -241,8 +263,13 @@ moves the entry to QUEUED. ``page_early`` queues a removal pass of
 ``page_early_beats`` beats (entry REMOVE) and frees the slot's reservation.
 
 Event pipeline. The events are channel statuses (``st_valid``), the read-check
-result (``res_valid``), and parked entries that can now move. A round-robin
-arbiter picks one a cycle in cycle 1 and reads its entry into a stage register.
+result (``res_valid``), and the tracker's own work: admission, page done, early
+``wr_last``, parity page creation, pass start and done, parked relocations,
+parity restart and completion steps. A round-robin arbiter picks one a cycle in
+cycle 1 and reads its entry into a stage register. The grants are registered,
+so one source is granted at most every other cycle, and the tracker's own work
+takes at most one slot in four. Admission takes five to six cycles from
+``adm_valid``.
 In cycle 2 the decision is made and registered: a pass status moves ISSUED to
 CHECK; a status for an entry that is not ISSUED on that channel is reported as
 ``UNEXPECTED_STATUS``; a read-check pass moves CHECK to VERIFIED; a failure
@@ -257,10 +284,21 @@ table row are formed and registered. In cycle 4 ``rq_write`` appends the
 command (eligible unless it needs a pass) and ``mt_valid`` writes the row. So a
 fail status taken in cycle 0 is valid on the command port in cycle 5.
 
+The retry count goes up at the failure decision, parked or not, and the limit
+test is count at or above ``RETRY_LIMIT``, so lowering the limit takes effect
+at once. A parity page moving to the next channel starts at count 0. A flush
+does not count a page that waits for its removal pass as a member. A closed
+stripe whose pages have all moved out or been removed still produces an
+all-zero parity page and completes with member mask 0. Member-table rows of
+moved or removed pages keep bit 31 set, so firmware reads the member mask.
+``PARITY_RESTART`` for a tag that is not a lost parity page is ignored.
+
 Passes. A queue of up to 32 pass requests (tag, out accumulator, in
 accumulator, beats) in relocation order. While the queue is not empty
-``pass_hold`` is high. The head starts (``pass_start``) once ``host_busy`` is
-low, no admission is being granted, and ``rc_busy`` is low. On ``pass_done``
+``pass_hold`` is high. The head starts (``pass_start``) once ``pass_hold`` has
+been high for three cycles, no admission was granted in the last five cycles,
+``host_busy`` is low and ``rc_busy`` is low. The waits cover the lag of
+``rc_busy`` and ``host_busy`` behind the requests that they track. On ``pass_done``
 the entry's reissue queue entry is marked eligible (``rq_mark``), or a REMOVE
 entry is freed.
 
@@ -269,7 +307,10 @@ VERIFIED and no pass queued or running on it becomes the parity candidate when
 no accumulator is DRAINING. With a FREE entry, ``ph_valid``, the parity
 channel's new-command slot empty and ``loc_avail`` for it, the tracker takes the
 entry (kind parity, slot 7), pops the handle (``ph_pop``), takes the location,
-writes the member table row and puts the parity command in the slot. When
+writes the member table row and puts the parity command in the slot. At most
+one parity page waits for its command to issue at a time. An admitted host page
+reserves its channel's slot until its page done, and the parity page wins the
+slot only when both want it in the same cycle. When
 ``iss_valid`` shows that command taken, ``drain_start`` runs and the
 accumulator is DRAINING; on ``drain_done`` it is CLEARING and on ``clear_done``
 FREE.
@@ -285,7 +326,10 @@ each read-check failure.
 Registers and bridge
 ~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave registers the address phase, and for a valid word access
+The AHB-Lite slave registers the address phase (its capture and
+``ahb_hreadyout`` decision use ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+straight from the port, since ``ahb_hreadyout`` must be low in the first data
+phase cycle), and for a valid word access
 raises ``h_req`` (a pulse) with ``h_write``, ``h_addr`` (word address) and,
 for a write, ``h_wdata`` from the data phase. It holds ``ahb_hreadyout`` low
 until ``h_done``, then returns ``h_rdata`` or the ERROR response on ``h_err``.
@@ -298,12 +342,18 @@ The bridge turns ``h_req`` into a toggle, synchronized into ``clk_core`` by
 which the ``hclk`` half holds stable while the request is outstanding. The
 register file answers with ``c_ack`` (any number of cycles later) and
 ``c_rdata``, and the acknowledge toggle goes back through ``pvr_sync``. The
-``hclk`` half is reset by ``hrst_n`` or by the core reset synchronized into
-``hclk``, and then ends an outstanding request with ``h_err``. The core half is
-reset by the core reset or by ``hresetn`` synchronized into ``clk_core``.
+``hclk`` half is held clear while ``hrst_n`` is low or while a registered copy
+of the core reset synchronized into ``hclk`` is low, and then ends an
+outstanding request with ``h_err``. The core half is held clear while the core
+reset, or a registered copy of ``hresetn`` synchronized into ``clk_core``, is
+low. A direct asynchronous clear by the other domain's reset could glitch the
+done or request pulse, which the registered copies avoid. After ``hresetn``
+alone, the answer to an access under way is dropped, and the next request
+waits until the register file has finished the old one.
 
 The register file decodes the word address, answers plain registers in one
 cycle, and passes ``MEMBER_TABLE`` and ``BAD_BLOCK_MAP`` accesses to the
 relocation unit over ``fw_*``. It holds the parity handle pool (4), the
 completion queue (32), the release queue (32), the error queue (16) and the
-counters, and drives ``irq_level``.
+counters (32 bits, wrapping), and drives ``irq_level``. A plain register access
+takes eight to nine ``hclk`` cycles of data phase and an ERROR three.

@@ -388,30 +388,30 @@ module pvr_read_check (
   endgenerate
 
   // FIFO read
-  // The 32:1 read is built from the kit's four-input mux because synthesis
+  // The 32:1 read is built from the kit's four-input mux, since synthesis
   // maps the same mux written as logic to about four times as many cells.
   generate
     for (i = 0; i < 64; i = i + 1) begin : g_bit
       for (j = 0; j < 8; j = j + 1) begin : g_quarter
-        sg13g2_mux4_1 u_mux (
-          .X   (quarter_words[8*i+j]),
-          .A0  (fifo_words[64*(4*j) + i]),
-          .A1  (fifo_words[64*(4*j+1) + i]),
-          .A2  (fifo_words[64*(4*j+2) + i]),
-          .A3  (fifo_words[64*(4*j+3) + i]),
-          .S0  (read_ptr[0]),
-          .S1  (read_ptr[1])
+        pvr_mux4 u_mux (
+          .a0  (fifo_words[64*(4*j) + i]),
+          .a1  (fifo_words[64*(4*j+1) + i]),
+          .a2  (fifo_words[64*(4*j+2) + i]),
+          .a3  (fifo_words[64*(4*j+3) + i]),
+          .s0  (read_ptr[0]),
+          .s1  (read_ptr[1]),
+          .x   (quarter_words[8*i+j])
         );
       end
       for (j = 0; j < 2; j = j + 1) begin : g_half
-        sg13g2_mux4_1 u_mux (
-          .X   (half_words[2*i+j]),
-          .A0  (quarter_words[8*i+4*j]),
-          .A1  (quarter_words[8*i+4*j+1]),
-          .A2  (quarter_words[8*i+4*j+2]),
-          .A3  (quarter_words[8*i+4*j+3]),
-          .S0  (read_ptr[2]),
-          .S1  (read_ptr[3])
+        pvr_mux4 u_mux (
+          .a0  (quarter_words[8*i+4*j]),
+          .a1  (quarter_words[8*i+4*j+1]),
+          .a2  (quarter_words[8*i+4*j+2]),
+          .a3  (quarter_words[8*i+4*j+3]),
+          .s0  (read_ptr[2]),
+          .s1  (read_ptr[3]),
+          .x   (half_words[2*i+j])
         );
       end
       assign fifo_head[i] = read_ptr[4] ? half_words[2*i+1] : half_words[2*i];
