@@ -221,7 +221,9 @@ Program status
 Read check
    After a pass status, the channel data-path block returns the page on the
    read-back stream: 512 beats with the page's tag on every beat and ``rb_last``
-   on beat 511. Pages follow one another and do not interleave. The block reads
+   on beat 511. Pages follow one another and do not interleave. A read-back
+   may start before the block has handled its pass status, and ``rb_ready``
+   then stays low on its first beat until it has. The block reads
    the page's buffer data over AXI4 with ID 0 in 16-beat bursts, XORs each
    read-back beat with its buffer beat and counts the bits that differ. A count
    at or below ``READ_THRESHOLD`` marks the page verified. A higher count starts
@@ -247,10 +249,10 @@ Relocation
 
 Retry limit
    Every relocation adds one to the page's retry count. A data page that fails
-   with a retry count equal to ``RETRY_LIMIT`` is not relocated. It is reported
-   as ``RETRY_LIMIT`` with its handle, its data is XORed out of its stripe by a
-   page pass that reads the buffer, and its tracker entry is freed. Firmware then
-   owns the handle. The failed block is still marked bad.
+   with a retry count equal to ``RETRY_LIMIT`` is not relocated. Its data is
+   XORed out of its stripe by a page pass that reads the buffer, its tracker
+   entry is freed, and then it is reported as ``RETRY_LIMIT`` with its handle,
+   so that firmware reuses the handle only after the pass has read it. The failed block is still marked bad.
 
 Page pass
    A pass reads the page's 512 beats from the buffer with AXI4 ID 1, as two
@@ -315,8 +317,8 @@ Completion
 Host framing errors
    An early ``wr_last``, on data beat k below 511, ends the page. Beats 0 to k
    are XORed back out of its stripe by a pass that reads k + 1 beats of the
-   page's handle, its slot stays empty, its tracker entry is freed and it is
-   reported as ``FRAME_EARLY``. The next beat is decoded as a descriptor. A
+   page's handle, its slot stays empty, its tracker entry is freed, and then it
+   is reported as ``FRAME_EARLY``, for the same reason. The next beat is decoded as a descriptor. A
    missing ``wr_last`` on data beat 511 is reported as ``FRAME_LATE``. The page
    is programmed as usual, and the stream is dropped up to and including the
    next beat with ``wr_last``. A descriptor beat with ``wr_last`` set is dropped
@@ -330,7 +332,9 @@ Allocators
    ``BAD_SPARE``. A location is the next unused page (0 to 63) of the current
    block. When the current block has no page left, or it is marked bad, the
    spare becomes the current block. A spare that is marked bad is dropped and
-   the next free block is checked. The bad-block map's contents are undefined
+   the next free block is checked. A relocated command whose new block is
+   marked bad after it was allocated is still issued, and fails like any
+   other. The bad-block map's contents are undefined
    after power-up, so firmware clears it before it fills the free lists.
 
 Where requests meet
@@ -584,5 +588,7 @@ over its run.
    From the cycle of a fail status handshake to the first cycle in which the
    relocated command is valid on the command port, for a page that needs no
    pass, on a channel with an empty reissue queue and an idle command port, and
-   with no other relocation under way. At most 7. This includes one cycle from
-   the queue write to the port.
+   with no other relocation, status or read-check result under way, and with
+   a location ready on the channel (pages left in a current block other than
+   the failed one, or a checked spare). At most 7. This includes one cycle
+   from the queue write to the port.

@@ -1,0 +1,30 @@
+# Monohull-PVR build: bench, model checking, physical flow and sign-off
+
+SIGNOFF_CONFIG = signoff/monohull_pvr.toml
+JOBS          ?= 8
+
+.PHONY: all ci bench mutants coverage early model model-test signoff
+
+all: ci
+
+include flow/flow.mk
+include model/model.mk
+
+# CI: lock, design, bench and mutants, the flow through global placement,
+# the early sign-off run on the placed database and the floorplan check
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci_function
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/3_3_place.odb
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/3_3_place.odb
