@@ -26,8 +26,8 @@ First review
      - The page reserves the open stripe's next slot at relocation, the slot
        counts toward the seven, and the pass runs into that stripe even if it
        has closed since. Accumulators are cleared after their drain.
-     - bench ``test=review``, cases R1 admission and R1 flush, with the
-       parity check of both stripes
+     - bench ``test=review_r1``, cases ``R1_admission_during_pass`` and
+       ``R1_flush_during_pass``, with the parity check of both stripes
    * - R2
      - A full reissue queue holds status intake, the channel holds its command
        port, and both wait for good.
@@ -35,8 +35,8 @@ First review
      - Every status and read-check result is taken. A relocation that finds its
        queue full is parked in its tracker entry and relocated when an entry
        frees.
-     - bench ``test=review``, case R2 (seven fails on one channel, more than the
-       queue holds)
+     - bench ``test=review_b``, case ``R2_reissue_queue_overflow`` (eight
+       fails on one channel, more than any queue depth holds)
    * - R3
      - After a core reset alone, stale statuses or half-sent pages arrive and
        are taken for new ones.
@@ -44,7 +44,8 @@ First review
      - The channel data-path block, the host source and the buffer share
        ``rst_core_n``. The integration notes say so, and the bench's models
        reset with it.
-     - bench reset runs
+     - bench ``test=reset_core`` (``R3_core_reset_alone``), ``test=reset_random``
+       and ``test=reset_sweep``
    * - R4
      - A parity page that keeps failing holds its stripe and, after three
        stripes, the whole block.
@@ -53,13 +54,13 @@ First review
        pass. At the retry limit it moves to the next channel, and after all
        eight it is reported as parity lost and waits for firmware (second
        review, case 5).
-     - bench ``test=review``, case R4
+     - bench ``test=review_c``, case ``R4_parity_channel_always_fails``
    * - R5
      - An early ``wr_last`` leaves part of a page in the open stripe's parity.
      - critical
      - A removal pass XORs beats 0 to k of the page back out before its slot is
        given up.
-     - bench ``test=review``, case R5
+     - bench ``test=review_a``, case ``R5_early_and_late_wr_last``
    * - R6
      - Every fourth Metal1 rail lies on a reserved Metal5 track, and a straight
        via stack to it puts vias on that track.
@@ -74,8 +75,8 @@ First review
      - Each channel keeps a spare block checked against the map in idle map
        cycles. The fail path needs no map read, and the mark-bad write uses the
        bit mask.
-     - bench ``test=review``, case R7, and ``fail_requeue_cycles`` in the
-       workload
+     - bench ``test=workload``, case ``R7_bad_free_list_head``, and
+       ``fail_requeue_cycles``
    * - R8
      - A pass waits behind a host page or behind read-check bursts for hundreds
        of cycles.
@@ -83,20 +84,20 @@ First review
      - A pass goes at the next host page boundary with ``wr_ready`` held low,
        and issues its reads only with no read-check burst outstanding.
        Read-check bursts are 16 beats and are issued only with room for them.
-     - ``page_pass_cycles`` in ``test=workload``, with fails in mid host page
-       and in mid read check
+     - ``page_pass_cycles`` in ``test=workload``, case
+       ``R8_pass_against_host_and_read_check``
    * - R9
      - One return bus made ``rb_ready`` wait on ``par_ready``.
      - major
      - The parity page is read-checked from its buffer copy over AXI4, so the
        drain has the return bus to itself.
-     - bench ``test=review``, case R9
+     - bench ``test=review_a``, case ``R9_readback_during_parity_stall``
    * - R10
      - A flush of an empty open stripe programs stale parity.
      - minor
      - A flush of an open stripe with no member does nothing, and accumulators
        are cleared after reset and after each drain.
-     - bench ``test=review``, case R10
+     - bench ``test=review_a``, case ``R10_flush_empty_stripe``
    * - R11
      - The floorplan figures understated the height of the rows and the
        distance from a channel's status register to the tracker.
@@ -125,13 +126,15 @@ Second review
      - A stripe opens only on a sequence number whose last stripe has
        completed and whose completion record firmware has acknowledged.
        ``COMPLETION`` only shows the head, and ``COMPLETION_ACK`` removes it.
-     - bench ``test=review``, case S1
+     - bench ``test=sequence``, case
+       ``second_review_1_sequence_held_until_ack``
    * - 2
      - Two fails in blocks of one map word, a cycle apart, each write back the
        word they read, so one mark is lost.
      - critical
      - Mark-bad writes use the macro's bit mask and need no read.
-     - bench ``test=review``, case S2
+     - bench ``test=review_b``, case
+       ``second_review_2_two_fails_one_map_word``
    * - 3
      - Issuing the parity command after the drain hangs a data-path block that
        waits for the command, and issuing it first lets a block program before
@@ -139,14 +142,16 @@ Second review
      - major
      - The drain starts only after the parity command is taken, and the
        data-path block programs only after it has stored ``par_last``.
-     - bench ``test=review``, case S3
+     - bench ``test=review_a``, case
+       ``second_review_3_parity_stream_after_command``
    * - 4
      - After an early ``wr_last`` the ingress drops the next, correct page up
        to its ``wr_last``.
      - critical
      - Only a missing ``wr_last`` on beat 511 starts the discard. After an
        early one, the next beat is a descriptor.
-     - bench ``test=review``, case S4
+     - bench ``test=review_a``, case
+       ``second_review_4_page_after_early_wr_last``
    * - 5
      - A stripe whose parity page is lost on every channel still releases its
        handles, against the requirement that handles are released only after
@@ -154,7 +159,8 @@ Second review
      - critical
      - The stripe keeps its entries and handles, the loss is reported, and
        ``PARITY_RESTART`` relocates the parity page again.
-     - bench ``test=review``, case S5
+     - bench ``test=review_c``, case
+       ``second_review_5_parity_lost_then_restart``
    * - 6
      - A double-width clock trunk beside a reserved Metal5 track leaves too
        little room for a minimum wire that the chip routes on that track.

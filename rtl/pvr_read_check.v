@@ -292,9 +292,10 @@ module pvr_read_check (
         beat <= beat + {8'd0, compare};
       end
 
+      // an early rb_last fails the page, a missing one leaves it to its count
       if (lookup_pass) begin
         frame_fault <= 1'b0;
-      end else if (end_early | end_late) begin
+      end else if (end_early) begin
         frame_fault <= 1'b1;
       end
 

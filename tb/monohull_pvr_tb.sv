@@ -176,11 +176,15 @@ module monohull_pvr_tb;
 
   task automatic finish_run();
     bit all_passed;
+    bit counters_ok;
     string failed;
     check_locations();
     if (!pages_settled()) begin
       mismatch("pages or expected errors still open at the end of the run");
       print_open_pages();
+    end else begin
+      firmware_quiesce();
+      check_counters("end of run", counters_ok);
     end
     all_passed = case_order.size() > 0;
     failed = "";
@@ -217,6 +221,7 @@ module monohull_pvr_tb;
       "review_b": seed = 83;
       "review_c": seed = 97;
       "sequence": seed = 101;
+      "firmware": seed = 113;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -267,6 +272,7 @@ module monohull_pvr_tb;
       "review_b": test_review_b();
       "review_c": test_review_c();
       "sequence": test_sequence();
+      "firmware": test_firmware();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -10,6 +10,8 @@
   real ahb_complete_time = 0.0;
   bit ahb_error_first = 1'b0;
   real ahb_rise_time = 0.0;
+  longint ahb_rise_hclk_cycle = -8;
+  longint ahb_complete_hclk_cycle = 0;
 
   always @(posedge hclk)
     hclk_cycle <= hclk_cycle + 1;
@@ -21,8 +23,10 @@
     ahb_htrans <= 2'b00;
   end
 
-  always @(posedge hresetn)
+  always @(posedge hresetn) begin
     ahb_rise_time = $realtime;
+    ahb_rise_hclk_cycle = hclk_cycle;
+  end
 
   // ERROR takes two cycles, and irq is low while hresetn is low.
   always @(posedge hclk) begin
@@ -54,7 +58,13 @@
     epoch = ahb_epoch;
     read_value = 32'h0;
     ahb_complete_time = 1.0e12;
-    if (!hresetn) begin
+
+    // The master leaves reset through a synchronizer like the block's own, so its first transfer starts at
+    // the second hclk edge after hresetn rises. We are at an edge here, where hclk_cycle still holds the
+    // count from before it.
+    while (hresetn && hclk_cycle - ahb_rise_hclk_cycle < 1)
+      @(posedge hclk);
+    if (!hresetn || ahb_epoch != epoch) begin
       result = AHB_ABORTED;
       return;
     end
@@ -100,6 +110,7 @@
       end
     end
     ahb_complete_time = $realtime;
+    ahb_complete_hclk_cycle = hclk_cycle;
     read_value = ahb_hrdata;
     result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
   endtask
@@ -133,6 +144,7 @@
   bit map_word_cleared [int];
   int bad_head_channel = -1;
   int bad_head_block = 1023;
+  int free_list_skip_channel = -1;
   int members_scratch [$];
   longint hclk_cycle_last_service = 0;
 
@@ -236,7 +248,7 @@
       firmware_write(REG_FREE_BLOCK, {13'h0, 3'(bad_head_channel), 5'h0, 11'(bad_head_block)});
     end
     for (int channel = 0; channel < 8; channel++)
-      for (int entry = (channel == bad_head_channel) ? 1 : 0; entry < 4; entry++)
+      for (int entry = (channel == bad_head_channel) ? 1 : 0; entry < 4 && channel != free_list_skip_channel; entry++)
         push_free_block(channel);
     for (int entry = 0; entry < 4; entry++)
       push_parity_handle();
@@ -312,7 +324,6 @@
     int differences;
     int slots [$];
     logic [31:0] rows [8];
-    completion_record_t entry;
     sequence_number = int'(record[4:0]);
     mask = int'(record[22:16]);
     if (firmware_expect_no_release)
@@ -363,13 +374,19 @@
                            sequence_number, parity_handle, members_scratch.size(), differences));
     end
     firmware_write(REG_COMPLETION_ACK, 32'h1);
+    log_completion(sequence_number, mask, parity_handle, slots);
+  endtask
 
+  // Members in members_scratch, with their slots, and the parity handle are released.
+  function automatic void log_completion(int sequence_number, int mask, int parity_handle, int slots [$]);
+    completion_record_t entry;
     entry.sequence_number = sequence_number;
     entry.mask = mask;
     entry.parity_handle = parity_handle;
     entry.first_handle = members_scratch.size() > 0 ? members_scratch[0] : -1;
     entry.members = members_scratch.size();
     entry.ack_cycle = cycle;
+    tally_completed++;
     foreach (members_scratch[index]) begin
       pages[members_scratch[index]].state = PAGE_RELEASED;
       pages[members_scratch[index]].release_index = completion_log.size();
@@ -383,7 +400,7 @@
       pages[parity_handle].release_slot = 7;
     end
     completion_log.push_back(entry);
-  endtask
+  endfunction
 
   task automatic service_errors();
     logic [31:0] value;
@@ -410,7 +427,7 @@
     int entries;
     firmware_read(REG_FREE_LEVEL, level);
     for (int channel = 0; channel < 8; channel++) begin
-      entries = int'(level[channel * 3 +: 3]);
+      entries = channel == free_list_skip_channel ? 4 : int'(level[channel * 3 +: 3]);
       while (entries < 4) begin
         push_free_block(channel);
         entries++;
@@ -456,6 +473,48 @@
       end
     end
   end
+
+  // The four counters against what the bench saw since the last core reset
+  task automatic check_counters(string label, output bit ok);
+    logic [31:0] verified;
+    logic [31:0] relocations;
+    logic [31:0] read_fails;
+    logic [31:0] completed;
+    firmware_read(REG_PAGES_VERIFIED, verified);
+    firmware_read(REG_RELOCATIONS, relocations);
+    firmware_read(REG_READ_FAILS, read_fails);
+    firmware_read(REG_STRIPES_COMPLETED, completed);
+    ok = verified == 32'(tally_verified) && relocations == 32'(tally_relocations) &&
+         read_fails == 32'(tally_read_fails) && completed == 32'(tally_completed);
+    if (!ok)
+      mismatch($sformatf("%s: counters verified %0d relocations %0d read fails %0d stripes %0d, expected %0d %0d %0d %0d",
+                         label, verified, relocations, read_fails, completed, tally_verified, tally_relocations,
+                         tally_read_fails, tally_completed));
+    else
+      note($sformatf("%s: counters verified %0d relocations %0d read fails %0d stripes %0d", label, verified,
+                     relocations, read_fails, completed));
+  endtask
+
+  // irq reaches its level within eight hclk cycles and then holds it, while nothing else changes
+  task automatic expect_irq(bit level, string label);
+    int waited;
+    waited = 0;
+    while (irq != level && waited < 8) begin
+      @(posedge hclk);
+      waited++;
+    end
+    if (irq != level) begin
+      mismatch($sformatf("%s: irq still %0d eight hclk cycles later", label, irq));
+      return;
+    end
+    repeat (16) begin
+      @(posedge hclk);
+      if (irq != level) begin
+        mismatch($sformatf("%s: irq went back to %0d", label, irq));
+        return;
+      end
+    end
+  endtask
 
   task automatic firmware_quiesce();
     firmware_enabled = 1'b0;

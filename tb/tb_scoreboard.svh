@@ -106,6 +106,15 @@
   int parity_commands = 0;
   int parity_streams = 0;
 
+  // what PAGES_VERIFIED, RELOCATIONS, READ_FAILS and STRIPES_COMPLETED must count since the last core reset
+  int tally_verified = 0;
+  int tally_relocations = 0;
+  int tally_read_fails = 0;
+  int tally_completed = 0;
+
+  // entries with the overflow bit that the error queue still owes us
+  int error_overflow_due = 0;
+
   function automatic int fresh_handle();
     handle_counter++;
     return (handle_counter * 40503 + 4660) & 32'hFFFF;
@@ -195,6 +204,11 @@
     shadow_control = 32'h0;
     shadow_threshold = 64;
     shadow_retry_limit = 3;
+    tally_verified = 0;
+    tally_relocations = 0;
+    tally_read_fails = 0;
+    tally_completed = 0;
+    error_overflow_due = 0;
   endfunction
 
   // A location from a channel's allocator has bits 23 to 17 at zero, lies in a pushed good block and is never reused.
@@ -376,6 +390,7 @@
                            pages[handle].next_channel));
       check_allocated_row(channel, row, handle);
       pages[handle].relocation_due = 1'b0;
+      tally_relocations++;
     end
     pages[handle].commands++;
     pages[handle].command_channel = 3'(channel);
@@ -396,16 +411,19 @@
       pages[handle].awaiting_readback = 1'b1;
   endfunction
 
-  // Last read-back beat of a page taken
-  function automatic void on_readback_done(int handle, int channel, int flips);
+  // Last read-back beat of a page taken, or beat 511 of one without rb_last
+  function automatic void on_readback_done(int handle, int channel, int flips, bit frame_fault);
     if (!is_live(handle))
       return;
     pages[handle].awaiting_readback = 1'b0;
     pages[handle].readback_done_cycle = cycle;
-    if (flips > shadow_threshold)
+    if (flips > shadow_threshold || frame_fault) begin
+      tally_read_fails++;
       on_failure(handle, channel, 1'b0, 1'b0);
-    else
+    end else begin
+      tally_verified++;
       pages[handle].verified = 1'b1;
+    end
   endfunction
 
   // Host stream events
@@ -514,12 +532,22 @@
     tag = int'(entry[8:4]);
     channel = int'(entry[11:9]);
     value = int'(entry[31:16]);
-    if (entry[12])
-      mismatch($sformatf("ERROR entry 0x%08h has its overflow bit set", entry));
+    if (entry[12]) begin
+      if (error_overflow_due > 0)
+        error_overflow_due--;
+      else
+        mismatch($sformatf("ERROR entry 0x%08h has its overflow bit set", entry));
+    end else if (error_overflow_due > 0) begin
+      mismatch($sformatf("ERROR entry 0x%08h after an overflow has its overflow bit low", entry));
+      error_overflow_due = 0;
+    end
+
+    // channel or value -1 leaves that field free, where the error codes give none
     found = -1;
     for (int index = 0; index < expected_errors.size(); index++) begin
-      if (found < 0 && expected_errors[index].code == code && expected_errors[index].channel == channel &&
-          expected_errors[index].value == value &&
+      if (found < 0 && expected_errors[index].code == code &&
+          (expected_errors[index].channel < 0 || expected_errors[index].channel == channel) &&
+          (expected_errors[index].value < 0 || expected_errors[index].value == value) &&
           (expected_errors[index].tag < 0 || expected_errors[index].tag == tag))
         found = index;
     end
@@ -533,6 +561,10 @@
         mismatch($sformatf("FRAME_LATE for %s reports tag %0d", page_name(value), tag));
       pages[value].late_tag_reported = tag;
     end
+
+    // a removed page is reported only once its removal pass has read the buffer, so its handle is free to reuse
+    if ((code == ERROR_RETRY_LIMIT || code == ERROR_FRAME_EARLY) && is_live(value) && pages[value].removal_due)
+      mismatch($sformatf("%s reported as code %0d before its removal pass ended", page_name(value), code));
     expected_errors.delete(found);
   endfunction
 

@@ -40,6 +40,18 @@
   int read_check_bursts = 0;
   int axi_first_beat_latency = 8;
 
+  // one SLVERR beat of a handle's read check (ID 0) or pass (ID 1), its data XORed with mask
+  typedef struct {
+    int          handle;
+    bit          id;
+    int          beat;
+    logic [63:0] mask;
+  } axi_fault_t;
+
+  axi_fault_t axi_faults [$];
+  int axi_faults_sent = 0;
+  int readcheck_extra_flips [int];
+
   // channel data-path state
   typedef struct {
     int        tag;
@@ -51,6 +63,7 @@
     longint    done_cycle;
   } program_t;
 
+  // a status with handle -1 is one that the bench adds for a tag with no command on that channel
   typedef struct {
     bit [15:0] data;
     int        handle;
@@ -78,14 +91,20 @@
   int program_min_cycles = 20;
   int program_max_cycles = 80;
 
-  // read-back stream
+  // read-back stream; handle -1 for a stream whose tag waits for no read-back
   typedef struct {
     int     tag;
     int     handle;
     int     flips;
     int     channel;
+    int     final_beat;
+    bit     frame_fault;
     longint start_cycle;
   } readback_t;
+
+  // framing faults by handle: rb_last on an early beat, or rb_last missing on beat 511 with extra beats after it
+  int readback_early_beat [int];
+  int readback_extra_beats [int];
 
   readback_t readback_queue [$];
   readback_t readback_current;
@@ -148,6 +167,8 @@
   longint core_release_cycle = 0;
   real core_rise_time = 0.0;
   real core_fall_time = 0.0;
+  longint core_rise_hclk_cycle = -8;
+  longint core_fall_hclk_cycle = -8;
 
   function automatic void models_default();
     for (int channel = 0; channel < 8; channel++) begin
@@ -212,14 +233,43 @@
     axi_bursts.push_back(burst);
   endfunction
 
+  function automatic int find_axi_fault(int handle, bit id, int beat);
+    foreach (axi_faults[index])
+      if (axi_faults[index].handle == handle && axi_faults[index].id == id && axi_faults[index].beat == beat)
+        return index;
+    return -1;
+  endfunction
+
+  // The block reports the page being read and uses the beat as it came, so flipped bits count in read check.
+  function automatic void take_axi_fault(int index);
+    int handle;
+    handle = axi_faults[index].handle;
+    if (is_live(handle))
+      expect_error(ERROR_AXI_ERROR, -1, -1, pages[handle].tag);
+    if (!axi_faults[index].id) begin
+      if (!readcheck_extra_flips.exists(handle))
+        readcheck_extra_flips[handle] = 0;
+      readcheck_extra_flips[handle] += $countones(axi_faults[index].mask);
+    end
+    axi_faults.delete(index);
+    axi_faults_sent++;
+  endfunction
+
   // Reads return the first beat eight cycles after AR, and bursts follow back to back.
   task automatic axi_step();
+    int fault;
     if (axi_arvalid && axi_arready)
       axi_take_address();
     if (axi_rvalid && axi_rready) begin
       if (axi_bursts.size() == 0) begin
         mismatch("R handshake with no burst");
       end else begin
+        fault = find_axi_fault(axi_bursts[0].handle, axi_bursts[0].id, axi_bursts[0].beat + axi_beat);
+        if (fault >= 0) begin
+          if (axi_rresp != 2'd2)
+            mismatch("R beat taken without the SLVERR that the bench drove");
+          take_axi_fault(fault);
+        end
         if (axi_bursts[0].id)
           on_pass_beat();
         axi_beat++;
@@ -232,11 +282,13 @@
       end
     end
     if (axi_bursts.size() > 0 && axi_bursts[0].first_cycle <= cycle + 1) begin
+      fault = find_axi_fault(axi_bursts[0].handle, axi_bursts[0].id, axi_bursts[0].beat + axi_beat);
       axi_rvalid <= 1'b1;
       axi_rid <= axi_bursts[0].id;
-      axi_rdata <= buffer_read(axi_bursts[0].handle, axi_bursts[0].beat + axi_beat);
+      axi_rdata <= buffer_read(axi_bursts[0].handle, axi_bursts[0].beat + axi_beat) ^
+                   (fault >= 0 ? axi_faults[fault].mask : 64'h0);
       axi_rlast <= axi_beat == axi_bursts[0].beats - 1;
-      axi_rresp <= 2'd0;
+      axi_rresp <= fault >= 0 ? 2'd2 : 2'd0;
     end else begin
       axi_rvalid <= 1'b0;
       axi_rlast <= 1'b0;
@@ -291,12 +343,13 @@
       status = channel_statuses[channel].pop_front();
       status_handshakes[channel]++;
       last_status_cycle[channel] = cycle;
-      if (status.fail) begin
+      if (status.handle >= 0 && status.fail) begin
         status_host_beat[status.handle] = host_state == 2 ? host_beat : -1;
         status_readback_beat[status.handle] = readback_active ? readback_beat : -1;
       end
-      on_status(channel, status.handle, status.fail, !cmd_valid[channel]);
-      if (!status.fail && is_live(status.handle)) begin
+      if (status.handle >= 0)
+        on_status(channel, status.handle, status.fail, !cmd_valid[channel]);
+      if (status.handle >= 0 && !status.fail && is_live(status.handle)) begin
         readback_t request;
         request.tag = int'(status.data[4:0]);
         request.handle = status.handle;
@@ -305,6 +358,16 @@
         if (readback_flip_force.exists(status.handle)) begin
           request.flips = readback_flip_force[status.handle];
           readback_flip_force.delete(status.handle);
+        end
+        request.final_beat = 511;
+        request.frame_fault = 1'b0;
+        if (readback_early_beat.exists(status.handle)) begin
+          request.final_beat = readback_early_beat[status.handle];
+          request.frame_fault = 1'b1;
+          readback_early_beat.delete(status.handle);
+        end else if (readback_extra_beats.exists(status.handle)) begin
+          request.final_beat = 511 + readback_extra_beats[status.handle];
+          readback_extra_beats.delete(status.handle);
         end
         request.start_cycle = cycle + longint'(random_range(readback_delay_min, readback_delay_max));
         readback_queue.push_back(request);
@@ -382,15 +445,32 @@
                           random_percent(cmd_ready_percent[channel]);
   endtask
 
+  function automatic void readback_judged();
+    int flips;
+    int handle;
+    handle = readback_current.handle;
+    if (handle < 0)
+      return;
+    flips = readback_current.flips;
+    if (readcheck_extra_flips.exists(handle)) begin
+      flips += readcheck_extra_flips[handle];
+      readcheck_extra_flips.delete(handle);
+    end
+    on_readback_done(handle, readback_current.channel, flips, readback_current.frame_fault);
+  endfunction
+
   // Read-back pages follow one another, with the tag on every beat and rb_last on beat 511.
   task automatic readback_step();
     if (rb_valid && rb_ready) begin
       readback_handshakes++;
       if (par_valid && !par_ready)
         readback_beats_in_parity_stall++;
-      if (readback_beat == 511) begin
+      if (readback_beat == 511 && readback_current.final_beat > 511)
+        readback_judged();
+      if (readback_beat == readback_current.final_beat) begin
         readback_active = 1'b0;
-        on_readback_done(readback_current.handle, readback_current.channel, readback_current.flips);
+        if (readback_current.final_beat <= 511)
+          readback_judged();
       end
       readback_beat++;
     end
@@ -398,6 +478,10 @@
       readback_current = readback_queue.pop_front();
       readback_active = 1'b1;
       readback_beat = 0;
+      if (readback_current.handle < 0)
+        expect_error(ERROR_UNEXPECTED_READBACK, -1, -1, readback_current.tag);
+      else if (readback_current.final_beat != 511)
+        expect_error(ERROR_READBACK_FRAME, -1, -1, readback_current.tag);
       readback_masks.delete();
       for (int flip = 0; flip < readback_current.flips; flip++) begin
         int beat;
@@ -417,14 +501,42 @@
       logic [63:0] mask;
       mask = readback_masks.exists(readback_beat) ? readback_masks[readback_beat] : 64'h0;
       rb_valid <= 1'b1;
-      rb_data <= buffer_read(readback_current.handle, readback_beat) ^ mask;
+      if (readback_current.handle >= 0 && readback_beat <= 511)
+        rb_data <= buffer_read(readback_current.handle, readback_beat) ^ mask;
+      else
+        rb_data <= {random_word(), random_word()};
       rb_tag <= 5'(readback_current.tag);
-      rb_last <= readback_beat == 511;
+      rb_last <= readback_beat == readback_current.final_beat;
     end else begin
       rb_valid <= 1'b0;
       rb_last <= 1'b0;
     end
   endtask
+
+  // A status for a tag that has no command issued on that channel
+  function automatic void inject_status(int channel, int tag, bit fail);
+    status_t status;
+    bit [31:0] reserved;
+    reserved = random_word();
+    status.data = {reserved[9:0], fail, 5'(tag)};
+    status.handle = -1;
+    status.fail = fail;
+    channel_statuses[channel].push_back(status);
+    expect_error(ERROR_UNEXPECTED_STATUS, channel, -1, tag);
+  endfunction
+
+  // A read-back page for a tag that waits for no read-back
+  function automatic void inject_readback(int tag);
+    readback_t request;
+    request.tag = tag;
+    request.handle = -1;
+    request.flips = 0;
+    request.channel = 0;
+    request.final_beat = 511;
+    request.frame_fault = 1'b0;
+    request.start_cycle = cycle;
+    readback_queue.push_back(request);
+  endfunction
 
   function automatic int host_final_beat(int handle);
     if (pages[handle].frame == FRAME_EARLY)
@@ -557,6 +669,8 @@
     readback_queue.delete();
     readback_active = 1'b0;
     readback_beat = 0;
+    axi_faults.delete();
+    readcheck_extra_flips.delete();
     parity_pending.delete();
     parity_beat = 0;
     parity_stray_reported = 1'b0;
@@ -589,11 +703,14 @@
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  always @(negedge rst_core_n)
+  always @(negedge rst_core_n) begin
     core_fall_time = $realtime;
+    core_fall_hclk_cycle = hclk_cycle;
+  end
 
   always @(posedge rst_core_n) begin
     core_rise_time = $realtime;
+    core_rise_hclk_cycle = hclk_cycle;
     core_release_cycle = cycle;
   end
 

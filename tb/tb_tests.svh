@@ -52,6 +52,8 @@
   endtask
 
   // Wait until every page is released or dropped, flushing a partly filled stripe now and then.
+  int flush_interval = 1500;
+
   task automatic drain(string label, int timeout, bit flush);
     longint start;
     longint last_flush;
@@ -59,7 +61,7 @@
     wait_host_idle(timeout, label);
     last_flush = cycle;
     while (!pages_settled() && cycle - start < timeout) begin
-      if (flush && cycle - last_flush > 1500) begin
+      if (flush && cycle - last_flush > flush_interval) begin
         firmware_flush();
         last_flush = cycle;
       end
@@ -118,47 +120,26 @@
     endcase
   endfunction
 
-  // First accesses after a reset ends, called at the first hclk edge after the release with the bus held.
-  // After hresetn alone the first access must complete normally. After a core reset the accesses may
-  // end in ERROR only while the release crosses into hclk, which we bound at six hclk cycles.
+  // First access after a reset ends. Each reset is released in hclk at the second hclk edge after its pin
+  // rises, and an access that starts in the cycle after that edge must complete normally.
   task automatic probe_after_reset(int kind, logic [31:0] expected_threshold, output bit ok);
     logic [31:0] value;
     int result;
-    real rise;
-    real started;
+    longint rise;
+    longint start_edge;
     ok = 1'b0;
-    if (kind == RESET_AHB) begin
-      ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
-      if (result != AHB_OKAY || value != expected_threshold)
-        mismatch($sformatf("first access after hresetn: %s, READ_THRESHOLD 0x%08h, expected 0x%08h",
-                           ahb_result_name(result), value, expected_threshold));
-      else
-        ok = 1'b1;
-      return;
-    end
-    rise = core_rise_time;
-    for (int attempt = 0; attempt < 12; attempt++) begin
-      started = $realtime;
-      ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
-      if (result == AHB_OKAY) begin
-        if (value != expected_threshold)
-          mismatch($sformatf("first good access after the core reset reads READ_THRESHOLD 0x%08h, expected 0x%08h",
-                             value, expected_threshold));
-        else
-          ok = 1'b1;
-        return;
-      end
-      if (result != AHB_ERROR) begin
-        mismatch($sformatf("access after the core reset ended with %s", ahb_result_name(result)));
-        return;
-      end
-      if (started - rise > 6.0 * hclk_period_ns) begin
-        mismatch($sformatf("access started %0.1f ns after rst_core_n rose ended with ERROR", started - rise));
-        return;
-      end
+    rise = kind == RESET_AHB ? ahb_rise_hclk_cycle : core_rise_hclk_cycle;
+    if (kind == RESET_BOTH && ahb_rise_hclk_cycle > rise)
+      rise = ahb_rise_hclk_cycle;
+    while (hclk_cycle - rise < 1)
       @(posedge hclk);
-    end
-    mismatch("no access completed after the core reset");
+    start_edge = hclk_cycle - rise + 1;
+    ahb_transfer(1'b0, REG_READ_THRESHOLD, 32'h0, 3'd2, value, result);
+    if (result != AHB_OKAY || value != expected_threshold)
+      mismatch($sformatf("access from hclk edge %0d after the %s reset rose: %s, READ_THRESHOLD 0x%08h, expected 0x%08h",
+                         start_edge, reset_name(kind), ahb_result_name(result), value, expected_threshold));
+    else
+      ok = 1'b1;
   endtask
 
   // Register values after a core reset
@@ -414,6 +395,112 @@
     firmware_enabled = 1'b1;
     drain("after hresetn", 40000, 1'b1);
     case_end("ahb_reset_alone", probe_ok && completion_log.size() >= 3, detail);
+
+    release_read_reset();
+  endtask
+
+  // hresetn in the data phase of a RELEASE read may lose the entry that the read popped, and nothing else.
+  task automatic release_read_reset();
+    int members [$];
+    int slots [$];
+    int expected [$];
+    int taken [$];
+    int parity;
+    int lost;
+    int differences;
+    logic [31:0] record;
+    logic [31:0] value;
+    logic [31:0] rows [8];
+    int result;
+    bit probe_ok;
+    bit ok;
+    string detail;
+
+    case_begin("ahb_reset_during_release_read");
+    ok = 1'b1;
+    detail = "";
+    for (int round = 0; round < 2; round++) begin
+      firmware_quiesce();
+      members.delete();
+      for (int channel = 0; channel < 3; channel++)
+        members.push_back(queue_page(channel));
+      wait_state(members[2], PAGE_WRITTEN, 10000, "RELEASE");
+      firmware_flush();
+      wait_queue_level(8, 1, 20000, "RELEASE");
+      firmware_read(REG_COMPLETION, record);
+      parity = -1;
+      foreach (pages[handle])
+        if (is_live(handle) && pages[handle].parity && pages[handle].state == PAGE_WRITTEN && pages[handle].verified)
+          parity = handle;
+      for (int slot = 0; slot < 8; slot++)
+        if (slot < 3 || slot == 7)
+          firmware_read(member_address(int'(record[4:0]), slot), rows[slot]);
+      expected = members;
+      expected.push_back(parity);
+
+      // the read is cut 3 or 7 hclk cycles after its address phase
+      ahb_acquire();
+      fork
+        begin
+          repeat (round == 0 ? 3 : 7) @(posedge hclk);
+          #(1.3);
+          assert_resets(RESET_AHB);
+          #(100.0);
+          release_resets(RESET_AHB);
+        end
+        ahb_transfer(1'b0, REG_RELEASE, 32'h0, 3'd2, value, result);
+      join
+      if (result != AHB_ABORTED)
+        mismatch($sformatf("RELEASE read cut by hresetn ended with %s", ahb_result_name(result)));
+      @(posedge hclk);
+      probe_after_reset(RESET_AHB, 32'd70, probe_ok);
+      ahb_release();
+
+      taken.delete();
+      forever begin
+        firmware_read(REG_RELEASE, value);
+        if (!value[31])
+          break;
+        taken.push_back(int'(value[15:0]));
+      end
+      lost = taken.size() == expected.size() - 1 ? 1 : 0;
+      if (!(record[31] && record[22:16] == 7'h07 && is_parity(parity) && taken.size() >= expected.size() - 1 &&
+            taken.size() <= expected.size())) begin
+        mismatch($sformatf("RELEASE after hresetn: record 0x%08h, %0d handles read, %0d expected", record,
+                           taken.size(), expected.size()));
+        ok = 1'b0;
+      end else begin
+        foreach (taken[index])
+          if (taken[index] != expected[index + lost]) begin
+            mismatch($sformatf("RELEASE entry %0d after hresetn is 0x%04h, expected 0x%04h", index, taken[index],
+                               expected[index + lost]));
+            ok = 1'b0;
+          end
+      end
+      ok = ok && probe_ok;
+      detail = {detail, $sformatf(" cut at cycle %0d: %0d handle lost;", round == 0 ? 3 : 7, lost)};
+
+      // the stripe itself is still whole
+      members_scratch = members;
+      slots = '{0, 1, 2};
+      foreach (members[index])
+        check_member_row(members[index], rows[index], int'(record[4:0]), index);
+      if (is_parity(parity)) begin
+        check_member_row(parity, rows[7], int'(record[4:0]), 7);
+        differences = parity_differences(parity);
+        if (differences != 0)
+          mismatch($sformatf("stripe %0d: parity differs from its members in %0d beats", record[4:0], differences));
+      end
+      firmware_write(REG_COMPLETION_ACK, 32'h1);
+      log_completion(int'(record[4:0]), int'(record[22:16]), parity, slots);
+      firmware_enabled = 1'b1;
+    end
+
+    // traffic goes on as before
+    for (int index = 0; index < 5; index++)
+      void'(queue_page(random_range(0, 7)));
+    drain("after the RELEASE read", 20000, 1'b1);
+    case_end("ahb_reset_during_release_read", ok, detail);
   endtask
 
   // Minimum-length resets from random points in traffic
@@ -465,17 +552,31 @@
   // Resets of minimum length swept across the cycles of one register access
 
   task automatic test_registers();
+    logic [11:0] write_only [5] = '{REG_FLUSH, REG_FREE_BLOCK, REG_PARITY_HANDLE, REG_COMPLETION_ACK,
+                                    REG_PARITY_RESTART};
+    logic [11:0] unlisted [7] = '{12'h050, 12'h104, 12'h108, 12'h10C, 12'h114, 12'h204, 12'h3FC};
+    logic [11:0] read_only [9] = '{REG_ID, REG_IRQ_STATUS, REG_FREE_LEVEL, REG_QUEUE_LEVEL, REG_COMPLETION,
+                                   REG_PAGES_VERIFIED, REG_RELOCATIONS, REG_READ_FAILS, REG_STRIPES_COMPLETED};
     logic [31:0] value;
     int result;
     bit ok;
     ok = 1'b1;
     case_begin("registers");
     check_core_reset_values("after power-on");
-    firmware_expect(REG_FLUSH, 32'hFFFF_FFFF, 32'h0, "FLUSH reads 0");
-    firmware_expect(REG_COMPLETION_ACK, 32'hFFFF_FFFF, 32'h0, "COMPLETION_ACK reads 0");
-    firmware_expect(12'h050, 32'hFFFF_FFFF, 32'h0, "unlisted address reads 0");
-    firmware_write(12'h050, 32'hFFFF_FFFF);
-    firmware_expect(12'h050, 32'hFFFF_FFFF, 32'h0, "unlisted address ignores writes");
+
+    // WO registers and unlisted addresses read 0
+    foreach (write_only[index])
+      firmware_expect(write_only[index], 32'hFFFF_FFFF, 32'h0, "WO register reads 0");
+    foreach (unlisted[index]) begin
+      firmware_expect(unlisted[index], 32'hFFFF_FFFF, 32'h0, "unlisted address reads 0");
+      firmware_write(unlisted[index], 32'hFFFF_FFFF);
+      firmware_expect(unlisted[index], 32'hFFFF_FFFF, 32'h0, "unlisted address ignores writes");
+    end
+
+    // writes to RO registers change nothing
+    foreach (read_only[index])
+      firmware_write(read_only[index], 32'hFFFF_FFFF);
+    check_core_reset_values("after writes to RO registers and unlisted addresses");
     firmware_write(REG_READ_THRESHOLD, 32'h0000_1234);
     firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_1234, "READ_THRESHOLD");
     firmware_write(REG_RETRY_LIMIT, 32'h5);
@@ -505,6 +606,9 @@
     case_end("registers", ok, "reset values, RW fields, ERROR for size and alignment");
   endtask
 
+  // answers that beat a core reset, by the hclk edge after the assertion at which they completed
+  int late_answers [3];
+
   task automatic sweep_point(int kind, bit write, real offset, output bit ok, output int outcome);
     logic [31:0] value;
     int result;
@@ -512,6 +616,7 @@
     bit running;
     real assert_time;
     real complete_time;
+    longint complete_edge;
     logic [11:0] address;
     ok = 1'b1;
     probe_ok = 1'b0;
@@ -533,6 +638,7 @@
       begin
         ahb_transfer(write, address, 32'h2, 3'd2, value, result);
         complete_time = ahb_complete_time;
+        complete_edge = ahb_complete_hclk_cycle - core_fall_hclk_cycle + 1;
         running = 1'b0;
       end
     join
@@ -547,17 +653,19 @@
         ok = 1'b0;
       end
     end else if (kind == RESET_CORE) begin
-      if (result == AHB_OKAY && complete_time - assert_time <= hclk_period_ns) begin
+      if (result == AHB_OKAY && complete_edge <= 2) begin
         if (!write && value != 32'd100) begin
-          mismatch($sformatf("core reset at +%0.2f ns: read completing at the next edge returned 0x%08h", offset,
-                             value));
+          mismatch($sformatf("core reset at +%0.2f ns: read completing at hclk edge %0d after it returned 0x%08h",
+                             offset, complete_edge, value));
           ok = 1'b0;
         end
       end else if (result != AHB_ERROR) begin
-        mismatch($sformatf("core reset at +%0.2f ns: access outstanding at the reset ended with %s %0.1f ns after it (data 0x%08h)",
-                           offset, ahb_result_name(result), complete_time - assert_time, value));
+        mismatch($sformatf("core reset at +%0.2f ns: access outstanding at the reset ended with %s at hclk edge %0d after it (data 0x%08h)",
+                           offset, ahb_result_name(result), complete_edge, value));
         ok = 1'b0;
       end
+      if (result == AHB_OKAY)
+        late_answers[complete_edge > 2 ? 2 : complete_edge]++;
     end else if (result != AHB_ABORTED) begin
       mismatch($sformatf("%s reset at +%0.2f ns: access ended with %s", reset_name(kind), offset,
                          ahb_result_name(result)));
@@ -625,6 +733,8 @@
       ok = 1'b1;
       foreach (outcomes[index])
         outcomes[index] = 0;
+      foreach (late_answers[index])
+        late_answers[index] = 0;
       for (int write = 0; write < 2; write++) begin
         for (int point = 0; point < points; point++) begin
           sweep_point(kind, write[0], point * step + 0.013, point_ok, outcome);
@@ -632,8 +742,10 @@
           outcomes[outcome]++;
         end
       end
-      case_end(name, ok && points > 0, $sformatf("%0d points: %0d OKAY, %0d ERROR, %0d aborted", 2 * points, outcomes[AHB_OKAY],
-                                   outcomes[AHB_ERROR], outcomes[AHB_ABORTED]));
+      case_end(name, ok && points > 0,
+               $sformatf("%0d points: %0d OKAY (%0d of them at the first and %0d at the second edge after the assertion), %0d ERROR, %0d aborted",
+                         2 * points, outcomes[AHB_OKAY], late_answers[1], late_answers[2], outcomes[AHB_ERROR],
+                         outcomes[AHB_ABORTED]));
     end
   endtask
 
@@ -1062,4 +1174,463 @@
              $sformatf("completion queue level %0d with acknowledgements held, page 33 admitted %0d cycles after the first one",
                        level[13:8], completion_log.size() > 0 ?
                        pages[waiting].first_beat_cycle - completion_log[0].ack_cycle : 0));
+  endtask
+
+  // Error reports, register fields, counters and the interrupt, each driven on purpose
+
+  // Firmware writes a map word near the mark-bad of a failing page's block in it. The firmware word must win
+  // when it is written after the mark, and the mark must show when it comes after the write has completed.
+  task automatic map_write_against_mark();
+    logic [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'hFFFF_0001, 32'h8000_0000, 32'h0137_FEC8};
+    int channels [4] = '{7, 0, 3, 5};
+    int offsets [12] = '{-20, 0, 2, 4, 5, 6, 7, 8, 9, 10, 12, 24};
+    int outcomes [4];
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] marked;
+    int page;
+    int word;
+    int position;
+    longint write_start;
+    longint write_end;
+    bit ok;
+
+    case_begin("BAD_BLOCK_MAP_read_after_writes");
+    ok = 1'b1;
+    foreach (patterns[index])
+      firmware_write(map_address(channels[index], 63 - index), patterns[index]);
+    foreach (patterns[index]) begin
+      firmware_read(map_address(channels[index], 63 - index), value);
+      if (value != patterns[index]) begin
+        mismatch($sformatf("BAD_BLOCK_MAP channel %0d word %0d reads 0x%08h, written 0x%08h", channels[index],
+                           63 - index, value, patterns[index]));
+        ok = 1'b0;
+      end
+    end
+    case_end("BAD_BLOCK_MAP_read_after_writes", ok, "four words on four channels");
+
+    case_begin("map_write_against_mark_bad");
+    firmware_quiesce();
+    ok = 1'b1;
+    foreach (outcomes[index])
+      outcomes[index] = 0;
+    foreach (offsets[round]) begin
+      page = queue_page(4);
+      fail_handle_count[page] = 1;
+      status_release_at[page] = 64'h7FFF_FFFF_FFFF_FFFF;
+      while (!(channel_statuses[4].size() > 0 && channel_statuses[4][0].handle == page))
+        @(posedge clk_core);
+      word = int'(pages[page].row[16:11]);
+      position = int'(pages[page].row[10:6]);
+      written = (32'h3C5A_0F00 ^ (32'(round) << 12)) & ~(32'h1 << position);
+      marked = written | (32'h1 << position);
+      if (offsets[round] < 0) begin
+        status_release_at[page] = 0;
+        while (pages[page].fail_cycle == 0)
+          @(posedge clk_core);
+        wait_core_cycles(-offsets[round]);
+      end
+      write_start = cycle;
+      fork
+        firmware_write(map_address(4, word), written);
+        if (offsets[round] >= 0)
+          status_release_at[page] = cycle + offsets[round];
+      join
+      write_end = cycle;
+      while (pages[page].fail_cycle == 0)
+        @(posedge clk_core);
+      wait_core_cycles(20);
+      firmware_read(map_address(4, word), value);
+      if (pages[page].fail_cycle + 12 < write_start) begin
+        outcomes[0]++;
+        if (value != written) begin
+          mismatch($sformatf("map word {4, %0d} reads 0x%08h, firmware wrote 0x%08h %0d cycles after the fail",
+                             word, value, written, write_start - pages[page].fail_cycle));
+          ok = 1'b0;
+        end
+      end else if (pages[page].fail_cycle > write_end) begin
+        outcomes[2]++;
+        if (value != marked) begin
+          mismatch($sformatf("map word {4, %0d} reads 0x%08h, expected 0x%08h with the mark after the write",
+                             word, value, marked));
+          ok = 1'b0;
+        end
+      end else begin
+        outcomes[1]++;
+        if (value == written)
+          outcomes[3]++;
+        if (value != written && value != marked) begin
+          mismatch($sformatf("map word {4, %0d} reads 0x%08h, expected 0x%08h or 0x%08h", word, value, written,
+                             marked));
+          ok = 1'b0;
+        end
+      end
+    end
+    firmware_enabled = 1'b1;
+    drain("map", 20000, 1'b1);
+    case_end("map_write_against_mark_bad", ok,
+             $sformatf("%0d writes after the mark, %0d near it (the firmware word won %0d times), %0d done before it",
+                       outcomes[0], outcomes[1], outcomes[3], outcomes[2]));
+  endtask
+
+  // A PARITY_HANDLE write to a full pool, reported with the handle
+  task automatic push_parity_handle_dropped(output int handle);
+    handle = fresh_handle();
+    expect_error(ERROR_PUSH_DROPPED, -1, handle, -1);
+    firmware_write(REG_PARITY_HANDLE, 32'(handle));
+  endtask
+
+  function automatic int unused_tag();
+    for (int tag = 31; tag >= 0; tag--)
+      if (tag_owner[tag] < 0 || !tag_in_use(tag_owner[tag]))
+        return tag;
+    return -1;
+  endfunction
+
+  task automatic wait_commands(int handle, int count, int timeout, string label);
+    longint start;
+    start = cycle;
+    while (pages[handle].commands < count && cycle - start < timeout)
+      @(posedge clk_core);
+    if (pages[handle].commands < count)
+      mismatch($sformatf("%s: %s issued %0d times in %0d cycles, expected %0d", label, page_name(handle),
+                         pages[handle].commands, timeout, count));
+  endtask
+
+  task automatic wait_queue_level(int shift, int count, int timeout, string label);
+    logic [31:0] level;
+    longint start;
+    start = cycle;
+    level = 32'h0;
+    while (int'(level[shift +: 6]) < count && cycle - start < timeout) begin
+      wait_core_cycles(100);
+      firmware_read(REG_QUEUE_LEVEL, level);
+    end
+    if (int'(level[shift +: 6]) < count)
+      mismatch($sformatf("%s: QUEUE_LEVEL 0x%08h after %0d cycles", label, level, timeout));
+  endtask
+
+  task automatic test_firmware();
+    logic [31:0] level;
+    logic [31:0] value;
+    logic [31:0] status;
+    int handle;
+    int dropped [$];
+    int block;
+    int block_a;
+    int block_b;
+    int block_x;
+    int early_page;
+    int late_page;
+    int after_page;
+    int at_count;
+    int over_count;
+    int error_at_count;
+    int error_over_count;
+    int issued;
+    int stray_tag;
+    int members [$];
+    int removed;
+    int parity;
+    int pass_page;
+    int faults_before;
+    int completions_before;
+    longint handshakes_before;
+    longint start;
+    bit ok;
+    bit counters_ok;
+    string detail;
+
+    free_list_skip_channel = 6;
+    flush_interval = 400;
+    start_block(CONTROL_ENABLE | (32'd3 << 4), 64, 3);
+
+    // channel 6 gets blocks A, B, X and C, with X marked bad in the map before it is pushed
+    block_a = free_block_next[6];
+    push_free_block(6);
+    block_b = free_block_next[6];
+    push_free_block(6);
+    block_x = free_block_next[6];
+    free_block_next[6]++;
+    firmware_write(map_address(6, block_x / 32), 32'h1 << (block_x % 32));
+    block_bad_pushed[6 * 2048 + block_x] = 1'b1;
+    firmware_write(REG_FREE_BLOCK, {13'h0, 3'd6, 5'h0, 11'(block_x)});
+    push_free_block(6);
+
+    // Full free lists and a full parity pool drop a push and report it
+    case_begin("PUSH_DROPPED_and_levels");
+    firmware_quiesce();
+    wait_core_cycles(200);
+    firmware_read(REG_FREE_LEVEL, level);
+    for (int channel = 0; channel < 8; channel++)
+      for (int entry = int'(level[channel * 3 +: 3]); entry < 4 && channel != 6; entry++)
+        push_free_block(channel);
+    firmware_read(REG_FREE_LEVEL, level);
+    ok = 1'b1;
+    for (int channel = 0; channel < 8; channel++)
+      if (channel != 6 && (level[channel * 3 +: 3] != 3'd4 || !level[24 + channel]))
+        ok = 1'b0;
+    block = free_block_next[0];
+    free_block_next[0]++;
+    block_bad_pushed[block] = 1'b1;
+    expect_error(ERROR_PUSH_DROPPED, 0, block, -1);
+    firmware_write(REG_FREE_BLOCK, {13'h0, 3'd0, 5'h0, 11'(block)});
+    firmware_read(REG_FREE_LEVEL, value);
+    ok = ok && value[2:0] == 3'd4 && value[23:3] == level[23:3] && value[31:24] == level[31:24];
+    firmware_read(REG_QUEUE_LEVEL, level);
+    ok = ok && level[2:0] == 3'd4;
+    push_parity_handle_dropped(handle);
+    firmware_read(REG_QUEUE_LEVEL, level);
+    ok = ok && (level & 32'h1F3F_3F07) == 32'h0200_0004;
+    firmware_read(REG_IRQ_STATUS, status);
+    ok = ok && status[1:0] == 2'b10;
+    service_errors();
+    firmware_read(REG_QUEUE_LEVEL, level);
+    ok = ok && errors_settled() && level[28:24] == 5'd0;
+    case_end("PUSH_DROPPED_and_levels", ok,
+             $sformatf("FREE_LEVEL 0x%08h, QUEUE_LEVEL 0x%08h after both drops were read", value, level));
+
+    // The error source of irq, and seventeen errors into the sixteen-entry queue
+    case_begin("irq_error_source_and_error_queue_overflow");
+    firmware_write(REG_IRQ_ENABLE, 32'h0);
+    push_parity_handle_dropped(handle);
+    firmware_read(REG_IRQ_STATUS, status);
+    ok = status[1:0] == 2'b10;
+    expect_irq(1'b0, "error queued with IRQ_ENABLE 0");
+    firmware_write(REG_IRQ_ENABLE, 32'h2);
+    expect_irq(1'b1, "error queued with IRQ_ENABLE 2");
+    firmware_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b0, "error queued with IRQ_ENABLE 1");
+    for (int index = 0; index < 17; index++) begin
+      push_parity_handle_dropped(handle);
+      dropped.push_back(handle);
+    end
+    firmware_read(REG_QUEUE_LEVEL, level);
+    ok = ok && level[28:24] == 5'd16;
+
+    // the last two never enter the queue
+    for (int index = 15; index < 17; index++)
+      for (int entry = expected_errors.size() - 1; entry >= 0; entry--)
+        if (expected_errors[entry].code == ERROR_PUSH_DROPPED && expected_errors[entry].value == dropped[index])
+          expected_errors.delete(entry);
+    service_errors();
+    firmware_read(REG_IRQ_STATUS, status);
+    ok = ok && errors_settled() && status[1:0] == 2'b00;
+    error_overflow_due = 1;
+    push_parity_handle_dropped(handle);
+    firmware_write(REG_IRQ_ENABLE, 32'h2);
+    expect_irq(1'b1, "entry after the overflow with IRQ_ENABLE 2");
+    service_errors();
+    expect_irq(1'b0, "error queue read empty with IRQ_ENABLE 2");
+    ok = ok && errors_settled() && error_overflow_due == 0;
+    firmware_write(REG_IRQ_ENABLE, 32'h3);
+    firmware_enabled = 1'b1;
+    case_end("irq_error_source_and_error_queue_overflow", ok,
+             $sformatf("error queue level %0d after 17 errors, overflow entry read", level[28:24]));
+
+    // Channel 6 loses its spare to a mark-bad, then reads X as bad and takes C
+    case_begin("BAD_SPARE_after_spare_marked_bad");
+    handle = queue_page(6);
+    fail_handle_count[handle] = 1;
+    wait_commands(handle, 2, 6000, "spare");
+    members.push_back(handle);
+    wait_core_cycles(50);
+    firmware_read(REG_FREE_LEVEL, level);
+    handle = make_page(6);
+    pages[handle].row[16:6] = 11'(block_b);
+    block_bad_pushed[6 * 2048 + block_b] = 1'b1;
+    fail_handle_count[handle] = 1;
+    expect_error(ERROR_BAD_SPARE, 6, block_x, -1);
+    host_queue.push_back(handle);
+    members.push_back(handle);
+    wait_commands(handle, 2, 6000, "spare");
+    wait_core_cycles(50);
+    firmware_read(REG_FREE_LEVEL, value);
+    firmware_read(map_address(6, block_b / 32), status);
+    ok = level[20:18] == 3'd2 && level[30] && value[20:18] == 3'd0 && value[30] &&
+         status == ((32'h1 << (block_x % 32)) | (32'h1 << (block_b % 32))) &&
+         pages[members[0]].command_row[16:0] == {11'(block_a), 6'd0} &&
+         pages[members[1]].command_row[16:0] == {11'(block_a), 6'd1};
+    drain("spare", 20000, 1'b1);
+    case_end("BAD_SPARE_after_spare_marked_bad", ok,
+             $sformatf("FREE_LEVEL channel 6 %0d+%0d before and %0d+%0d after, map word 0x%08h, relocations to rows 0x%06h and 0x%06h",
+                       level[20:18], level[30], value[20:18], value[30], status, pages[members[0]].command_row,
+                       pages[members[1]].command_row));
+
+    // Counts at READ_THRESHOLD and one over it, and SLVERR beats in read check used as read
+    case_begin("READ_THRESHOLD_exact_count");
+    case_begin("AXI_ERROR_in_read_check");
+    firmware_write(REG_READ_THRESHOLD, 32'd5);
+    at_count = queue_page(0);
+    over_count = queue_page(1);
+    error_at_count = queue_page(2);
+    error_over_count = queue_page(3);
+    readback_flip_force[at_count] = 5;
+    readback_flip_force[over_count] = 6;
+    readback_flip_force[error_at_count] = 2;
+    readback_flip_force[error_over_count] = 0;
+    axi_faults.push_back('{error_at_count, 1'b0, 37, 64'h0000_0100_0002_0004});
+    axi_faults.push_back('{error_over_count, 1'b0, 200, 64'h8000_0000_0100_0780});
+    faults_before = axi_faults_sent;
+    drain("threshold", 20000, 1'b1);
+    firmware_write(REG_READ_THRESHOLD, 32'd64);
+    case_end("READ_THRESHOLD_exact_count",
+             pages[at_count].commands == 1 && pages[over_count].commands == 2 &&
+             pages[at_count].state == PAGE_RELEASED && pages[over_count].state == PAGE_RELEASED,
+             $sformatf("count 5 programmed %0d times, count 6 programmed %0d times", pages[at_count].commands,
+                       pages[over_count].commands));
+    case_end("AXI_ERROR_in_read_check",
+             axi_faults_sent - faults_before == 2 && pages[error_at_count].commands == 1 &&
+             pages[error_over_count].commands == 2 && pages[error_over_count].state == PAGE_RELEASED,
+             $sformatf("%0d SLVERR beats, page at count 5 programmed %0d times, page at count 6 programmed %0d times",
+                       axi_faults_sent - faults_before, pages[error_at_count].commands,
+                       pages[error_over_count].commands));
+    check_counters("after the threshold cases", counters_ok);
+
+    // rb_last on beat 100, and rb_last missing on beat 511 of a page with one flipped bit
+    case_begin("READBACK_FRAME");
+    early_page = queue_page(4);
+    late_page = queue_page(5);
+    readback_early_beat[early_page] = 100;
+    readback_extra_beats[late_page] = 3;
+    readback_flip_force[late_page] = 1;
+    after_page = queue_page(6);
+    drain("frame", 20000, 1'b1);
+    case_end("READBACK_FRAME",
+             pages[early_page].commands == 2 && pages[late_page].commands == 1 &&
+             pages[early_page].state == PAGE_RELEASED && pages[late_page].state == PAGE_RELEASED &&
+             pages[after_page].state == PAGE_RELEASED,
+             $sformatf("early rb_last page programmed %0d times, page without rb_last programmed %0d times",
+                       pages[early_page].commands, pages[late_page].commands));
+
+    case_begin("DESCRIPTOR_LAST");
+    handle = make_page(7, FRAME_DESCRIPTOR_LAST);
+    host_queue.push_back(handle);
+    after_page = queue_page(7);
+    drain("descriptor", 20000, 1'b1);
+    case_end("DESCRIPTOR_LAST", pages[handle].commands == 0 && pages[after_page].state == PAGE_RELEASED,
+             $sformatf("dropped descriptor on channel 7, next page programmed %0d times", pages[after_page].commands));
+
+    // Statuses and read-back for tags that wait for neither
+    case_begin("UNEXPECTED_STATUS_and_READBACK");
+    issued = queue_page(2);
+    pages[issued].program_cycles = 2000;
+    wait_commands(issued, 1, 4000, "unexpected");
+    stray_tag = unused_tag();
+    inject_status(5, pages[issued].tag, 1'b1);
+    inject_status(0, stray_tag, 1'b0);
+    handshakes_before = readback_handshakes;
+    start = cycle;
+    inject_readback(pages[issued].tag);
+    inject_readback(stray_tag);
+    while (readback_handshakes - handshakes_before < 1024 && cycle - start < 3000)
+      @(posedge clk_core);
+    detail = $sformatf("tag %0d issued on channel 2 and stray tag %0d, 1024 read-back beats dropped in %0d cycles",
+                       pages[issued].tag, stray_tag, cycle - start);
+    ok = readback_handshakes - handshakes_before == 1024 && pages[issued].commands == 1 &&
+         pages[issued].awaiting_status;
+    drain("unexpected", 20000, 1'b1);
+    case_end("UNEXPECTED_STATUS_and_READBACK", ok && pages[issued].state == PAGE_RELEASED, detail);
+
+    // SLVERR on a beat of a page pass, whose stripes must still check out
+    case_begin("AXI_ERROR_in_pass");
+    pass_page = queue_page(0);
+    fail_handle_count[pass_page] = 1;
+    status_release_at[pass_page] = 64'h7FFF_FFFF_FFFF_FFFF;
+    members.delete();
+    for (int index = 1; index < 7; index++)
+      members.push_back(queue_page(index));
+    wait_state(members[5], PAGE_WRITTEN, 10000, "pass error");
+    axi_faults.push_back('{pass_page, 1'b1, 300, 64'h0});
+    faults_before = axi_faults_sent;
+    status_release_at[pass_page] = 0;
+    completions_before = completion_log.size();
+    drain("pass error", 20000, 1'b1);
+    case_end("AXI_ERROR_in_pass",
+             axi_faults_sent - faults_before == 1 && pages[pass_page].passes == 1 &&
+             pages[pass_page].state == PAGE_RELEASED && completion_log.size() - completions_before >= 2,
+             $sformatf("pass of tag %0d with one SLVERR beat, %0d stripes checked after it", pages[pass_page].tag,
+                       completion_log.size() - completions_before));
+
+    // RETRY_LIMIT 0 removes a data page at its first failure and moves a parity page at once
+    case_begin("RETRY_LIMIT_0_and_PARITY_CHANNEL");
+    firmware_write(REG_RETRY_LIMIT, 32'd0);
+    firmware_write(REG_CONTROL, CONTROL_ENABLE | (32'd5 << 4));
+    removed = queue_page(1);
+    fail_handle_count[removed] = 1;
+    members.delete();
+    members.push_back(queue_page(2));
+    members.push_back(queue_page(4));
+    wait_state(members[1], PAGE_WRITTEN, 10000, "limit 0");
+    fail_parity_count = 1;
+    firmware_flush();
+    drain("limit 0", 20000, 1'b1);
+    parity = -1;
+    if (pages[members[0]].release_index >= 0)
+      parity = completion_log[pages[members[0]].release_index].parity_handle;
+    ok = pages[removed].state == PAGE_DROPPED && pages[removed].commands == 1 && pages[removed].passes == 1 &&
+         is_parity(parity) && fail_parity_count == 0;
+    if (ok)
+      ok = pages[parity].first_channel == 3'd5 && pages[parity].command_channel == 3'd6 && pages[parity].commands == 2;
+    firmware_write(REG_RETRY_LIMIT, 32'd3);
+    case_end("RETRY_LIMIT_0_and_PARITY_CHANNEL", ok,
+             $sformatf("failed page programmed %0d times and removed by %0d pass, parity page on channel %0d then %0d",
+                       pages[removed].commands, pages[removed].passes,
+                       is_parity(parity) ? pages[parity].first_channel : -1,
+                       is_parity(parity) ? pages[parity].command_channel : -1));
+
+    // PARITY_ROTATE puts each parity page first on the channel of its sequence number
+    case_begin("PARITY_ROTATE");
+    firmware_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_ROTATE | (32'd5 << 4));
+    completions_before = completion_log.size();
+    for (int stripe = 0; stripe < 3; stripe++) begin
+      handle = queue_page(stripe);
+      handle = queue_page(stripe + 4);
+      wait_state(handle, PAGE_WRITTEN, 10000, "rotate");
+      firmware_flush();
+    end
+    drain("rotate", 20000, 1'b1);
+    ok = completion_log.size() - completions_before == 3;
+    for (int index = completions_before; index < completion_log.size() && ok; index++)
+      ok = pages[completion_log[index].parity_handle].first_channel == 3'(completion_log[index].sequence_number);
+    firmware_write(REG_CONTROL, CONTROL_ENABLE | (32'd3 << 4));
+    case_end("PARITY_ROTATE", ok,
+             $sformatf("%0d stripes, parity first programmed on the channel of its sequence number",
+                       completion_log.size() - completions_before));
+
+    // The map reads back what firmware wrote, and a firmware write near a mark-bad of its word
+    map_write_against_mark();
+
+    // The completion source of irq
+    case_begin("irq_completion_source");
+    firmware_quiesce();
+    firmware_write(REG_IRQ_ENABLE, 32'h0);
+    handle = queue_page(3);
+    wait_state(handle, PAGE_WRITTEN, 10000, "irq");
+    firmware_flush();
+    wait_queue_level(8, 1, 20000, "irq");
+    firmware_read(REG_IRQ_STATUS, status);
+    firmware_read(REG_QUEUE_LEVEL, level);
+    expect_irq(1'b0, "completion queued with IRQ_ENABLE 0");
+    firmware_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, "completion queued with IRQ_ENABLE 1");
+    firmware_write(REG_IRQ_ENABLE, 32'h2);
+    expect_irq(1'b0, "completion queued with IRQ_ENABLE 2");
+    firmware_write(REG_IRQ_ENABLE, 32'h3);
+    expect_irq(1'b1, "completion queued with IRQ_ENABLE 3");
+    firmware_service();
+    expect_irq(1'b0, "completion acknowledged with IRQ_ENABLE 3");
+    firmware_enabled = 1'b1;
+    case_end("irq_completion_source", status[1:0] == 2'b01 && level[13:8] == 6'd1 && level[21:16] == 6'd2 &&
+             pages[handle].state == PAGE_RELEASED,
+             $sformatf("IRQ_STATUS 0x%0h and QUEUE_LEVEL 0x%08h with one stripe of one page complete", status, level));
+
+    drain("firmware", 20000, 1'b1);
+    case_begin("counters");
+    firmware_quiesce();
+    check_counters("end of the directed cases", ok);
+    firmware_enabled = 1'b1;
+    case_end("counters", ok && counters_ok,
+             $sformatf("PAGES_VERIFIED %0d, RELOCATIONS %0d, READ_FAILS %0d, STRIPES_COMPLETED %0d", tally_verified,
+                       tally_relocations, tally_read_fails, tally_completed));
   endtask
