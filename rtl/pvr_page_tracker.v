@@ -2,9 +2,10 @@
 // accumulators and the event pipeline that every change of an entry goes
 // through: channel statuses, read-check results and the tracker's own work
 // (admission, parity pages, passes, parked relocations, completion). One event
-// is granted a cycle and reads its entry, the next cycle decides, marks, takes a
-// location and reserves a slot, and two cycles later the command reaches the
-// channel and the row reaches the member table.
+// is granted a cycle and read in the next. In the third cycle a failure marks
+// its block bad, and in the fourth the event is decided, takes a location and
+// reserves a slot. The entry, the command and the member table row are written
+// from the update register in the fifth cycle.
 module pvr_page_tracker #(
   parameter REISSUE_DEPTH = 4
 ) (
@@ -57,8 +58,8 @@ module pvr_page_tracker #(
   output wire [2:0]  mark_channel,
   output wire [10:0] mark_block,
   output reg         mt_valid,
-  output reg  [7:0]  mt_index,
-  output reg  [31:0] mt_data,
+  output wire [7:0]  mt_index,
+  output wire [31:0] mt_data,
   input  wire        mt_ready,
   output reg         pass_hold,
   input  wire        rc_busy,
@@ -155,7 +156,7 @@ module pvr_page_tracker #(
   localparam [3:0] ERR_UNEXPECTED  = 4'd6;
   localparam [3:0] ERR_AXI         = 4'd9;
 
-  localparam [4:0] QUEUE_DEPTH = REISSUE_DEPTH;
+  localparam [3:0] QUEUE_DEPTH = REISSUE_DEPTH;
 
   // Lowest set bit of a 32-bit vector as {found, index}, built as a tree so
   // that a search stays within a few gate levels.
@@ -278,7 +279,7 @@ module pvr_page_tracker #(
   wire      take_restart;
   wire      take_axi;
 
-  // stage two event, declared here for the entry write bus
+  // grant stage
   reg        s2_valid;
   reg [3:0]  s2_type;
   reg [4:0]  s2_tag;
@@ -288,64 +289,116 @@ module pvr_page_tracker #(
   reg [1:0]  s2_acc;
   reg [2:0]  s2_channel;
   reg        s2_last;
+  reg        s2_update_hit;
+  reg        s2_decide_hit;
+
+  // read stage: the entry and what the event makes of it
+  reg [4:0]  s3_tag;
+  reg [2:0]  s3_source;
+  reg [1:0]  s3_acc;
+  reg [2:0]  s3_channel;
+  reg        s3_last;
+  reg [3:0]  s3_state;
+  reg        s3_kind;
+  reg        s3_member;
+  reg [10:0] s3_block;
+  reg [2:0]  s3_page_channel;
+  reg [3:0]  s3_retry_count;
+  reg [2:0]  s3_tried;
+  reg [1:0]  s3_page_acc;
+  reg [2:0]  s3_alt_channel;
+  reg        s3_alt_select;
+  reg        s3_check;
+  reg        s3_verified;
+  reg        s3_read_failed;
+  reg        s3_failed;
+  reg        s3_remove;
+  reg        s3_lost;
+  reg        s3_move;
+  reg        s3_retry;
+  reg        s3_relocate;
+  reg        s3_admit;
+  reg        s3_parity;
+  reg        s3_done;
+  reg        s3_early;
+  reg        s3_restart;
+  reg        s3_pass;
+  reg        s3_complete;
+  reg        s3_release;
+  reg        s3_unexpected;
+  reg        s3_axi;
+
+  // mark stage: the failed block is marked and loc_avail is registered
+  reg [4:0]  s4_tag;
+  reg [31:0] s4_select;
+  reg [2:0]  s4_source;
+  reg [1:0]  s4_acc;
+  reg [2:0]  s4_channel;
+  reg        s4_last;
+  reg [2:0]  s4_alt_channel;
+  reg        s4_alt_select;
+  reg        s4_writes;
+  reg [3:0]  s4_state_next;
   reg [3:0]  entry_state;
   reg        entry_kind;
   reg        entry_member;
-  reg [1:0]  entry_acc;
   reg [2:0]  entry_channel;
-  reg [10:0] entry_block;
   reg [3:0]  entry_retry;
   reg [2:0]  entry_tried;
+  reg [1:0]  entry_acc;
+  reg        s4_check;
+  reg        s4_verified;
+  reg        s4_read_failed;
+  reg        s4_failed;
+  reg        s4_remove;
+  reg        s4_lost;
+  reg        s4_move;
+  reg        s4_retry;
+  reg        s4_relocate;
+  reg        s4_admit;
+  reg        s4_parity;
+  reg        s4_done;
+  reg        s4_early;
+  reg        s4_restart;
+  reg        s4_pass;
+  reg        s4_complete;
+  reg        s4_release;
+  reg        s4_unexpected;
+  reg        s4_axi;
 
-  // stage two decision
-  reg        write_control;
-  reg [3:0]  next_state;
-  reg        next_kind;
-  reg        next_member;
-  reg        write_data;
-  reg        write_misc;
-  reg [15:0] new_handle;
-  reg [23:0] new_row;
-  reg [2:0]  new_channel;
-  reg [3:0]  new_retry;
-  reg [2:0]  new_tried;
-  reg [4:0]  new_seq;
-  reg [2:0]  new_slot;
-  reg [1:0]  new_acc;
-  reg [1:0]  new_out_acc;
-  reg        mark;
-  reg        take;
-  reg [2:0]  take_channel;
-  reg        reserve;
-  reg        queue_pass;
-  reg        count_out;
-  reg        count_in;
-  reg        report;
-  reg [3:0]  report_code;
-  reg [2:0]  report_channel;
-  reg [15:0] report_info;
-  reg        to_queue;
-  reg        to_slot;
-  reg        to_table;
-  reg [2:0]  command_channel;
-  reg [23:0] command_row;
-  reg [15:0] command_handle;
-  reg        command_kind;
-  reg        command_eligible;
-  reg [7:0]  table_index;
-  reg        admit;
-  reg        create_parity;
-  reg        start_pass;
-  reg        start_completion;
-  reg        release_entry;
-  reg        verified;
-  reg        read_failed;
-  reg        relocated;
-  reg        unreserve;
-  reg        early_removal;
-  reg        failed;
-  reg        relocate;
-  reg [2:0]  target_channel;
+  // update register, written into the entry one cycle after the decision
+  reg [31:0] update_select;
+  reg        update_control;
+  reg        update_data;
+  reg        update_misc;
+  reg        update_joins;
+  reg [4:0]  update_tag;
+  reg [3:0]  update_state;
+  reg        update_kind;
+  reg        update_member;
+  reg [15:0] update_handle;
+  reg [23:0] update_row;
+  reg [2:0]  update_channel;
+  reg [3:0]  update_retry;
+  reg [2:0]  update_tried;
+  reg [4:0]  update_seq;
+  reg [2:0]  update_slot;
+  reg [1:0]  update_acc;
+  reg [1:0]  update_out_acc;
+  reg        drop_valid;
+  reg [1:0]  drop_acc;
+
+  // decision
+  wire       admit;
+  wire       create_parity;
+  wire       relocated;
+  wire       needs_pass;
+  wire       pass_needed;
+  wire       reserve;
+  wire       queue_pass;
+  wire       start_pass;
+  wire       start_completion;
+  wire       report;
 
   // running pass
   reg        run_valid;
@@ -382,6 +435,7 @@ module pvr_page_tracker #(
   wire [31:0] slot_hit_vec;
 
   reg  [7:0]  room_q;
+  reg  [7:0]  room_two_q;
   reg  [4:0]  comp_seq;
   reg  [2:0]  comp_slot;
   wire [1:0]  open_acc;
@@ -423,27 +477,27 @@ module pvr_page_tracker #(
         .clk            (clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
-        .select         (s2_select[i]),
-        .control_write  (write_control),
-        .write_state    (next_state),
-        .write_kind     (next_kind),
-        .write_member   (next_member),
-        .data_write     (write_data),
-        .misc_write     (write_misc),
-        .write_handle   (new_handle),
-        .write_row      (new_row),
-        .write_channel  (new_channel),
-        .write_retry    (new_retry),
-        .write_tried    (new_tried),
-        .write_seq      (new_seq),
-        .write_slot     (new_slot),
-        .write_acc      (new_acc),
-        .write_out_acc  (new_out_acc),
+        .select         (update_select[i]),
+        .control_write  (update_control),
+        .write_state    (update_state),
+        .write_kind     (update_kind),
+        .write_member   (update_member),
+        .data_write     (update_data),
+        .misc_write     (update_misc),
+        .write_handle   (update_handle),
+        .write_row      (update_row),
+        .write_channel  (update_channel),
+        .write_retry    (update_retry),
+        .write_tried    (update_tried),
+        .write_seq      (update_seq),
+        .write_slot     (update_slot),
+        .write_acc      (update_acc),
+        .write_out_acc  (update_out_acc),
         .issued         (|issue_match),
         .pass_finish    (finish & (run_tag == i)),
         .pass_remove    (run_remove),
-        .drop_valid     (create_parity),
-        .drop_acc       (s2_acc),
+        .drop_valid     (drop_valid),
+        .drop_acc       (drop_acc),
         .state          (state),
         .kind           (kind),
         .member         (member),
@@ -511,12 +565,18 @@ module pvr_page_tracker #(
   reg  [2:0]  par_channel;
   reg  [1:0]  par_acc;
 
+  // A flush counts the members as they will be once the pending update has
+  // been written, so that it agrees with the decision made a cycle before.
+  // Only admissions and passes join the open stripe, and only removals leave.
+  wire [31:0] update_leaves = update_select & {32{update_control & (update_state == S_REMOVE)}};
+  wire        open_has_member = (|(open_member_vec & ~update_leaves)) | update_joins;
+
   assign open_acc = acc_open[2] ? 2'd2 : {1'b0, acc_open[1]};
   assign open_seq = acc_seq_bus[5*open_acc +: 5];
   assign open_slot = acc_slot_bus[3*open_acc +: 3];
   assign open_now = init_done & ~open_valid & (|acc_free) & ~seq_busy[next_seq];
   assign open_pick = acc_free[0] ? 2'd0 : (acc_free[1] ? 2'd1 : 2'd2);
-  assign flush_close = flush_q & open_valid & (|open_member_vec);
+  assign flush_close = flush_q & open_valid & open_has_member;
 
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_acc
@@ -525,7 +585,7 @@ module pvr_page_tracker #(
       reg  [2:0] slot;
       reg  [3:0] count;
       wire       reserve_here = reserve & (open_acc == i);
-      wire [3:0] count_up = {3'd0, count_out & (entry_acc == i)} + {3'd0, count_in & (open_acc == i)};
+      wire [3:0] count_up = {3'd0, queue_pass & (entry_acc == i)} + {3'd0, pass_needed & (open_acc == i)};
       wire [3:0] count_down = {3'd0, finish & (run_out_acc == i)} + {3'd0, finish & run_in_en & (run_in_acc == i)};
 
       always @(posedge clk or negedge rst_n) begin
@@ -556,7 +616,7 @@ module pvr_page_tracker #(
                 state <= A_CLOSED;
             end
             A_CLOSED: begin
-              if (create_parity & (s2_acc == i))
+              if (create_parity & (s4_acc == i))
                 state <= A_PARITY;
             end
             A_PARITY: begin
@@ -665,10 +725,14 @@ module pvr_page_tracker #(
   wire [7:0] unreserve_vec;
   wire [7:0] nc_free = nc_empty_q & ~nc_reserved & {8{nc_block == 3'd0}};
 
-  // pass queue
+  // Pass queue. Pushes are registered, so an admission also waits for a push
+  // that has been decided but has not reached the queue yet.
+  reg        pass_push;
+  reg  [4:0] pass_push_tag;
   wire       pass_empty;
   wire       pass_empty_next;
   wire [4:0] pass_head;
+  wire       pass_clear = pass_empty & ~pass_push;
   reg  [1:0] hold_age;
   reg  [2:0] admit_guard;
 
@@ -676,8 +740,8 @@ module pvr_page_tracker #(
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .push        (queue_pass),
-    .push_tag    (s2_tag),
+    .push        (pass_push),
+    .push_tag    (pass_push_tag),
     .pop         (finish),
     .head        (pass_head),
     .empty       (pass_empty),
@@ -700,15 +764,15 @@ module pvr_page_tracker #(
   reg        local_last;
   reg [1:0]  local_acc;
   reg [2:0]  local_channel;
-  reg [1:0]  local_wait;
+  reg [2:0]  local_wait;
   reg        pick_valid;
   reg [3:0]  pick_type;
   reg [4:0]  pick_tag;
-  wire       local_free = ~local_valid & (local_wait == 2'd0);
+  wire       local_free = ~local_valid & (local_wait == 3'd0);
   wire       comp_ready = (comp_state == C_IDLE) & comp_found_q;
   wire       pass_ready = ~pass_empty & ~run_valid & ~host_busy_q & ~rc_busy_q & (hold_age == 2'd3) & (admit_guard == 3'd0);
   wire       parity_ready = cand_valid_q & free_found_q & ph_valid_q & nc_free[cand_channel_q] & loc_avail_q[cand_channel_q];
-  wire       admit_ready = adm_valid_q & enable_q & open_valid & free_found_q & nc_free[adm_channel] & pass_empty & (admit_guard == 3'd0) & ~done_pending & ~early_pending;
+  wire       admit_ready = adm_valid_q & enable_q & open_valid & free_found_q & nc_free[adm_channel] & pass_clear & (admit_guard == 3'd0) & ~done_pending & ~early_pending;
 
   always @(*) begin
     pick_valid = 1'b1;
@@ -754,12 +818,15 @@ module pvr_page_tracker #(
   assign take_early = local_load & (pick_type == E_EARLY);
   assign take_restart = local_load & (pick_type == E_RESTART);
 
-  // Event pipeline, cycle 1: grant and entry read. The grants to channels and
-  // read check are registered, so a source granted in one cycle is masked in
-  // the next, when it still shows the event that has just been taken.
+  // Event pipeline, cycle 1: grant. The grants to channels and read check are
+  // registered, so a source granted in one cycle is masked in the next, when it
+  // still shows the event that has just been taken. The pipe closes while an
+  // error report is held or an event in the mark or decide cycle will report,
+  // so the two events behind them always find room in the error buffer.
   reg  [1:0]  err_count;
   reg  [9:0]  rr_mask;
-  wire        pipe_open = (err_count == 2'd0) & mt_ready_q;
+  wire        report_ahead = s3_unexpected | s3_remove | s3_lost | s3_axi;
+  wire        pipe_open = (err_count == 2'd0) & ~report & ~report_ahead & mt_ready_q;
   wire [9:0]  request = {local_valid, res_valid & ~res_ready, st_valid & ~st_grant} & {10{pipe_open}};
   wire [9:0]  request_high = request & rr_mask;
   wire [9:0]  first_high = request_high & (~request_high + 10'd1);
@@ -786,36 +853,12 @@ module pvr_page_tracker #(
   wire [31:0] local_decode = 32'd1 << local_tag;
   wire [31:0] result_decode = 32'd1 << res_tag;
   reg  [31:0] grant_select;
-  reg  [3:0]  read_state;
-  reg  [1:0]  read_acc;
-  reg  [2:0]  read_channel;
-  reg  [10:0] read_block;
-  reg  [3:0]  read_retry;
-  reg  [2:0]  read_tried;
 
   always @(*) begin : entry_select
     integer n;
     grant_select = ({32{grant[9]}} & local_decode) | ({32{grant[8]}} & result_decode);
     for (n = 0; n < 8; n = n + 1)
       grant_select = grant_select | ({32{grant[n]}} & (32'd1 << st_tag[5*n +: 5]));
-  end
-
-  always @(*) begin : entry_read
-    integer n;
-    read_state = 4'd0;
-    read_acc = 2'd0;
-    read_channel = 3'd0;
-    read_block = 11'd0;
-    read_retry = 4'd0;
-    read_tried = 3'd0;
-    for (n = 0; n < 32; n = n + 1) begin
-      read_state = read_state | ({4{grant_select[n]}} & state_bus[4*n +: 4]);
-      read_acc = read_acc | ({2{grant_select[n]}} & acc_bus[2*n +: 2]);
-      read_channel = read_channel | ({3{grant_select[n]}} & channel_bus[3*n +: 3]);
-      read_block = read_block | ({11{grant_select[n]}} & row_bus[24*n+6 +: 11]);
-      read_retry = read_retry | ({4{grant_select[n]}} & retry_bus[4*n +: 4]);
-      read_tried = read_tried | ({3{grant_select[n]}} & tried_bus[3*n +: 3]);
-    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -842,22 +885,16 @@ module pvr_page_tracker #(
     s2_channel <= local_channel;
     s2_last <= local_last;
     s2_select <= grant_select;
-    entry_state <= read_state;
-    entry_kind <= |(grant_select & kind_vec);
-    entry_member <= |(grant_select & member_vec);
-    entry_acc <= read_acc;
-    entry_channel <= read_channel;
-    entry_block <= read_block;
-    entry_retry <= read_retry;
-    entry_tried <= read_tried;
+    s2_update_hit <= (grant_tag == s4_tag);
+    s2_decide_hit <= (grant_tag == s3_tag);
   end
 
-  // Local event register. After a grant the next local event is chosen two
+  // Local event register. After a grant the next local event is chosen five
   // cycles later, once the searches have seen the entry that it changed.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_valid <= 1'b0;
-      local_wait <= 2'd0;
+      local_wait <= 3'd0;
     end else begin
       if (grant[9])
         local_valid <= 1'b0;
@@ -865,9 +902,9 @@ module pvr_page_tracker #(
         local_valid <= 1'b1;
 
       if (grant[9])
-        local_wait <= 2'd2;
-      else if (local_wait != 2'd0)
-        local_wait <= local_wait - 2'd1;
+        local_wait <= 3'd5;
+      else if (local_wait != 3'd0)
+        local_wait <= local_wait - 3'd1;
     end
   end
 
@@ -881,7 +918,231 @@ module pvr_page_tracker #(
     end
   end
 
-  // event pipeline, cycle 2: decide
+  // event pipeline, cycle 2: entry read
+  reg  [3:0]  read_state;
+  reg         read_kind;
+  reg         read_member;
+  reg  [10:0] read_block;
+  reg  [2:0]  read_channel;
+  reg  [3:0]  read_retry;
+  reg  [2:0]  read_tried;
+  reg  [1:0]  read_acc;
+
+  always @(*) begin : entry_read
+    integer n;
+    read_state = 4'd0;
+    read_block = 11'd0;
+    read_channel = 3'd0;
+    read_retry = 4'd0;
+    read_tried = 3'd0;
+    read_acc = 2'd0;
+    for (n = 0; n < 32; n = n + 1) begin
+      read_state = read_state | ({4{s2_select[n]}} & state_bus[4*n +: 4]);
+      read_block = read_block | ({11{s2_select[n]}} & row_bus[24*n+6 +: 11]);
+      read_channel = read_channel | ({3{s2_select[n]}} & channel_bus[3*n +: 3]);
+      read_retry = read_retry | ({4{s2_select[n]}} & retry_bus[4*n +: 4]);
+      read_tried = read_tried | ({3{s2_select[n]}} & tried_bus[3*n +: 3]);
+      read_acc = read_acc | ({2{s2_select[n]}} & acc_bus[2*n +: 2]);
+    end
+    read_kind = |(s2_select & kind_vec);
+    read_member = |(s2_select & member_vec);
+  end
+
+  // An entry is written three cycles after its read. An event three cycles
+  // behind takes the fields from the update register, and one two cycles
+  // behind takes the state that the event being decided will write, which is
+  // all that a second status for the same page depends on. An event one cycle
+  // behind comes from another source, which no legal change of the same entry
+  // can follow that closely. The tags are compared a cycle ahead.
+  wire        hit_decide = s4_writes & s2_decide_hit;
+  wire        hit_control = update_control & s2_update_hit;
+  wire        hit_data = update_data & s2_update_hit;
+  wire        hit_misc = update_misc & s2_update_hit;
+  wire [3:0]  cur_state = hit_decide ? s4_state_next : (hit_control ? update_state : read_state);
+  wire        cur_kind = hit_control ? update_kind : read_kind;
+  wire        cur_member = hit_control ? update_member : read_member;
+  wire [10:0] cur_block = hit_data ? update_row[16:6] : read_block;
+  wire [2:0]  cur_channel = hit_misc ? update_channel : read_channel;
+  wire [3:0]  cur_retry = hit_misc ? update_retry : read_retry;
+  wire [2:0]  cur_tried = hit_misc ? update_tried : read_tried;
+  wire [1:0]  cur_acc = hit_misc ? update_acc : read_acc;
+
+  // event kinds against the entry state
+  wire        is_status = s2_valid & (s2_type == E_STATUS);
+  wire        is_result = s2_valid & (s2_type == E_RESULT);
+  wire        is_parity = (s2_type == E_PARITY);
+  wire        status_ok = is_status & (cur_state == S_ISSUED) & (cur_channel == s2_source);
+  wire        result_ok = is_result & (cur_state == S_CHECK);
+  wire        failed = (status_ok | result_ok) & s2_fail;
+  wire        limit_hit = (cur_retry >= limit_q);
+  wire        last_channel = (cur_tried == 3'd7);
+  wire        fail_remove = failed & limit_hit & ~cur_kind;
+  wire        fail_lost = failed & limit_hit & cur_kind & last_channel;
+  wire        fail_move = failed & limit_hit & cur_kind & ~last_channel;
+  wire        fail_retry = failed & ~limit_hit;
+  wire        parked_now = s2_valid & (s2_type == E_PARKED) & (cur_state == S_PARKED);
+  wire        restart_now = s2_valid & (s2_type == E_RESTART) & (cur_state == S_LOST) & cur_kind;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_check <= 1'b0;
+      s3_verified <= 1'b0;
+      s3_read_failed <= 1'b0;
+      s3_failed <= 1'b0;
+      s3_remove <= 1'b0;
+      s3_lost <= 1'b0;
+      s3_move <= 1'b0;
+      s3_retry <= 1'b0;
+      s3_relocate <= 1'b0;
+      s3_admit <= 1'b0;
+      s3_parity <= 1'b0;
+      s3_done <= 1'b0;
+      s3_early <= 1'b0;
+      s3_restart <= 1'b0;
+      s3_pass <= 1'b0;
+      s3_complete <= 1'b0;
+      s3_release <= 1'b0;
+      s3_unexpected <= 1'b0;
+      s3_axi <= 1'b0;
+    end else begin
+      s3_check <= status_ok & ~s2_fail;
+      s3_verified <= result_ok & ~s2_fail;
+      s3_read_failed <= result_ok & s2_fail;
+      s3_failed <= failed;
+      s3_remove <= fail_remove;
+      s3_lost <= fail_lost;
+      s3_move <= fail_move;
+      s3_retry <= fail_retry;
+      s3_relocate <= fail_move | fail_retry | parked_now;
+      s3_admit <= s2_valid & (s2_type == E_ADMIT) & (cur_state == S_FREE);
+      s3_parity <= s2_valid & is_parity & (cur_state == S_FREE);
+      s3_done <= s2_valid & (s2_type == E_DONE) & (cur_state == S_WRITING);
+      s3_early <= s2_valid & (s2_type == E_EARLY) & (cur_state == S_WRITING);
+      s3_restart <= restart_now;
+      s3_pass <= s2_valid & (s2_type == E_PASS) & ((cur_state == S_PASS) | (cur_state == S_REMOVE));
+      s3_complete <= s2_valid & (s2_type == E_COMPLETE) & (cur_state == S_VERIFIED) & cur_kind;
+      s3_release <= s2_valid & (s2_type == E_RELEASE);
+      s3_unexpected <= is_status & ~status_ok;
+      s3_axi <= s2_valid & (s2_type == E_AXI);
+    end
+  end
+
+  // The channel of a take, and the channel written into the entry, is either
+  // the entry's own or the alternative: the next channel for a parity page
+  // that moves on, or the parity channel for a new parity page.
+  always @(posedge clk) begin
+    s3_tag <= s2_tag;
+    s3_source <= s2_source;
+    s3_acc <= s2_acc;
+    s3_channel <= s2_channel;
+    s3_last <= s2_last;
+    s3_state <= cur_state;
+    s3_kind <= cur_kind;
+    s3_member <= cur_member;
+    s3_block <= cur_block;
+    s3_page_channel <= cur_channel;
+    s3_retry_count <= cur_retry;
+    s3_tried <= cur_tried;
+    s3_page_acc <= cur_acc;
+    s3_alt_channel <= is_parity ? s2_channel : cur_channel + 3'd1;
+    s3_alt_select <= is_parity | fail_move | restart_now;
+  end
+
+  // Event pipeline, cycle 3: mark. The failed block is marked from registers,
+  // and loc_avail_q takes the relocation unit's answer with the mark applied,
+  // so the next cycle decides without a round trip through that unit.
+  reg  [3:0]  state_next;
+
+  // state that the next cycle will write, short of the relocation outcome
+  always @(*) begin
+    state_next = S_QUEUED;
+    if (s3_check)
+      state_next = S_CHECK;
+    if (s3_verified)
+      state_next = S_VERIFIED;
+    if (s3_admit)
+      state_next = S_WRITING;
+    if (s3_early | s3_remove)
+      state_next = S_REMOVE;
+    if (s3_restart)
+      state_next = S_PARKED;
+    if (s3_release)
+      state_next = S_FREE;
+    if (s3_lost)
+      state_next = S_LOST;
+  end
+
+  assign mark_valid = s3_failed;
+  assign mark_channel = s3_page_channel;
+  assign mark_block = s3_block;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_check <= 1'b0;
+      s4_verified <= 1'b0;
+      s4_read_failed <= 1'b0;
+      s4_failed <= 1'b0;
+      s4_remove <= 1'b0;
+      s4_lost <= 1'b0;
+      s4_move <= 1'b0;
+      s4_retry <= 1'b0;
+      s4_relocate <= 1'b0;
+      s4_admit <= 1'b0;
+      s4_parity <= 1'b0;
+      s4_done <= 1'b0;
+      s4_early <= 1'b0;
+      s4_restart <= 1'b0;
+      s4_pass <= 1'b0;
+      s4_complete <= 1'b0;
+      s4_release <= 1'b0;
+      s4_unexpected <= 1'b0;
+      s4_axi <= 1'b0;
+      s4_writes <= 1'b0;
+    end else begin
+      s4_check <= s3_check;
+      s4_verified <= s3_verified;
+      s4_read_failed <= s3_read_failed;
+      s4_failed <= s3_failed;
+      s4_remove <= s3_remove;
+      s4_lost <= s3_lost;
+      s4_move <= s3_move;
+      s4_retry <= s3_retry;
+      s4_relocate <= s3_relocate;
+      s4_admit <= s3_admit;
+      s4_parity <= s3_parity;
+      s4_done <= s3_done;
+      s4_early <= s3_early;
+      s4_restart <= s3_restart;
+      s4_pass <= s3_pass;
+      s4_complete <= s3_complete;
+      s4_release <= s3_release;
+      s4_unexpected <= s3_unexpected;
+      s4_axi <= s3_axi;
+      s4_writes <= s3_check | s3_verified | s3_admit | s3_parity | s3_done | s3_early | s3_restart | s3_release | s3_failed | s3_relocate;
+    end
+  end
+
+  always @(posedge clk) begin
+    s4_tag <= s3_tag;
+    s4_select <= 32'd1 << s3_tag;
+    s4_source <= s3_source;
+    s4_acc <= s3_acc;
+    s4_channel <= s3_channel;
+    s4_last <= s3_last;
+    s4_alt_channel <= s3_alt_channel;
+    s4_alt_select <= s3_alt_select;
+    s4_state_next <= state_next;
+    entry_state <= s3_state;
+    entry_kind <= s3_kind;
+    entry_member <= s3_member;
+    entry_channel <= s3_page_channel;
+    entry_retry <= s3_retry_count;
+    entry_tried <= s3_tried;
+    entry_acc <= s3_page_acc;
+  end
+
+  // Event pipeline, cycle 4: decide. The handle and the stripe place are read
+  // only now, when every update but the one in flight has been written.
   reg  [15:0] entry_handle;
   reg  [4:0]  entry_seq;
   reg  [2:0]  entry_slot;
@@ -894,285 +1155,72 @@ module pvr_page_tracker #(
     entry_slot = 3'd0;
     entry_out_acc = 2'd0;
     for (n = 0; n < 32; n = n + 1) begin
-      entry_handle = entry_handle | ({16{s2_select[n]}} & handle_bus[16*n +: 16]);
-      entry_seq = entry_seq | ({5{s2_select[n]}} & seq_bus[5*n +: 5]);
-      entry_slot = entry_slot | ({3{s2_select[n]}} & slot_bus[3*n +: 3]);
-      entry_out_acc = entry_out_acc | ({2{s2_select[n]}} & out_acc_bus[2*n +: 2]);
+      entry_handle = entry_handle | ({16{s4_select[n]}} & handle_bus[16*n +: 16]);
+      entry_seq = entry_seq | ({5{s4_select[n]}} & seq_bus[5*n +: 5]);
+      entry_slot = entry_slot | ({3{s4_select[n]}} & slot_bus[3*n +: 3]);
+      entry_out_acc = entry_out_acc | ({2{s4_select[n]}} & out_acc_bus[2*n +: 2]);
     end
   end
-  wire        early_pending_pass = early_valid & (early_tag_q == s2_tag);
-  wire        limit_hit = (entry_retry >= limit_q);
-  wire        needs_pass = ~entry_kind & open_valid & (entry_acc != open_acc);
-  wire [2:0]  acc_state_s2 = acc_state_bus[3*s2_acc +: 3];
-  wire [4:0]  acc_seq_s2 = acc_seq_bus[5*s2_acc +: 5];
-  wire [3:0]  acc_count_s2 = acc_count_bus[4*s2_acc +: 4];
+
+  // A take on the channel that was taken from in the last cycle, or that the
+  // event behind marks in this cycle, is not covered by loc_avail_q, so that
+  // relocation waits as parked instead.
+  wire [2:0]  location_channel = s4_alt_select ? s4_alt_channel : entry_channel;
+  reg         take_last;
+  reg  [2:0]  take_last_channel;
+  wire        take_clash = take_last & (take_last_channel == location_channel);
+  wire        mark_clash = s3_failed & (s3_page_channel == location_channel);
+  wire        location_ok = loc_avail_q[location_channel] & ~take_clash & ~mark_clash;
+  wire        room_ok = rq_write[location_channel] ? room_two_q[location_channel] : room_q[location_channel];
+  wire [2:0]  acc_state_s4 = acc_state_bus[3*s4_acc +: 3];
+  wire [4:0]  acc_seq_s4 = acc_seq_bus[5*s4_acc +: 5];
+  wire [3:0]  acc_count_s4 = acc_count_bus[4*s4_acc +: 4];
+  wire        early_pending_pass = early_valid & (early_tag_q == s4_tag);
+  wire        to_slot = s4_done | create_parity;
+  wire        to_table = admit | create_parity | relocated;
+  wire        unreserve = s4_done | s4_early;
+  wire        new_place = admit | pass_needed;
+  wire        write_control;
+  wire        write_data;
+  wire        write_misc;
   reg  [23:0] writing_row;
+  reg  [3:0]  next_state;
+
+  assign admit = s4_admit & adm_valid_q & enable_q & open_valid & nc_free[adm_channel] & pass_clear;
+  assign create_parity = s4_parity & (acc_state_s4 == A_CLOSED) & (acc_count_s4 == 4'd0) & ph_valid_q & nc_free[s4_channel] & location_ok;
+  assign relocated = s4_relocate & room_ok & location_ok;
+  assign needs_pass = ~entry_kind & open_valid & (entry_acc != open_acc);
+  assign pass_needed = relocated & needs_pass;
+  assign reserve = admit | pass_needed;
+  assign queue_pass = s4_early | s4_remove | pass_needed;
+  assign start_pass = s4_pass;
+  assign start_completion = s4_complete & (comp_state == C_IDLE);
+  assign report = s4_unexpected | s4_remove | s4_lost | s4_axi;
+  assign write_control = s4_check | s4_verified | admit | create_parity | s4_done | s4_early | s4_restart | s4_release | s4_failed | s4_relocate;
+  assign write_data = admit | create_parity | relocated;
+  assign write_misc = admit | create_parity | s4_restart | s4_failed | s4_relocate;
 
   always @(*) begin
-    write_control = 1'b0;
-    next_state = entry_state;
-    next_kind = entry_kind;
-    next_member = entry_member;
-    write_data = 1'b0;
-    write_misc = 1'b0;
-    new_handle = entry_handle;
-    new_row = loc_row;
-    new_channel = entry_channel;
-    new_retry = entry_retry;
-    new_tried = entry_tried;
-    new_seq = entry_seq;
-    new_slot = entry_slot;
-    new_acc = entry_acc;
-    new_out_acc = entry_out_acc;
-    mark = 1'b0;
-    take = 1'b0;
-    take_channel = entry_channel;
-    reserve = 1'b0;
-    queue_pass = 1'b0;
-    count_out = 1'b0;
-    count_in = 1'b0;
-    report = 1'b0;
-    report_code = ERR_UNEXPECTED;
-    report_channel = entry_channel;
-    report_info = entry_handle;
-    to_queue = 1'b0;
-    to_slot = 1'b0;
-    to_table = 1'b0;
-    command_channel = entry_channel;
-    command_row = loc_row;
-    command_handle = entry_handle;
-    command_kind = entry_kind;
-    command_eligible = 1'b1;
-    table_index = {entry_seq, entry_slot};
-    admit = 1'b0;
-    create_parity = 1'b0;
-    start_pass = 1'b0;
-    start_completion = 1'b0;
-    release_entry = 1'b0;
-    verified = 1'b0;
-    read_failed = 1'b0;
-    relocated = 1'b0;
-    unreserve = 1'b0;
-    early_removal = 1'b0;
-    failed = 1'b0;
-    relocate = 1'b0;
-    target_channel = entry_channel;
-
-    if (s2_valid) begin
-      case (s2_type)
-        E_STATUS: begin
-          if ((entry_state == S_ISSUED) & (entry_channel == s2_source)) begin
-            if (s2_fail) begin
-              failed = 1'b1;
-            end else begin
-              write_control = 1'b1;
-              next_state = S_CHECK;
-            end
-          end else begin
-            report = 1'b1;
-            report_code = ERR_UNEXPECTED;
-            report_channel = s2_source;
-            report_info = 16'd0;
-          end
-        end
-
-        E_RESULT: begin
-          if (entry_state == S_CHECK) begin
-            if (s2_fail) begin
-              failed = 1'b1;
-              read_failed = 1'b1;
-            end else begin
-              write_control = 1'b1;
-              next_state = S_VERIFIED;
-              verified = 1'b1;
-            end
-          end
-        end
-
-        E_ADMIT: begin
-          if (adm_valid_q & enable_q & open_valid & (entry_state == S_FREE) & nc_free[adm_channel] & pass_empty) begin
-            admit = 1'b1;
-            write_control = 1'b1;
-            next_state = S_WRITING;
-            next_kind = 1'b0;
-            next_member = 1'b1;
-            write_data = 1'b1;
-            write_misc = 1'b1;
-            new_handle = adm_handle;
-            new_row = adm_row;
-            new_channel = adm_channel;
-            new_retry = 4'd0;
-            new_tried = 3'd0;
-            new_seq = open_seq;
-            new_slot = open_slot;
-            new_acc = open_acc;
-            reserve = 1'b1;
-            to_table = 1'b1;
-            table_index = {open_seq, open_slot};
-            command_channel = adm_channel;
-            command_row = adm_row;
-          end
-        end
-
-        E_PARITY: begin
-          if ((acc_state_s2 == A_CLOSED) & (acc_count_s2 == 4'd0) & (entry_state == S_FREE) & ph_valid_q & nc_free[s2_channel] & loc_avail[s2_channel]) begin
-            create_parity = 1'b1;
-            write_control = 1'b1;
-            next_state = S_QUEUED;
-            next_kind = 1'b1;
-            next_member = 1'b0;
-            write_data = 1'b1;
-            write_misc = 1'b1;
-            new_handle = ph_handle;
-            new_channel = s2_channel;
-            new_retry = 4'd0;
-            new_tried = 3'd0;
-            new_seq = acc_seq_s2;
-            new_slot = 3'd7;
-            new_acc = s2_acc;
-            take = 1'b1;
-            take_channel = s2_channel;
-            to_slot = 1'b1;
-            to_table = 1'b1;
-            table_index = {acc_seq_s2, 3'd7};
-            command_channel = s2_channel;
-            command_handle = ph_handle;
-            command_kind = 1'b1;
-          end
-        end
-
-        E_DONE: begin
-          if (entry_state == S_WRITING) begin
-            write_control = 1'b1;
-            next_state = S_QUEUED;
-            to_slot = 1'b1;
-            command_row = writing_row;
-            unreserve = 1'b1;
-          end
-        end
-
-        E_EARLY: begin
-          if (entry_state == S_WRITING) begin
-            write_control = 1'b1;
-            next_state = S_REMOVE;
-            queue_pass = 1'b1;
-            count_out = 1'b1;
-            unreserve = 1'b1;
-            early_removal = 1'b1;
-          end
-        end
-
-        E_RESTART: begin
-          if ((entry_state == S_LOST) & entry_kind) begin
-            write_control = 1'b1;
-            next_state = S_PARKED;
-            next_member = 1'b0;
-            write_misc = 1'b1;
-            new_channel = entry_channel + 3'd1;
-            new_retry = 4'd0;
-            new_tried = 3'd0;
-          end
-        end
-
-        E_PARKED: begin
-          if (entry_state == S_PARKED)
-            relocate = 1'b1;
-        end
-
-        E_PASS: begin
-          if ((entry_state == S_PASS) | (entry_state == S_REMOVE))
-            start_pass = 1'b1;
-        end
-
-        E_COMPLETE: begin
-          if ((entry_state == S_VERIFIED) & entry_kind & (comp_state == C_IDLE))
-            start_completion = 1'b1;
-        end
-
-        E_RELEASE: begin
-          release_entry = 1'b1;
-          write_control = 1'b1;
-          next_state = S_FREE;
-          next_member = 1'b0;
-        end
-
-        // E_AXI, a pass that read a beat with an error
-        default: begin
-          report = 1'b1;
-          report_code = ERR_AXI;
-          report_channel = 3'd0;
-          report_info = 16'd0;
-        end
-      endcase
-    end
-
-    // A failure marks its block bad in the same cycle as any location is
-    // taken, so the allocator never hands the failed block out again.
-    if (failed) begin
-      mark = 1'b1;
-      write_misc = 1'b1;
-      write_control = 1'b1;
-      if (limit_hit & ~entry_kind) begin
-        next_state = S_REMOVE;
-        queue_pass = 1'b1;
-        count_out = 1'b1;
-        report = 1'b1;
-        report_code = ERR_RETRY_LIMIT;
-      end else if (limit_hit & (entry_tried == 3'd7)) begin
-        next_state = S_LOST;
-        next_member = 1'b0;
-        report = 1'b1;
-        report_code = ERR_PARITY_LOST;
-      end else if (limit_hit) begin
-        new_channel = entry_channel + 3'd1;
-        new_tried = entry_tried + 3'd1;
-        new_retry = 4'd0;
-        relocate = 1'b1;
-        target_channel = entry_channel + 3'd1;
-      end else begin
-        new_retry = entry_retry + 4'd1;
-        relocate = 1'b1;
-      end
-    end
-
-    // relocation, or park until the channel has room and a location
-    if (relocate) begin
-      write_control = 1'b1;
-      write_misc = 1'b1;
-      if (room_q[target_channel] & loc_avail[target_channel]) begin
-        take = 1'b1;
-        take_channel = target_channel;
-        relocated = 1'b1;
-        write_data = 1'b1;
-        to_queue = 1'b1;
-        to_table = 1'b1;
-        command_channel = target_channel;
-        if (needs_pass) begin
-          next_state = S_PASS;
-          command_eligible = 1'b0;
-          reserve = 1'b1;
-          queue_pass = 1'b1;
-          count_out = 1'b1;
-          count_in = 1'b1;
-          new_seq = open_seq;
-          new_slot = open_slot;
-          new_acc = open_acc;
-          new_out_acc = entry_acc;
-          table_index = {open_seq, open_slot};
-        end else begin
-          next_state = S_QUEUED;
-        end
-      end else begin
-        next_state = S_PARKED;
-      end
-    end
+    if (s4_relocate)
+      next_state = relocated ? (needs_pass ? S_PASS : S_QUEUED) : S_PARKED;
+    else if (s4_writes)
+      next_state = s4_state_next;
+    else
+      next_state = entry_state;
   end
 
-  assign mark_valid = mark;
-  assign mark_channel = entry_channel;
-  assign mark_block = entry_block;
-  assign loc_take = take;
-  assign loc_channel = take_channel;
+  assign loc_take = relocated | create_parity;
+  assign loc_channel = location_channel;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_last <= 1'b0;
+      take_last_channel <= 3'd0;
+    end else begin
+      take_last <= loc_take;
+      take_last_channel <= location_channel;
+    end
+  end
 
   // page being written, kept for its data command
   wire writing_clk;
@@ -1187,7 +1235,85 @@ module pvr_page_tracker #(
   always @(posedge writing_clk)
     writing_row <= adm_row;
 
-  // stage two results
+  // The update register carries every field of the entry, changed or not, and
+  // also serves as the command, the member table row and the handle of a pass
+  // start or a release.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_control <= 1'b0;
+      update_data <= 1'b0;
+      update_misc <= 1'b0;
+      update_joins <= 1'b0;
+      drop_valid <= 1'b0;
+    end else begin
+      update_control <= write_control;
+      update_data <= write_data;
+      update_misc <= write_misc;
+      update_joins <= reserve;
+      drop_valid <= create_parity;
+    end
+  end
+
+  always @(posedge clk) begin
+    update_select <= s4_select;
+    update_tag <= s4_tag;
+    update_state <= next_state;
+    update_kind <= s4_parity | (entry_kind & ~s4_admit);
+    update_member <= s4_admit | (entry_member & ~(s4_parity | s4_restart | s4_release | s4_lost));
+    drop_acc <= s4_acc;
+
+    if (s4_admit)
+      update_handle <= adm_handle;
+    else if (s4_parity)
+      update_handle <= ph_handle;
+    else
+      update_handle <= entry_handle;
+
+    if (s4_admit)
+      update_row <= adm_row;
+    else if (s4_done)
+      update_row <= writing_row;
+    else
+      update_row <= loc_row;
+
+    if (s4_admit)
+      update_channel <= adm_channel;
+    else
+      update_channel <= location_channel;
+
+    if (s4_admit | s4_parity | s4_move | s4_restart)
+      update_retry <= 4'd0;
+    else if (s4_retry)
+      update_retry <= entry_retry + 4'd1;
+    else
+      update_retry <= entry_retry;
+
+    if (s4_admit | s4_parity | s4_restart)
+      update_tried <= 3'd0;
+    else if (s4_move)
+      update_tried <= entry_tried + 3'd1;
+    else
+      update_tried <= entry_tried;
+
+    if (s4_parity) begin
+      update_seq <= acc_seq_s4;
+      update_slot <= 3'd7;
+      update_acc <= s4_acc;
+    end else if (new_place) begin
+      update_seq <= open_seq;
+      update_slot <= open_slot;
+      update_acc <= open_acc;
+    end else begin
+      update_seq <= entry_seq;
+      update_slot <= entry_slot;
+      update_acc <= entry_acc;
+    end
+
+    update_out_acc <= pass_needed ? entry_acc : entry_out_acc;
+    rq_eligible <= ~needs_pass;
+  end
+
+  // decision results
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adm_grant <= 1'b0;
@@ -1203,20 +1329,22 @@ module pvr_page_tracker #(
       par_tag <= 5'd0;
       par_channel <= 3'd0;
       par_acc <= 2'd0;
+      pass_push <= 1'b0;
     end else begin
       adm_grant <= admit;
       ph_pop <= create_parity;
-      rel_push <= release_entry;
-      ev_verified <= verified;
+      rel_push <= s4_release;
+      ev_verified <= s4_verified;
       ev_relocated <= relocated;
-      ev_read_fail <= read_failed;
-      ev_completed <= release_entry & s2_last;
+      ev_read_fail <= s4_read_failed;
+      ev_completed <= s4_release & s4_last;
+      pass_push <= queue_pass;
 
       nc_reserved <= (nc_reserved & ~unreserve_vec) | reserve_vec;
 
-      // Slot state reaches nc_empty_q four cycles after the decision.
+      // Slot state reaches nc_empty_q three cycles after the decision.
       if (to_slot)
-        nc_block <= 3'd4;
+        nc_block <= 3'd3;
       else if (nc_block != 3'd0)
         nc_block <= nc_block - 3'd1;
 
@@ -1228,21 +1356,41 @@ module pvr_page_tracker #(
         admit_guard <= admit_guard - 3'd1;
 
       if (create_parity) begin
-        par_tag <= s2_tag;
-        par_channel <= s2_channel;
-        par_acc <= s2_acc;
+        par_tag <= s4_tag;
+        par_channel <= s4_channel;
+        par_acc <= s4_acc;
       end
     end
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     adm_acc <= open_acc;
+    pass_push_tag <= s4_tag;
+  end
 
   // error reports, two deep so that the events in flight always have room
   reg  [27:0] err_head;
   reg  [27:0] err_next;
-  wire [27:0] err_new = {report_info, report_channel, s2_tag, report_code};
+  reg  [3:0]  report_code;
+  reg  [2:0]  report_channel;
+  wire [15:0] report_info = (s4_remove | s4_lost) ? entry_handle : 16'd0;
+  wire [27:0] err_new = {report_info, report_channel, s4_tag, report_code};
   wire        err_pop = (err_count != 2'd0) & err_ready;
+
+  always @(*) begin
+    report_code = ERR_AXI;
+    report_channel = 3'd0;
+    if (s4_unexpected) begin
+      report_code = ERR_UNEXPECTED;
+      report_channel = s4_source;
+    end else if (s4_remove) begin
+      report_code = ERR_RETRY_LIMIT;
+      report_channel = entry_channel;
+    end else if (s4_lost) begin
+      report_code = ERR_PARITY_LOST;
+      report_channel = entry_channel;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -1267,102 +1415,54 @@ module pvr_page_tracker #(
   assign err_channel = err_head[11:9];
   assign err_info = err_head[27:12];
 
-  // event pipeline, cycle 3: command and member table row
-  reg        s3_to_queue;
-  reg        s3_to_slot;
-  reg        s3_to_table;
-  reg [2:0]  s3_channel;
-  reg [4:0]  s3_tag;
-  reg        s3_kind;
-  reg [15:0] s3_handle;
-  reg [23:0] s3_row;
-  reg        s3_eligible;
-  reg [7:0]  s3_table_index;
-  reg [47:0] command;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_to_queue <= 1'b0;
-      s3_to_slot <= 1'b0;
-      s3_to_table <= 1'b0;
-    end else begin
-      s3_to_queue <= to_queue;
-      s3_to_slot <= to_slot;
-      s3_to_table <= to_table;
-    end
-  end
-
-  always @(posedge clk) begin
-    s3_channel <= command_channel;
-    s3_tag <= s2_tag;
-    s3_kind <= command_kind;
-    s3_handle <= command_handle;
-    s3_row <= command_row;
-    s3_eligible <= command_eligible;
-    s3_table_index <= table_index;
-  end
-
-  // event pipeline, cycle 4: queue write and member table write
+  // event pipeline, cycle 5: entry, queue or slot and member table writes
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rq_write <= 8'd0;
       nc_write <= 8'd0;
       mt_valid <= 1'b0;
     end else begin
-      rq_write <= {8{s3_to_queue}} & (8'd1 << s3_channel);
-      nc_write <= {8{s3_to_slot}} & (8'd1 << s3_channel);
-      mt_valid <= s3_to_table;
+      rq_write <= {8{relocated}} & (8'd1 << location_channel);
+      nc_write <= {8{to_slot}} & (8'd1 << location_channel);
+      mt_valid <= to_table;
     end
   end
 
-  always @(posedge clk) begin
-    command <= {s3_row, s3_handle, 2'b00, s3_kind, s3_tag};
-    rq_eligible <= s3_eligible;
-    mt_index <= s3_table_index;
-    mt_data <= {5'b10000, s3_channel, s3_row};
-  end
+  assign rq_data = {update_row, update_handle, 2'b00, update_kind, update_tag};
+  assign nc_data = rq_data;
+  assign mt_index = {update_seq, update_slot};
+  assign mt_data = {5'b10000, update_channel, update_row};
+  assign adm_tag = update_tag;
+  assign pass_handle = update_handle;
+  assign rel_handle = update_handle;
 
-  assign rq_data = command;
-  assign nc_data = command;
-
-  // Grants, pass starts and releases are registered in the same edge as the
-  // stage three fields, which carry their tag and handle.
-  assign adm_tag = s3_tag;
-  assign pass_handle = s3_handle;
-  assign rel_handle = s3_handle;
-
-  // Relocations in flight per channel. A decision stays counted until the
-  // cycle after its queue write, when rq_count has caught up with it.
-  reg  [15:0] inflight;
-  reg  [7:0]  rq_write_q;
-  wire [15:0] inflight_next;
-  wire [7:0]  room_next;
-  wire [7:0]  decided;
-
+  // Room in each reissue queue. rq_count has caught up with every queue write
+  // but the one in flight, so a decision counts rq_write on top of it. The
+  // flags are registered, the second one for the room left after the write in
+  // flight, so a pop shows one cycle late, which only errs towards parking.
   // Channel decodes compare rather than shift, so that an idle stage with
   // unknown fields decodes to zero.
+  wire [7:0] room_next;
+  wire [7:0] room_two_next;
+
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_room
-      assign decided[i] = to_queue & (command_channel == i);
+      wire [3:0] used = {1'b0, rq_count[3*i +: 3]} + {3'd0, rq_write[i]};
+
       assign reserve_vec[i] = admit & (adm_channel == i);
       assign unreserve_vec[i] = unreserve & (entry_channel == i);
-      wire [1:0] count = inflight[2*i +: 2] + {1'b0, decided[i]} - {1'b0, rq_write_q[i]};
-      wire [3:0] used = {1'b0, rq_count[3*i +: 3]} + {2'b0, count};
-
-      assign inflight_next[2*i +: 2] = count;
-      assign room_next[i] = (used < QUEUE_DEPTH[3:0]);
+      assign room_next[i] = (used < QUEUE_DEPTH);
+      assign room_two_next[i] = (used + 4'd1 < QUEUE_DEPTH);
     end
   endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inflight <= 16'd0;
-      rq_write_q <= 8'd0;
       room_q <= 8'd0;
+      room_two_q <= 8'd0;
     end else begin
-      rq_write_q <= rq_write;
-      inflight <= inflight_next;
       room_q <= room_next;
+      room_two_q <= room_two_next;
     end
   end
 
@@ -1400,7 +1500,7 @@ module pvr_page_tracker #(
       pass_beats <= 10'd512;
 
     if (start_pass) begin
-      run_tag <= s2_tag;
+      run_tag <= s4_tag;
       run_channel <= entry_channel;
       run_remove <= (entry_state == S_REMOVE);
       run_early <= (entry_state == S_REMOVE) & early_pending_pass;
@@ -1435,7 +1535,7 @@ module pvr_page_tracker #(
       else if (take_early)
         early_pending <= 1'b0;
 
-      if (early_removal)
+      if (s4_early)
         early_valid <= 1'b1;
       else if (finish & run_early)
         early_valid <= 1'b0;
@@ -1521,7 +1621,7 @@ module pvr_page_tracker #(
           end
         end
         default: begin
-          if (release_entry & s2_last)
+          if (s4_release & s4_last)
             comp_state <= C_IDLE;
         end
       endcase
@@ -1531,7 +1631,7 @@ module pvr_page_tracker #(
   always @(posedge clk) begin
     if (start_completion) begin
       comp_seq <= entry_seq;
-      comp_tag <= s2_tag;
+      comp_tag <= s4_tag;
     end
 
     if ((comp_state == C_RELEASE) & ~comp_release_request)
