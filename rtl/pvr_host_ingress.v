@@ -41,7 +41,6 @@ module pvr_host_ingress (
   localparam DATA = 2'd2;
   localparam DISCARD = 2'd3;
 
-  localparam CODE_EARLY = 4'd1;
   localparam CODE_LATE = 4'd2;
   localparam CODE_DESCRIPTOR = 4'd3;
 
@@ -222,9 +221,10 @@ module pvr_host_ingress (
       err_tag <= 5'd0;
       descriptor_pending <= 1'b0;
     end else begin
-      if (end_early | end_late) begin
+      // an early wr_last is reported by the tracker once its removal pass is done
+      if (end_late) begin
         err_valid <= 1'b1;
-        err_code <= end_early ? CODE_EARLY : CODE_LATE;
+        err_code <= CODE_LATE;
         err_tag <= tag;
       end else if (~err_valid & descriptor_pending) begin
         err_valid <= 1'b1;
@@ -243,7 +243,7 @@ module pvr_host_ingress (
   end
 
   always @(posedge clk) begin
-    if (end_early | end_late | (~err_valid & descriptor_pending)) begin
+    if (end_late | (~err_valid & descriptor_pending)) begin
       err_channel <= adm_channel;
       err_info <= adm_handle;
     end

@@ -141,6 +141,7 @@ module pvr_page_tracker #(
   localparam [3:0] E_COMPLETE = 4'd9;
   localparam [3:0] E_RELEASE  = 4'd10;
   localparam [3:0] E_AXI      = 4'd11;
+  localparam [3:0] E_GONE     = 4'd12;
 
   // completion steps
   localparam [2:0] C_IDLE    = 3'd0;
@@ -151,6 +152,7 @@ module pvr_page_tracker #(
   localparam [2:0] C_WAIT    = 3'd5;
 
   // error codes
+  localparam [3:0] ERR_FRAME_EARLY = 4'd1;
   localparam [3:0] ERR_RETRY_LIMIT = 4'd4;
   localparam [3:0] ERR_PARITY_LOST = 4'd5;
   localparam [3:0] ERR_UNEXPECTED  = 4'd6;
@@ -273,6 +275,12 @@ module pvr_page_tracker #(
   reg [4:0] restart_tag_q;
   reg       axi_pending;
   reg [4:0] axi_tag_q;
+  reg        gone_pending;
+  reg [4:0]  gone_tag_q;
+  reg [2:0]  gone_channel_q;
+  reg [15:0] gone_handle_q;
+  reg        gone_early_q;
+  wire       take_gone;
   reg       early_valid;
   wire      take_done;
   wire      take_early;
@@ -327,6 +335,7 @@ module pvr_page_tracker #(
   reg        s3_release;
   reg        s3_unexpected;
   reg        s3_axi;
+  reg        s3_gone;
 
   // mark stage: the failed block is marked and loc_avail is registered
   reg [4:0]  s4_tag;
@@ -365,6 +374,7 @@ module pvr_page_tracker #(
   reg        s4_release;
   reg        s4_unexpected;
   reg        s4_axi;
+  reg        s4_gone;
 
   // update register, written into the entry one cycle after the decision
   reg [31:0] update_select;
@@ -406,6 +416,7 @@ module pvr_page_tracker #(
   reg [2:0]  run_channel;
   reg        run_remove;
   reg        run_early;
+  reg [15:0] run_handle;
   reg [1:0]  run_out_acc;
   reg        run_in_en;
   reg [1:0]  run_in_acc;
@@ -784,6 +795,9 @@ module pvr_page_tracker #(
     end else if (axi_pending) begin
       pick_type = E_AXI;
       pick_tag = axi_tag_q;
+    end else if (gone_pending) begin
+      pick_type = E_GONE;
+      pick_tag = gone_tag_q;
     end else if (done_pending) begin
       pick_type = E_DONE;
       pick_tag = done_tag_q;
@@ -814,6 +828,7 @@ module pvr_page_tracker #(
 
   assign take_release = local_load & (pick_type == E_RELEASE);
   assign take_axi = local_load & (pick_type == E_AXI);
+  assign take_gone = local_load & (pick_type == E_GONE);
   assign take_done = local_load & (pick_type == E_DONE);
   assign take_early = local_load & (pick_type == E_EARLY);
   assign take_restart = local_load & (pick_type == E_RESTART);
@@ -825,7 +840,7 @@ module pvr_page_tracker #(
   // so the two events behind them always find room in the error buffer.
   reg  [1:0]  err_count;
   reg  [9:0]  rr_mask;
-  wire        report_ahead = s3_unexpected | s3_remove | s3_lost | s3_axi;
+  wire        report_ahead = s3_unexpected | s3_gone | s3_lost | s3_axi;
   wire        pipe_open = (err_count == 2'd0) & ~report & ~report_ahead & mt_ready_q;
   wire [9:0]  request = {local_valid, res_valid & ~res_ready, st_valid & ~st_grant} & {10{pipe_open}};
   wire [9:0]  request_high = request & rr_mask;
@@ -1004,6 +1019,7 @@ module pvr_page_tracker #(
       s3_release <= 1'b0;
       s3_unexpected <= 1'b0;
       s3_axi <= 1'b0;
+      s3_gone <= 1'b0;
     end else begin
       s3_check <= status_ok & ~s2_fail;
       s3_verified <= result_ok & ~s2_fail;
@@ -1024,6 +1040,7 @@ module pvr_page_tracker #(
       s3_release <= s2_valid & (s2_type == E_RELEASE);
       s3_unexpected <= is_status & ~status_ok;
       s3_axi <= s2_valid & (s2_type == E_AXI);
+      s3_gone <= s2_valid & (s2_type == E_GONE);
     end
   end
 
@@ -1097,6 +1114,7 @@ module pvr_page_tracker #(
       s4_release <= 1'b0;
       s4_unexpected <= 1'b0;
       s4_axi <= 1'b0;
+      s4_gone <= 1'b0;
       s4_writes <= 1'b0;
     end else begin
       s4_check <= s3_check;
@@ -1118,6 +1136,7 @@ module pvr_page_tracker #(
       s4_release <= s3_release;
       s4_unexpected <= s3_unexpected;
       s4_axi <= s3_axi;
+      s4_gone <= s3_gone;
       s4_writes <= s3_check | s3_verified | s3_admit | s3_parity | s3_done | s3_early | s3_restart | s3_release | s3_failed | s3_relocate;
     end
   end
@@ -1195,7 +1214,7 @@ module pvr_page_tracker #(
   assign queue_pass = s4_early | s4_remove | pass_needed;
   assign start_pass = s4_pass;
   assign start_completion = s4_complete & (comp_state == C_IDLE);
-  assign report = s4_unexpected | s4_remove | s4_lost | s4_axi;
+  assign report = s4_unexpected | s4_gone | s4_lost | s4_axi;
   assign write_control = s4_check | s4_verified | admit | create_parity | s4_done | s4_early | s4_restart | s4_release | s4_failed | s4_relocate;
   assign write_data = admit | create_parity | relocated;
   assign write_misc = admit | create_parity | s4_restart | s4_failed | s4_relocate;
@@ -1373,22 +1392,25 @@ module pvr_page_tracker #(
   reg  [27:0] err_next;
   reg  [3:0]  report_code;
   reg  [2:0]  report_channel;
-  wire [15:0] report_info = (s4_remove | s4_lost) ? entry_handle : 16'd0;
+  reg  [15:0] report_info;
   wire [27:0] err_new = {report_info, report_channel, s4_tag, report_code};
   wire        err_pop = (err_count != 2'd0) & err_ready;
 
   always @(*) begin
     report_code = ERR_AXI;
     report_channel = 3'd0;
+    report_info = 16'd0;
     if (s4_unexpected) begin
       report_code = ERR_UNEXPECTED;
       report_channel = s4_source;
-    end else if (s4_remove) begin
-      report_code = ERR_RETRY_LIMIT;
-      report_channel = entry_channel;
+    end else if (s4_gone) begin
+      report_code = gone_early_q ? ERR_FRAME_EARLY : ERR_RETRY_LIMIT;
+      report_channel = gone_channel_q;
+      report_info = gone_handle_q;
     end else if (s4_lost) begin
       report_code = ERR_PARITY_LOST;
       report_channel = entry_channel;
+      report_info = entry_handle;
     end
   end
 
@@ -1502,6 +1524,7 @@ module pvr_page_tracker #(
     if (start_pass) begin
       run_tag <= s4_tag;
       run_channel <= entry_channel;
+      run_handle <= entry_handle;
       run_remove <= (entry_state == S_REMOVE);
       run_early <= (entry_state == S_REMOVE) & early_pending_pass;
       run_out_acc <= (entry_state == S_REMOVE) ? entry_acc : entry_out_acc;
@@ -1524,6 +1547,7 @@ module pvr_page_tracker #(
       early_valid <= 1'b0;
       restart_pending <= 1'b0;
       axi_pending <= 1'b0;
+      gone_pending <= 1'b0;
     end else begin
       if (page_done)
         done_pending <= 1'b1;
@@ -1549,6 +1573,12 @@ module pvr_page_tracker #(
         axi_pending <= 1'b1;
       else if (take_axi)
         axi_pending <= 1'b0;
+
+      // a removed page is reported once its pass has read the buffer
+      if (finish & run_remove)
+        gone_pending <= 1'b1;
+      else if (take_gone)
+        gone_pending <= 1'b0;
     end
   end
 
@@ -1563,6 +1593,12 @@ module pvr_page_tracker #(
       restart_tag_q <= parity_restart_tag;
     if (finish)
       axi_tag_q <= run_tag;
+    if (finish & run_remove) begin
+      gone_tag_q <= run_tag;
+      gone_channel_q <= run_channel;
+      gone_handle_q <= run_handle;
+      gone_early_q <= run_early;
+    end
   end
 
   // completion: find the members, push the record, release in slot order
