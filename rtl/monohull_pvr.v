@@ -1,5 +1,5 @@
 module monohull_pvr #(
-  parameter REISSUE_DEPTH = 4
+  parameter REISSUE_DEPTH = 2
 ) (
   input  wire        clk_core,
   input  wire        hclk,
