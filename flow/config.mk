@@ -1,0 +1,69 @@
+# Monohull-PVR flow settings, read by ORFS for synthesis and by flow.mk for the own stages
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# design
+export DESIGN_NAME     = monohull_pvr
+export DESIGN_NICKNAME = monohull_pvr
+export PLATFORM        = ihp-sg13g2
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/monohull_pvr.sdc
+export SCAN_SDC_FILE   = $(PROJECT_DIR)/constraints/scan.sdc
+export TEST_SDC_FILE   = $(PROJECT_DIR)/constraints/test_controls.sdc
+
+# kit views, SRAMs from the kit's own SRAM folder
+KIT_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF        = $(KIT_DIR)/lef/sg13g2_tech.lef
+export SC_LEF          = $(KIT_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# cells that synthesis and repair must not pick
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# synthesis
+export NUM_CORES             = 8
+export ABC_AREA              = 1
+export REMOVE_ABC_BUFFERS    = 1
+
+# The SDC sets its periods through variables, which the platform's period reader can't follow.
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN       = 30.24
+export MACRO_KEEPOUT     = 10
+export ROW_CHANNEL       = 80
+export SOUTH_CHANNEL     = 160
+export COLUMN_GAP        = 80
+
+# routing layers and reserved tracks
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+export RESERVED_LAYER     = Metal5
+export RESERVED_PITCH     = 0.42
+export RESERVED_EVERY     = 4
+export RESERVED_INDEX     = 3
+
+# placement
+export PLACE_DENSITY   = 0.60
+export PAD_SITES       = 1
+export PAD_MIN_INPUTS  = 4
+
+# scan
+export SCAN_CHAINS_CORE = 7
+export SCAN_CHAINS_HCLK = 1

@@ -1,0 +1,90 @@
+# Monohull-PVR physical flow, from synthesis to the placed database
+
+FLOW_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+include $(FLOW_CONFIG)
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_BUILD  = build/flow
+ORFS_WORK   = $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULT = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_MAKE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME)
+OPENROAD    = openroad -no_init -exit -threads $(NUM_CORES)
+
+# Each stage reads the database of the one before and logs its run time.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	/usr/bin/time -f '$(1) %e s %M kB' -o $(FLOW_BUILD)/logs/$(1).time \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl
+	@cat $(FLOW_BUILD)/logs/$(1).time
+endef
+
+export FLOW_BUILD KIT_DIR
+
+.PHONY: synth floorplan place place-timing global-route ci-flow check-floorplan check-floorplan-negative clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+$(FLOW_BUILD)/1_synth.v: $(wildcard design.json) $(VERILOG_FILES) $(SDC_FILE) $(FLOW_CONFIG)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@test -n "$(strip $(VERILOG_FILES))" || { echo "design.json lists no RTL files"; exit 1; }
+	/usr/bin/time -f 'synth %e s %M kB' -o $(FLOW_BUILD)/logs/synth.time $(ORFS_MAKE) synth
+	cp $(ORFS_RESULT)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	@cat $(FLOW_BUILD)/logs/synth.time
+
+floorplan: $(FLOW_BUILD)/2_5_pdn.odb
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(TEST_SDC_FILE)
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/2_2_scan_replace.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_replace.tcl
+	$(call run_stage,scan_replace)
+
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_2_scan_replace.odb flow/pins.tcl
+	$(call run_stage,pins)
+
+$(FLOW_BUILD)/2_4_macros.odb: $(FLOW_BUILD)/2_3_pins.odb flow/macros.tcl
+	$(call run_stage,macros)
+
+$(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/2_4_macros.odb flow/pdn.tcl
+	$(call run_stage,pdn)
+
+place: $(FLOW_BUILD)/3_3_place.odb
+
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb flow/global_place.tcl
+	$(call run_stage,global_place)
+
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch)
+
+$(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl
+	$(call run_stage,detail_place)
+
+global-route: $(FLOW_BUILD)/3_4_global_route.odb
+
+place-timing: $(FLOW_BUILD)/3_3_place.odb flow/report_timing.tcl
+	PVR_MODE=func $(OPENROAD) -log $(FLOW_BUILD)/logs/report_timing_func.log flow/report_timing.tcl
+	PVR_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/logs/report_timing_shift.log flow/report_timing.tcl
+	@cat $(FLOW_BUILD)/reports/place_timing.txt $(FLOW_BUILD)/reports/place_timing_func.txt $(FLOW_BUILD)/reports/place_timing_shift.txt
+
+# Not part of CI: global routing of the placed design, for its overflow.
+$(FLOW_BUILD)/3_4_global_route.odb: $(FLOW_BUILD)/3_3_place.odb flow/global_route.tcl
+	$(call run_stage,global_route)
+
+check-floorplan: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must reject a placed design whose accumulator macro is mirrored.
+check-floorplan-negative: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl tests/cases/macro_flipped.tcl
+	$(OPENROAD) tests/cases/macro_flipped.tcl
+	if CHECK_ODB=$(FLOW_BUILD)/tests/macro_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/tests/macro_flipped.log 2>&1; then \
+	  echo "check_floorplan passed a mirrored macro"; exit 1; fi
+	grep '^FAIL macros/orientation/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
+	grep '^FAIL macros/pins_south/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
+
+ci-flow: check-floorplan check-floorplan-negative
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,17 @@
+# Placed timing in one sign-off mode (PVR_MODE func or shift), with its case analysis
+source flow/common.tcl
+
+set mode $::env(PVR_MODE)
+read_libraries
+read_db $::env(FLOW_BUILD)/3_3_place.odb
+read_constraints [list constraints/$mode.sdc $::env(SDC_FILE) $::env(SCAN_SDC_FILE)]
+estimate_parasitics -placement
+
+set report [open [report_file place_timing_$mode.txt] w]
+puts $report [format "%-5s setup slow  WNS %8.3f ns  TNS %10.3f ns" $mode \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+puts $report [format "%-5s hold  fast  WNS %8.3f ns  TNS %10.3f ns" $mode \
+  [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 > [report_file place_setup_paths_$mode.txt]
+report_checks -path_delay min -corner fast -group_path_count 10 > [report_file place_hold_paths_$mode.txt]

@@ -1,0 +1,24 @@
+Runs
+====
+
+Flow runs that decided something, newest last. WNS, TNS and hold are at
+placement with ideal clocks (setup at the slow corner, hold at the fast
+one) unless the stage says otherwise. Overflow is from the global route
+probe, and no run has reached detailed routing, so there is no DRC count.
+
+=======================================  ================  ========  ==========  ========  ========  ===  =============
+Record                                   Stage reached     WNS (ns)  TNS (ns)    Hold      Overflow  DRC  Area (um2)
+=======================================  ================  ========  ==========  ========  ========  ===  =============
+place_01_test_controls (before)          detail placement  -10.485   -19,020.1   -0.270    n/a       n/a  2,246,023
+place_01_test_controls (after)           detail placement  -5.913    -5,255.1    -0.268    n/a       n/a  2,280,163
+place_02_column_gap_grid (before)        power grid        n/a       n/a         n/a       n/a       n/a  n/a
+place_03_repair_buffering                detail placement  n/a       n/a         n/a       n/a       n/a  2,325,033
+place_04_reserved_obstructions (before)  global route      n/a       n/a         n/a       82,209    n/a  n/a
+place_04_reserved_obstructions (after)   global route      n/a       n/a         n/a       18,637    n/a  n/a
+place_05_full_rtl                        detail placement  +0.493    0           -0.273    n/a       n/a  2,279,577
+place_05_full_rtl                        global route      -1.521    -42.2       -0.271    14,045    n/a  2,279,577
+=======================================  ================  ========  ==========  ========  ========  ===  =============
+
+Area is the design area that the placement stage reports (cells and
+macros). The RTL changed between these runs, so only the rows of one record
+compare with each other.
