@@ -13,7 +13,7 @@ include model/model.mk
 # CI: lock, design, bench and mutants, the flow through global placement,
 # the early sign-off run on the placed database and the floorplan check
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/3_3_place.odb
 

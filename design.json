@@ -69,7 +69,8 @@
       "+test=review_b",
       "+test=review_c",
       "+test=sequence",
-      "+test=firmware"
+      "+test=firmware",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

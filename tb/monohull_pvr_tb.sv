@@ -222,6 +222,7 @@ module monohull_pvr_tb;
       "review_c": seed = 97;
       "sequence": seed = 101;
       "firmware": seed = 113;
+      "limits": seed = 127;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -273,6 +274,7 @@ module monohull_pvr_tb;
       "review_c": test_review_c();
       "sequence": test_sequence();
       "firmware": test_firmware();
+      "limits": test_limits();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

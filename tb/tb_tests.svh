@@ -1634,3 +1634,107 @@
              $sformatf("PAGES_VERIFIED %0d, RELOCATIONS %0d, READ_FAILS %0d, STRIPES_COMPLETED %0d", tally_verified,
                        tally_relocations, tally_read_fails, tally_completed));
   endtask
+
+  // Retry limit above eight on tag 22, parked relocations and more than thirty passes since reset
+
+  task automatic wait_until_commanded(int handles [$], int timeout, string label);
+    longint start;
+    bit done;
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < timeout) begin
+      @(posedge clk_core);
+      done = 1'b1;
+      foreach (handles[index])
+        done = done && pages[handles[index]].commands > 0 &&
+               channel_programs[pages[handles[index]].channel].size() == 0;
+    end
+    if (!done)
+      mismatch($sformatf("%s: pages not all programmed after %0d cycles", label, timeout));
+  endtask
+
+  task automatic test_limits();
+    int held [$];
+    int doomed;
+    int parked [$];
+    int batch [$];
+    int relocations;
+    int batches;
+    longint start;
+    bit ok;
+
+    start_block(CONTROL_ENABLE | (32'd7 << 4), 64, 9);
+
+    // Two stripes whose parity statuses are withheld on channel 7 and six pages withheld on channel 6
+    // keep 22 tracker entries busy, so the page that fails ten times takes tag 22.
+    case_begin("retry_limit_9_on_tag_22");
+    status_hold[7] = 1'b1;
+    for (int index = 0; index < 14; index++)
+      void'(queue_page(index % 6));
+    start = cycle;
+    while (parity_commands < 2 && cycle - start < 30000)
+      @(posedge clk_core);
+    status_hold[6] = 1'b1;
+    for (int index = 0; index < 6; index++)
+      held.push_back(queue_page(6));
+    wait_until_commanded(held, 20000, "tag 22");
+    doomed = make_page(0);
+    fail_handle_count[doomed] = 10;
+    host_queue.push_back(doomed);
+    start = cycle;
+    while (!(pages[doomed].state == PAGE_DROPPED && !pages[doomed].removal_due && errors_settled()) &&
+           cycle - start < 60000)
+      @(posedge clk_core);
+    ok = pages[doomed].state == PAGE_DROPPED && pages[doomed].commands == 10 && errors_settled();
+    status_hold[6] = 1'b0;
+    status_hold[7] = 1'b0;
+    drain("tag 22", 60000, 1'b1);
+    case_end("retry_limit_9_on_tag_22", ok,
+             $sformatf("page with tag %0d programmed %0d times, %0d passes", pages[doomed].tag,
+                       pages[doomed].commands, pages[doomed].passes));
+
+    // Eight fails on channel 2 while its command port is held, more than its reissue queue holds
+    case_begin("parked_relocations_reissued");
+    channel_depth[2] = 8;
+    status_hold[2] = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      parked.push_back(queue_page(2));
+      fail_handle_count[parked[index]] = 1;
+    end
+    start = cycle;
+    while (channel_statuses[2].size() < 8 && cycle - start < 40000)
+      @(posedge clk_core);
+    cmd_ready_hold[2] = 1'b1;
+    status_hold[2] = 1'b0;
+    wait_core_cycles(1500);
+    relocations = relocated_commands[2];
+    ok = channel_statuses[2].size() == 0;
+    cmd_ready_hold[2] = 1'b0;
+    drain("parked", 60000, 1'b1);
+    channel_depth[2] = 2;
+    foreach (parked[index])
+      ok = ok && pages[parked[index]].state == PAGE_RELEASED && pages[parked[index]].commands == 2;
+    case_end("parked_relocations_reissued", ok,
+             $sformatf("%0d relocated commands on channel 2 while its port was held, %0d after",
+                       relocations, relocated_commands[2]));
+
+    // Batches of one stripe whose statuses are withheld until it closes, so every fail needs a pass
+    case_begin("passes_past_queue_wrap");
+    batches = 0;
+    while (passes_seen < 34 && batches < 8) begin
+      batch.delete();
+      for (int channel = 0; channel < 7; channel++)
+        status_hold[channel] = 1'b1;
+      for (int index = 0; index < 7; index++) begin
+        batch.push_back(queue_page(index));
+        fail_handle_count[batch[index]] = 1;
+      end
+      wait_until_commanded(batch, 20000, "passes");
+      for (int channel = 0; channel < 7; channel++)
+        status_hold[channel] = 1'b0;
+      drain("passes", 60000, 1'b1);
+      batches++;
+    end
+    ok = passes_seen >= 34;
+    case_end("passes_past_queue_wrap", ok, $sformatf("%0d passes since reset in %0d batches", passes_seen, batches));
+  endtask
