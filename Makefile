@@ -3,14 +3,14 @@
 SIGNOFF_CONFIG = signoff/monohull_pvr.toml
 JOBS          ?= 8
 
-.PHONY: all ci bench mutants coverage early model model-test signoff
+.PHONY: all ci bench mutants coverage early
 
 all: ci
 
 include flow/flow.mk
 include model/model.mk
 
-# CI: lock, design, bench and mutants, the flow through global placement,
+# CI: lock, design, bench, mutants and coverage, the flow through placement,
 # the early sign-off run on the placed database and the floorplan check
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function

@@ -21,11 +21,37 @@ endef
 
 export FLOW_BUILD KIT_DIR
 
+# A stage is redone when the content of its inputs changes, not their dates, so a
+# fresh checkout over a kept build folder redoes only what changed. Each stage
+# depends on a stamp of its inputs' checksums, rewritten only when they differ.
+STAMPS = $(FLOW_BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.sum && cut -c1-64 $$@.sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILE) $(FLOW_CONFIG)))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/common.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(TEST_SDC_FILE) $(FLOW_CONFIG)))
+$(eval $(call content_stamp,scan_replace,flow/scan_replace.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,pins,flow/pins.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,macros,flow/macros.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,detail_place,flow/detail_place.tcl flow/common.tcl $(FLOW_CONFIG)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/common.tcl $(FLOW_CONFIG)))
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place place-timing global-route ci-flow check-floorplan check-floorplan-negative clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(wildcard design.json) $(VERILOG_FILES) $(SDC_FILE) $(FLOW_CONFIG)
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@test -n "$(strip $(VERILOG_FILES))" || { echo "design.json lists no RTL files"; exit 1; }
 	/usr/bin/time -f 'synth %e s %M kB' -o $(FLOW_BUILD)/logs/synth.time $(ORFS_MAKE) synth
@@ -35,30 +61,30 @@ $(FLOW_BUILD)/1_synth.v: $(wildcard design.json) $(VERILOG_FILES) $(SDC_FILE) $(
 
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(TEST_SDC_FILE)
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan)
 
-$(FLOW_BUILD)/2_2_scan_replace.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_replace.tcl
+$(FLOW_BUILD)/2_2_scan_replace.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(STAMPS)/scan_replace.sha
 	$(call run_stage,scan_replace)
 
-$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_2_scan_replace.odb flow/pins.tcl
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_2_scan_replace.odb $(STAMPS)/pins.sha
 	$(call run_stage,pins)
 
-$(FLOW_BUILD)/2_4_macros.odb: $(FLOW_BUILD)/2_3_pins.odb flow/macros.tcl
+$(FLOW_BUILD)/2_4_macros.odb: $(FLOW_BUILD)/2_3_pins.odb $(STAMPS)/macros.sha
 	$(call run_stage,macros)
 
-$(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/2_4_macros.odb flow/pdn.tcl
+$(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/2_4_macros.odb $(STAMPS)/pdn.sha
 	$(call run_stage,pdn)
 
 place: $(FLOW_BUILD)/3_3_place.odb
 
-$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb flow/global_place.tcl
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb $(STAMPS)/global_place.sha
 	$(call run_stage,global_place)
 
-$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb $(STAMPS)/scan_stitch.sha
 	$(call run_stage,scan_stitch)
 
-$(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl
+$(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb $(STAMPS)/detail_place.sha
 	$(call run_stage,detail_place)
 
 global-route: $(FLOW_BUILD)/3_4_global_route.odb
@@ -69,7 +95,7 @@ place-timing: $(FLOW_BUILD)/3_3_place.odb flow/report_timing.tcl
 	@cat $(FLOW_BUILD)/reports/place_timing.txt $(FLOW_BUILD)/reports/place_timing_func.txt $(FLOW_BUILD)/reports/place_timing_shift.txt
 
 # Not part of CI: global routing of the placed design, for its overflow.
-$(FLOW_BUILD)/3_4_global_route.odb: $(FLOW_BUILD)/3_3_place.odb flow/global_route.tcl
+$(FLOW_BUILD)/3_4_global_route.odb: $(FLOW_BUILD)/3_3_place.odb $(STAMPS)/global_route.sha
 	$(call run_stage,global_route)
 
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl
@@ -84,7 +110,7 @@ check-floorplan-negative: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tc
 	grep '^FAIL macros/orientation/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
 	grep '^FAIL macros/pins_south/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
 
-ci-flow: check-floorplan check-floorplan-negative
+ci-flow: check-floorplan check-floorplan-negative place-timing
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
