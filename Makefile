@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/monohull_pvr.toml
 JOBS          ?= 8
 
-.PHONY: all ci bench mutants coverage early
+.PHONY: all ci bench mutants coverage early picture
 
 all: ci
 
@@ -28,3 +28,8 @@ coverage:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/3_3_place.odb
+
+# layout picture of the placed block, committed as doc/placed.png
+picture: $(FLOW_BUILD)/3_3_place.odb scripts/write_def.tcl scripts/layout_picture.py
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/write_def.log scripts/write_def.tcl
+	klayout -b -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/3_3_place.def -rd png=doc/placed.png

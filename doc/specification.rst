@@ -265,24 +265,38 @@ moves the entry to QUEUED. ``page_early`` queues a removal pass of
 Event pipeline. The events are channel statuses (``st_valid``), the read-check
 result (``res_valid``), and the tracker's own work: admission, page done, early
 ``wr_last``, parity page creation, pass start and done, parked relocations,
-parity restart and completion steps. A round-robin arbiter picks one a cycle in
-cycle 1 and reads its entry into a stage register. The grants are registered,
-so one source is granted at most every other cycle, and the tracker's own work
-takes at most one slot in four. Admission takes five to six cycles from
-``adm_valid``.
-In cycle 2 the decision is made and registered: a pass status moves ISSUED to
-CHECK; a status for an entry that is not ISSUED on that channel is reported as
-``UNEXPECTED_STATUS``; a read-check pass moves CHECK to VERIFIED; a failure
-marks the failed block bad (``mark_*``) and then either parks the entry (queue
-full counting relocations in flight, or ``loc_avail`` low), relocates it
-(``loc_take``, retry count plus one), or, at the retry limit, reports
-``RETRY_LIMIT`` and queues a removal pass (data page), or moves the parity page
-to the next channel. A relocated data page needs a pass unless its stripe is
-OPEN or no stripe is OPEN. One that needs a pass reserves the open stripe's next
-slot in cycle 2, which can close the stripe. In cycle 3 the command and member
-table row are formed and registered. In cycle 4 ``rq_write`` appends the
-command (eligible unless it needs a pass) and ``mt_valid`` writes the row. So a
-fail status taken in cycle 0 is valid on the command port in cycle 5.
+parity restart and completion steps. A fail status taken at the port in cycle
+0 goes through five stages:
+
+1. Grant (cycle 1). A round-robin arbiter picks one event and registers a
+   one-hot select of its entry. Grants are registered, so one source is granted
+   at most every other cycle, and the tracker's own work takes at most one slot
+   in six.
+2. Read (cycle 2). The entry is read through the registered select and the
+   event is sorted into registered flags (pass, fail, retry, removal, move to
+   the next channel). An event on the same entry two or three cycles behind
+   another takes its fields from the pending update.
+3. Mark (cycle 3). A failure marks its block bad (``mark_*`` from registers),
+   and ``loc_avail`` is registered with that mark already applied.
+4. Decide (cycle 4). Everything is decided from registers. A pass status moves
+   ISSUED to CHECK, a read-check pass moves CHECK to VERIFIED, and a status for
+   an entry that is not ISSUED on that channel is reported as
+   ``UNEXPECTED_STATUS``. A failure parks the entry (queue full counting
+   relocations in flight, no location, or a take on the same channel in the
+   cycle before), relocates it (``loc_take``, retry count plus one, ``loc_row``
+   registered as it returns), or at the retry limit queues a removal pass (data
+   page) or moves the parity page to the next channel. A relocated data page
+   needs a pass unless its stripe is OPEN or no stripe is OPEN. One that needs a
+   pass reserves the open stripe's next slot here, which can close the stripe.
+5. Write (cycle 5). All entries load from one registered update, which also
+   drives ``rq_write`` and ``rq_data``, ``nc_data``, ``mt_*``, ``pass_handle``,
+   ``rel_handle`` and ``adm_tag``.
+
+So a fail status taken in cycle 0 is valid on the command port in cycle 6, one
+cycle inside the limit of 7. Each other status granted ahead of it adds a
+cycle. Admission takes seven to eight cycles from ``adm_valid``. A removal
+pass's report (``RETRY_LIMIT`` or ``FRAME_EARLY``) goes through the pipeline
+once the pass is done, with the fields kept from the pass.
 
 The retry count goes up at the failure decision, parked or not, and the limit
 test is count at or above ``RETRY_LIMIT``, so lowering the limit takes effect
@@ -357,3 +371,99 @@ relocation unit over ``fw_*``. It holds the parity handle pool (4), the
 completion queue (32), the release queue (32), the error queue (16) and the
 counters (32 bits, wrapping), and drives ``irq_level``. A plain register access
 takes eight to nine ``hclk`` cycles of data phase and an ERROR three.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional (``func``)
+     - Scan shift (``shift``)
+   * - ``clk_core``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+   * - ``hclk``
+     - 12.5 ns (80 MHz), asynchronous to ``clk_core``
+     - 40 ns
+
+Both modes use 0.26 ns of setup and 0.05 ns of hold uncertainty and 5% OCV
+derates on cells and nets, early and late. Port delays count from the
+registers' mean clock arrival (``at_mean_arrival``). The sign-off modes hold
+``scan_en`` and ``test_mode`` by case analysis (0 and 0 in ``func``, 1 and 1 in
+``shift``). The flow's own constraints leave them free, so that shift paths get
+hold repair.
+
+The only clock crossing is the register bridge. The request toggle goes from
+``hclk`` to ``clk_core`` and the acknowledge toggle back, each through
+``pvr_sync``, and the address, write data and read data are held stable while
+a request is outstanding. They are bounded by one period of the capturing
+clock (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``),
+because the synchronized toggle that qualifies them arrives two edges later.
+The interrupt level enters ``hclk`` through ``pvr_sync``. Each reset is
+synchronized in its own domain and in the other one by ``pvr_reset_sync``,
+whose output ``test_mode`` replaces by the pin. A reset's path to its
+synchronizers is bounded by one core period.
+
+Full scan uses eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+``hclk``, so no chain crosses domains. Scan flops replace the plain flops
+before the power grid is built, and the chains are stitched by location after
+global placement.
+
+Floorplan
+---------
+
+Cells take about 0.93 mm2 after synthesis (33,150 cells without buffers, of
+which 12,300 are flops) and the eight macros 1.03 mm2. At 52% starting
+utilization and 1.6:1 that gives the outline that the floorplan stage derives
+and records (``floorplan.txt`` in the flow's reports). The margin of 30.24 um is
+a multiple of the row height and of both track pitches, so the core origin lies
+on every grid.
+
+The six accumulator macros stand in two columns and three rows in the lower
+part of the core, every one at R0 so that its pins face south toward the edge
+and the AXI4 port. The low word of each accumulator is in the west column and
+the high word in the east one. A south channel of 160 um holds the host
+ingress, the parity front, read check and the AXI4 reader, and each row has an
+80 um channel below it for its read, XOR and write slices. The columns are 80
+um apart, which carries the beat broadcast up and the drain bus down. The
+bad-block map stands over the west column and the member table over the east
+one, in the north band, with their pins facing south toward the tracker and
+relocation unit. Macros are FIRM and carry a 10 um keep-out.
+
+Pins are on Metal2. The south edge holds, west to east, channels 0 to 3 (command
+then status each), the host write stream, the parity output, AXI4 and
+read-back, then channels 4 to 7, spread over the core width. The north edge
+holds the AHB-Lite port and ``irq`` above the registers, then the clocks,
+resets and scan ports in the middle.
+
+Power grid
+----------
+
+The grid is Metal1 followpins (0.44 um), Metal5 straps of 0.84 um centred on
+track 4k + 1 of the free window between two reserved tracks, alternating every
+15.12 um, and TopMetal1 straps of 2.2 um at a pitch of 75.6 um, which are the
+block's supply pins. The TopMetal1 pattern is phased so that a VSS and a VDD
+strap lie in the middle of the gap between the accumulator columns. The SRAMs'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4 and meet the
+Metal5 straps through a macro grid.
+
+A row is 3.78 um, exactly nine Metal5 tracks of 0.42 um, so rail m lies on track
+9m and every fourth rail on a reserved track. The Via4, the Metal5 pad and the
+TopVia1 of each such rail stack move to the middle of the nearest free window,
+and a Metal4 jog joins them to the Via3 below.
+
+Manufacturability rules
+-----------------------
+
+Signals use Metal1 to Metal5 and TopMetal1. TopMetal2 stays empty. On Metal5
+every fourth track from the core origin (index 3 mod 4) is reserved for the
+chip: the track grid of the global router leaves it out, and the detailed
+router will get an obstruction on each. Metal5 clock trunks may use only tracks
+of index 1 mod 4, the middle of each free window, so that a double-width trunk
+still leaves the kit's spacing to a minimum wire on the neighbouring reserved
+track. Clock nets above the last buffer level route on Metal4 and Metal5 at
+double width and double spacing. Scan flops and every cell with four or more
+inputs carry one site of placement padding on each side, set by master so that
+resized and new cells keep it.

@@ -15,10 +15,16 @@ place_02_column_gap_grid (before)        power grid        n/a       n/a        
 place_03_repair_buffering                detail placement  n/a       n/a         n/a       n/a       n/a  2,325,033
 place_04_reserved_obstructions (before)  global route      n/a       n/a         n/a       82,209    n/a  n/a
 place_04_reserved_obstructions (after)   global route      n/a       n/a         n/a       18,637    n/a  n/a
-place_05_full_rtl                        detail placement  +0.493    0           -0.273    n/a       n/a  2,279,577
-place_05_full_rtl                        global route      -1.521    -42.2       -0.271    14,045    n/a  2,279,577
+place_05_full_rtl                        detail placement  -0.836    -28.0       -0.268    n/a       n/a  2,217,265
+place_05_full_rtl                        global route      -2.987    -120.4      -0.267    9,043     n/a  2,217,265
+place_06_tracker_pipeline (before)       detail placement  -3.133    -2,426.9    -0.269    n/a       n/a  n/a
+place_06_tracker_pipeline (after)        detail placement  +1.007    0           -0.267    n/a       n/a  n/a
+synth_01_reissue_depth (depth 4)         synthesis         n/a       n/a         n/a       n/a       n/a  1,930,000
+synth_01_reissue_depth (depth 2)         synthesis         n/a       n/a         n/a       n/a       n/a  1,840,000
 =======================================  ================  ========  ==========  ========  ========  ===  =============
 
 Area is the design area that the placement stage reports (cells and
-macros). The RTL changed between these runs, so only the rows of one record
+macros), or for synthesis the chip area that Yosys reports. The tracker
+pipeline rows were run at depth 4 in a separate build folder, before the
+depth-2 run of place_05, which is the state of the committed RTL. The RTL changed between these runs, so only the rows of one record
 compare with each other.

@@ -50,7 +50,6 @@ verdict settings/chains [expr {$::env(SCAN_CHAINS_CORE) == 7 && $::env(SCAN_CHAI
 
 # outline and utilization
 set core [$block getCoreArea]
-set core_box [box_of $core]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict outline/aspect [expr {abs($aspect - 1.6) <= 0.01}] [format "%.2f x %.2f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
@@ -97,7 +96,7 @@ foreach inst $macros {
       incr off_edge
     }
   }
-  verdict macros/pins_south/$name [expr {$off_edge == 0}] "$off_edge pin shapes off the south edge"
+  verdict macros/pins_south/$name [expr {$off_edge == 0}] "$off_edge signal pins off the south edge"
 
   foreach other $macros {
     if {$other ne $inst && [overlaps $box [box_of [$other getBBox]]]} {
