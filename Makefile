@@ -29,7 +29,11 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_BUILD)/3_3_place.odb
 
-# layout picture of the placed block, committed as doc/placed.png
-picture: $(FLOW_BUILD)/3_3_place.odb scripts/write_def.tcl scripts/layout_picture.py
+# layout pictures of the placed block, committed as doc/placed.png and, with its five
+# worst setup paths drawn in red, doc/placed_paths.png
+picture: $(FLOW_BUILD)/3_3_place.odb scripts/write_def.tcl scripts/worst_paths.tcl scripts/layout_picture.py
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/write_def.log scripts/write_def.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/worst_paths.log scripts/worst_paths.tcl
 	klayout -b -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/3_3_place.def -rd png=doc/placed.png
+	klayout -b -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/3_3_place.def -rd png=doc/placed_paths.png \
+	  -rd paths=$(FLOW_BUILD)/reports/worst_paths.txt

@@ -13,6 +13,14 @@ repair_design -pre_placement
 
 # legal placement
 detailed_placement
+
+# timing repair
+# Weak gates that drive the long wires between the tracker, the relocation unit and
+# the channel sequencers miss setup by up to 0.84 ns, so setup is repaired here,
+# before the clock tree, by resizing and buffering.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 5
+detailed_placement
 check_placement -verbose
 
 # Every endpoint must be constrained and every supply pin on the grid.

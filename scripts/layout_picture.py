@@ -1,6 +1,7 @@
 """Draws a placed or routed DEF of the block as a PNG, with the kit's LEF views.
 
-Run with klayout -b -r scripts/layout_picture.py -rd def=FILE -rd png=FILE.
+Run with klayout -b -r scripts/layout_picture.py -rd def=FILE -rd png=FILE, and
+optionally -rd paths=FILE to draw the worst paths that scripts/worst_paths.tcl wrote.
 """
 
 import os
@@ -42,6 +43,34 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# worst paths, one polyline a path through its cells' centres
+paths_file = globals().get("paths")
+if paths_file:
+    if not os.path.exists(paths_file):
+        sys.exit("layout_picture: missing paths file " + paths_file)
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    path_layer = layout.layer(db.LayerInfo(1000, 0, "worst_paths"))
+    drawn = 0
+    with open(paths_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) < 3:
+                continue
+            points = [db.DPoint(*map(float, point.split(","))) for point in fields[1:]]
+            cellview.cell.shapes(path_layer).insert(db.DPath(points, 6.0))
+            drawn += 1
+    if not drawn:
+        sys.exit("layout_picture: no path in " + paths_file)
+    view.add_missing_layers()
+    for node in view.each_layer():
+        if node.source_layer == 1000:
+            node.fill_color = 0xff0000
+            node.frame_color = 0xff0000
+            node.dither_pattern = 0
+            node.width = 3
+
 view.zoom_fit()
 view.save_image(png_file, 1600, 1000)
 print("layout_picture: wrote", png_file)
