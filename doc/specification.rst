@@ -414,10 +414,12 @@ global placement.
 Floorplan
 ---------
 
-Cells take about 0.93 mm2 after synthesis (33,150 cells without buffers, of
-which 12,300 are flops) and the eight macros 1.03 mm2. At 52% starting
-utilization and 1.6:1 that gives the outline that the floorplan stage derives
-and records (``floorplan.txt`` in the flow's reports). The margin of 30.24 um is
+Cells take about 0.88 mm2 after synthesis (33,150 cells without buffers, of
+which 11,659 are flops) and the eight macros 1.03 mm2. At 52% starting
+utilization and 1.6:1 that gives a core of 3.67 mm2. The floorplan stage
+derives it from the synthesized area and records it: a core of 2,425.44 by
+1,515.78 um (51.91%) and a die of 2,485.92 by 1,576.26 um (3,918,456 um2).
+Scan, port buffers and repair take the placed utilization to 60%. The margin of 30.24 um is
 a multiple of the row height and of both track pitches, so the core origin lies
 on every grid.
 

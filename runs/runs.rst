@@ -21,6 +21,8 @@ place_06_tracker_pipeline (before)       detail placement  -3.133    -2,426.9   
 place_06_tracker_pipeline (after)        detail placement  +1.007    0           -0.267    n/a       n/a  n/a
 synth_01_reissue_depth (depth 4)         synthesis         n/a       n/a         n/a       n/a       n/a  1,930,000
 synth_01_reissue_depth (depth 2)         synthesis         n/a       n/a         n/a       n/a       n/a  1,840,000
+place_07_setup_repair (before)           detail placement  -0.836    -28.0       -0.268    n/a       n/a  2,217,265
+place_07_setup_repair (after)            detail placement  +0.062    0           -0.268    n/a       n/a  2,217,472
 =======================================  ================  ========  ==========  ========  ========  ===  =============
 
 Area is the design area that the placement stage reports (cells and

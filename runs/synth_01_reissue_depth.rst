@@ -21,6 +21,27 @@ queue case fails eight pages on one channel, more than any allowed depth holds,
 and the ``limits`` run parks eight relocations behind a held command port, so
 both still exercise a full queue. All twelve bench runs pass at depth 2.
 
-The page tracker is the largest unit at about 10,400 cells against the plan's
-6,500, and read check is about 4,100 against 3,500. The parity engine (3,200
-against 5,500) and the host ingress (400 against 900) are smaller than planned.
+Per unit, a hierarchical synthesis at depth 4 (the same script, buffers
+aside) gave:
+
+======================  ==========  ==========
+Unit                    Cells       Plan
+======================  ==========  ==========
+page tracker            10,857      6,500
+channel sequencers      5,696       7,200
+register file           3,941       4,000
+read check              3,910       3,500
+parity engine           3,162       5,500
+relocation unit         2,793       2,800
+host ingress            334         900
+AXI4 reader             196         1,200
+register bridge         186
+AHB-Lite slave          133
+total                   31,220      32,000
+======================  ==========  ==========
+
+The register row of the plan covers the register file, bridge and slave
+together. Flat synthesis merges logic across units, so its total differs from
+the sum. The tracker is over its estimate because of its 32-way reads and
+searches, and the parity engine under it because the stripe states live in the
+tracker.

@@ -11,30 +11,32 @@ north edge.
 
 ![Placed block](doc/placed.png)
 
-The picture is the placed block (commit 42274e4, ideal clocks, before the
+The picture is the placed block (commit 80bb371, ideal clocks, before the
 clock tree): six accumulator macros in two columns and three rows at R0 with
 their pins facing south, the bad-block map and member table in the north band,
 and the Metal5 and TopMetal1 straps of the power grid.
+[`doc/placed_paths.png`](doc/placed_paths.png) draws the five worst setup
+paths over it.
 
 ## Status
 
 The block is **not signed off**. The full RTL, its bench, the models and the
 flow through placement are in place. The clock tree, routing, GDS and a full
-sign-off run have not been run, and placed setup still misses. The figures
-below come from `make ci` on a clean checkout of commit 42274e4, whose RTL,
-constraints and flow are those of this commit.
+sign-off run have not been run. The figures below come from `make ci` on a
+clean checkout of commit 80bb371. Later commits change only documents, run
+records and the pictures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | WNS -0.836 ns, TNS -28.0 ns after placement, ideal clocks (open) | `runs/place_05_full_rtl.rst` |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | WNS +0.062 ns, TNS 0 after placement, ideal clocks | `runs/place_07_setup_repair.rst` |
 | hold, fast corner | no violation | WNS -0.268 ns after placement, before hold repair (open) | same |
-| scan shift at 25 MHz | 40 ns | setup WNS +30.47 ns, hold +0.115 ns after placement | same |
+| scan shift at 25 MHz | 40 ns | setup WNS +31.37 ns, hold +0.115 ns after placement | same |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.91%, die 2,485.92 x 1,576.26 um (3,918,456 um2) | floorplan report |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
 | fail status to relocated command | at most 7 cycles | 6 | bench `test=workload` |
 | host page, first to last data beat | at most 512 cycles | 512 | bench `test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage and mutants pass | `make ci` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 26 of 30 and 16 of 20 mutants | `make ci`, `doc/verification.rst` |
 | static IR drop per rail | at most 3% | not run | |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | grid and track grid clean, padding clean after placement; no routing yet | floorplan check |
 
@@ -47,10 +49,12 @@ check and the early sign-off run.
 
 Open, each with its cause in `runs/` and `signoff/pending`:
 
-- Placed setup misses by 0.836 ns. The worst paths run from the tracker's
-  decide stage to the relocation unit's allocator registers, which the flat
-  placer put about 1 mm apart, and from `ahb_hsel` into the AHB-Lite slave.
+- Placed setup meets with only 0.06 ns to spare, after setup repair at
+  placement. The worst paths run from the tracker's decide stage to the
+  relocation unit's allocators, which the flat placer put about 0.7 mm apart.
   Placement regions for the units make the global placer diverge (`GPL-0305`).
+- Hold misses by 0.27 ns at the fast corner (SRAM write data), for repair
+  after the clock tree.
 - The global route probe overflows by 9,043, mostly on Metal5, because the
   placer does not keep the channel sequencers beside their pins.
 - Clock tree, hold repair, routing with the reserved-track obstructions,
@@ -85,4 +89,6 @@ OpenROAD-flow-scripts, Yosys, Verilator, KLayout, and the IHP SG13G2 kit.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `doc/model_checking.rst`: what the Murphi models check and leave out.
 - `doc/integration.rst`: what the blocks around Monohull-PVR must do.
+- `doc/verification.rst`: the bench's runs, results, surviving mutants and
+  what is not checked.
 - `runs/`: the run table and a record of each run that decided something.
