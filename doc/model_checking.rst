@@ -264,8 +264,8 @@ of the message model, and the last in the first run of the pipeline model (we
 reproduced it on the final model with a shorter free list). The second checks
 a sizing rule that we had worked out by hand. The others put back, one at a
 time, a rule that the design had already rejected, to confirm that the models
-see the hazard. Each should become a bench case, and where the top-level bench
-already has one it is named.
+see the hazard. Each is a case of the top-level bench, named in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -277,16 +277,18 @@ already has one it is named.
      - A page is admitted, programmed with a pass status, and its read-back
        reaches the read check while the status is still in the buffer (4
        steps): "read-back for a page that awaits none".
-     - New: the channel model returns the first read-back beat in the cycle
-       after the pass status handshake while other channels' statuses fill
-       the arbiter. The page must verify, with no ``UNEXPECTED_READBACK``.
+     - ``model_readback_right_after_status`` (run ``review_b``): the first
+       read-back beat comes in the cycle after the pass status handshake
+       while other channels' statuses fill the arbiter, and the page
+       verifies with no ``UNEXPECTED_READBACK``.
    * - ``page_protocol``, tracker of 4 entries
      - Two stripes close with two verified pages each, the tracker is full,
        and no parity page can take an entry (16 steps): deadlock. The tracker
        must have more entries than accumulators times data slots, which the
        design meets with 32 against 21.
-     - New: hold back ``PARITY_HANDLE`` until three stripes are closed and
-       verified, then push one and check that the oldest stripe drains.
+     - ``model_parity_handles_held`` (run ``review_c``): no parity handle
+       until three stripes are closed and verified, then one, and only the
+       oldest stripe drains.
    * - ``page_protocol``, parity stream before its command
      - A page and an early page close stripe 0, the page verifies, and the
        stream starts before the parity command's handshake (8 steps).
@@ -299,15 +301,16 @@ already has one it is named.
    * - ``page_protocol``, retry-limit handle returned at the failure
      - A page fails twice, its handle goes back at the second failure, and
        the removal pass reads a released buffer (8 steps).
-     - New: firmware pops ``ERROR`` as fast as it can and rewrites the
-       ``RETRY_LIMIT`` handle's buffer at once. The stripe's parity must
-       still check.
+     - ``model_retry_limit_handle_reuse`` (run ``review_b``): firmware pops
+       ``ERROR`` and rewrites the ``RETRY_LIMIT`` handle's buffer at once,
+       and the stripe's parity still checks.
    * - ``page_protocol``, drain without waiting for passes
      - Two pages fill stripe 0, one fails and reserves stripe 1, and the
        other verifies. Stripe 0 drains before the pass out of it (9 steps):
        "pass out of a stripe that has no accumulator".
-     - New: both members of a closed stripe fail and move. The stripe must
-       drain only after both passes, as all zeros with mask 0.
+     - ``model_closed_stripe_all_members_move`` (run ``review_b``): both
+       members of a closed stripe fail and move, and the stripe drains only
+       after both passes, as all zeros with mask 0.
    * - ``fail_requeue``, mark-bad by read, modify and write
      - Pages on blocks 0 and 1 of channel 0 (one map word) fail one cycle
        apart. Both read the word before either writes it, and block 0's bit
@@ -317,8 +320,10 @@ already has one it is named.
      - A fail on channel 0 and a pass on channel 1 arrive in the same cycle.
        The round-robin serves the pass first, and the fail misses the bound
        (2 cycles).
-     - New: a fail on one channel in the same cycle as pass statuses on the
-       other seven, with ``fail_requeue_cycles`` measured.
+     - ``model_fail_with_seven_pass_statuses`` (run ``review_b``): a fail
+       in the same cycle as pass statuses on the other seven channels is
+       relocated and reissued, 13 cycles from its status to the port. This is
+       contention, so the figure leaves it out.
    * - ``fail_requeue``, credit from the queue alone
      - Two fails on channel 0 one cycle apart both find its one-entry queue
        empty at allocation, and the second write overflows it (8 cycles).
@@ -329,9 +334,9 @@ already has one it is named.
      - A relocated page fails in the current block, which was the last free
        block. No spare is left, and the page parks with no other relocation
        under way (26 cycles).
-     - New: a fail in the current relocation block with an empty free list.
-       The page parks until ``FREE_BLOCK``, and it is not counted in
-       ``fail_requeue_cycles``.
+     - ``model_fail_in_last_block`` (run ``firmware``): a fail in the current
+       relocation block with an empty free list parks until ``FREE_BLOCK``,
+       and is not counted in ``fail_requeue_cycles``.
 
 The reference model
 -------------------

@@ -37,19 +37,24 @@ Runs
      - R1 by flush and by admission, with the failure swept across the
        admission
    * - ``review_b``
-     - R2 and second-review case 2
+     - R2, second-review case 2, and the model-checking cases: read-back
+       right after its status, a fail among seven pass statuses, a closed
+       stripe whose members all move, handle reuse after ``RETRY_LIMIT``
    * - ``review_c``
-     - R4 and second-review case 5
+     - R4, second-review case 5, and parity handles held back until three
+       stripes wait
    * - ``sequence``
      - second-review case 1
    * - ``firmware``
      - every error code, levels, counters, ``irq``, thresholds, retry limit 0,
-       parity channel and rotation, map writes against mark-bad writes
+       parity channel and rotation, map writes against mark-bad writes, and a
+       fail in the last relocation block with an empty free list
    * - ``limits``
      - a page on tag 22 failing ten times at a retry limit of 9, eight parked
        relocations behind a held command port, more than 30 passes queued
 
-All twelve runs take about 20 s of simulation together.
+All twelve runs take about 20 s of simulation together. Each counterexample
+of the Murphi models is one of these cases.
 
 Results
 -------

@@ -145,6 +145,7 @@
   int bad_head_channel = -1;
   int bad_head_block = 1023;
   int free_list_skip_channel = -1;
+  bit parity_pool_hold = 1'b0;
   int members_scratch [$];
   longint hclk_cycle_last_service = 0;
 
@@ -433,6 +434,8 @@
         entries++;
       end
     end
+    if (parity_pool_hold)
+      return;
     firmware_read(REG_QUEUE_LEVEL, level);
     entries = int'(level[2:0]);
     while (entries < 4) begin

@@ -37,6 +37,7 @@
     int        passes;
     longint    fail_cycle;
     longint    readback_done_cycle;
+    int        requeue_cycles;
   } page_t;
 
   page_t pages [int];
@@ -115,6 +116,11 @@
   // entries with the overflow bit that the error queue still owes us
   int error_overflow_due = 0;
 
+  // firmware reuses a RETRY_LIMIT handle as soon as it pops the entry
+  bit rewrite_removed_buffers = 1'b0;
+  int buffer_rewrites = 0;
+  longint buffer_rewrite_cycle = 0;
+
   function automatic int fresh_handle();
     handle_counter++;
     return (handle_counter * 40503 + 4660) & 32'hFFFF;
@@ -140,6 +146,7 @@
     page.release_sequence = -1;
     page.release_slot = -1;
     page.late_tag_reported = -1;
+    page.requeue_cycles = -1;
     pages[handle] = page;
     page_order.push_back(handle);
   endfunction
@@ -249,6 +256,13 @@
       open_relocations[index].qualified = 1'b0;
   endfunction
 
+  // A case takes a relocation out of fail_requeue_cycles where the bench cannot see the disqualifying condition.
+  function automatic void unqualify_relocation(int handle);
+    for (int index = 0; index < open_relocations.size(); index++)
+      if (open_relocations[index].handle == handle)
+        open_relocations[index].qualified = 1'b0;
+  endfunction
+
   function automatic void open_relocation(int handle, int channel, bit qualified);
     relocation_t entry;
     disqualify_relocations();
@@ -263,6 +277,8 @@
   function automatic void on_command_presented(int channel, int tag, int kind, int handle);
     for (int index = open_relocations.size() - 1; index >= 0; index--) begin
       if (open_relocations[index].handle == handle) begin
+        if (is_live(handle))
+          pages[handle].requeue_cycles = int'(cycle - open_relocations[index].fail_cycle);
         if (open_relocations[index].qualified && open_relocations[index].channel == channel) begin
           int cycles;
           cycles = int'(cycle - open_relocations[index].fail_cycle);
@@ -565,6 +581,11 @@
     // a removed page is reported only once its removal pass has read the buffer, so its handle is free to reuse
     if ((code == ERROR_RETRY_LIMIT || code == ERROR_FRAME_EARLY) && is_live(value) && pages[value].removal_due)
       mismatch($sformatf("%s reported as code %0d before its removal pass ended", page_name(value), code));
+    if (code == ERROR_RETRY_LIMIT && rewrite_removed_buffers && buffer_holds(value)) begin
+      buffer_fill(value);
+      buffer_rewrites++;
+      buffer_rewrite_cycle = cycle;
+    end
     expected_errors.delete(found);
   endfunction
 

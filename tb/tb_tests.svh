@@ -975,13 +975,45 @@
 
   // R2 and second-review case 2
 
+  // All eight channels hold their first status until every page has one, then return them in one cycle.
+  task automatic statuses_at_once(int handles [$], string label);
+    for (int channel = 0; channel < 8; channel++)
+      status_hold[channel] = 1'b1;
+    foreach (handles[index])
+      host_queue.push_back(handles[index]);
+    wait_until_commanded(handles, 20000, label);
+    while (readback_active || readback_queue.size() > 0)
+      @(posedge clk_core);
+    for (int channel = 0; channel < 8; channel++)
+      status_hold[channel] = 1'b0;
+  endtask
+
+  function automatic bit same_status_cycle(int handles [$]);
+    foreach (handles[index])
+      if (last_status_cycle[pages[handles[index]].channel] != last_status_cycle[pages[handles[0]].channel])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic test_review_b();
     int first;
     int second;
     int failing [$];
+    int members [$];
+    int removed;
+    int moved;
+    int mask_zero;
+    int parity_before;
+    int completions_before;
+    int pops;
     longint apart;
+    longint first_beat;
+    longint status_cycle;
+    longint start;
     logic [31:0] word;
+    logic [31:0] value;
     int relocations;
+    bit early;
     bit ok;
 
     start_block(CONTROL_ENABLE | (32'd0 << 4), 64, 3);
@@ -1032,6 +1064,123 @@
     case_end("R2_reissue_queue_overflow", ok,
              $sformatf("8 fails back to back, %0d relocated commands, sts3 refused for %0d cycles, %0d passes",
                        relocated_commands[3] - relocations, status_refused_cycles[3], passes_seen));
+    channel_depth[3] = 2;
+
+    // The first read-back beat comes in the cycle after its pass status, while seven more statuses wait
+    case_begin("model_readback_right_after_status");
+    readback_delay_min = 0;
+    readback_delay_max = 0;
+    readback_gap_percent = 0;
+    for (int channel = 0; channel < 8; channel++)
+      members.push_back(make_page(channel));
+    statuses_at_once(members, "readback");
+    first_beat = -1;
+    start = cycle;
+    while (first_beat < 0 && cycle - start < 2000) begin
+      @(posedge clk_core);
+      if (rb_valid)
+        first_beat = cycle;
+    end
+    status_cycle = last_status_cycle[0];
+    ok = same_status_cycle(members) && first_beat == status_cycle + 1 &&
+         rb_tag == 5'(pages[members[0]].tag);
+    drain("readback", 30000, 1'b1);
+    foreach (members[index])
+      ok = ok && pages[members[index]].commands == 1 && pages[members[index]].state == PAGE_RELEASED;
+    readback_delay_min = 4;
+    readback_delay_max = 30;
+    readback_gap_percent = 2;
+    case_end("model_readback_right_after_status", ok,
+             $sformatf("8 pass statuses in one cycle, first read-back beat %0d cycle after them, every page verified once",
+                       first_beat - status_cycle));
+
+    // A fail on channel 7 in the same cycle as pass statuses on the other seven. Its relocation meets
+    // contention, so it is printed and left out of fail_requeue_cycles.
+    case_begin("model_fail_with_seven_pass_statuses");
+    members.delete();
+    for (int channel = 0; channel < 8; channel++)
+      members.push_back(make_page(channel));
+    moved = members[7];
+    fail_handle_count[moved] = 1;
+    statuses_at_once(members, "seven passes");
+    start = cycle;
+    while (pages[moved].fail_cycle == 0 && cycle - start < 2000)
+      @(posedge clk_core);
+    unqualify_relocation(moved);
+    wait_commands(moved, 2, 4000, "seven passes");
+    ok = same_status_cycle(members) && pages[moved].fail_cycle == last_status_cycle[7] &&
+         pages[moved].requeue_cycles > 0;
+    drain("seven passes", 30000, 1'b1);
+    ok = ok && pages[moved].commands == 2 && pages[moved].state == PAGE_RELEASED;
+    case_end("model_fail_with_seven_pass_statuses", ok,
+             $sformatf("fail status to relocated command valid in %0d cycles, no bound under contention",
+                       pages[moved].requeue_cycles));
+
+    // Both members of a closed stripe fail and move, so the stripe drains empty after both passes
+    case_begin("model_closed_stripe_all_members_move");
+    status_hold[1] = 1'b1;
+    status_hold[2] = 1'b1;
+    first = queue_page(1);
+    second = queue_page(2);
+    fail_handle_count[first] = 1;
+    fail_handle_count[second] = 1;
+    members.delete();
+    members.push_back(first);
+    members.push_back(second);
+    wait_until_commanded(members, 20000, "all move");
+    firmware_flush();
+    parity_before = parity_commands;
+    completions_before = completion_log.size();
+    status_hold[1] = 1'b0;
+    status_hold[2] = 1'b0;
+    early = 1'b0;
+    start = cycle;
+    while (!(pages[first].passes > 0 && pages[second].passes > 0) && cycle - start < 20000) begin
+      if (parity_commands > parity_before)
+        early = 1'b1;
+      @(posedge clk_core);
+    end
+    drain("all move", 30000, 1'b1);
+    mask_zero = -1;
+    for (int index = completions_before; index < completion_log.size(); index++)
+      if (completion_log[index].mask == 0 && mask_zero < 0)
+        mask_zero = index;
+    ok = !early && mask_zero >= 0 && pages[first].passes == 1 && pages[second].passes == 1 &&
+         pages[first].state == PAGE_RELEASED && pages[second].state == PAGE_RELEASED;
+    if (ok)
+      ok = pages[first].release_sequence == (completion_log[mask_zero].sequence_number + 1) % 32 &&
+           pages[second].release_sequence == pages[first].release_sequence;
+    case_end("model_closed_stripe_all_members_move", ok,
+             $sformatf("stripe %0d completed with mask 0 and an all-zero parity page, its members moved to stripe %0d",
+                       mask_zero >= 0 ? completion_log[mask_zero].sequence_number : -1,
+                       pages[first].release_sequence));
+
+    // Firmware polls ERROR and refills the RETRY_LIMIT handle's buffer as soon as it pops the entry
+    case_begin("model_retry_limit_handle_reuse");
+    firmware_write(REG_RETRY_LIMIT, 32'd1);
+    removed = queue_page(4);
+    fail_handle_count[removed] = 2;
+    members.delete();
+    members.push_back(queue_page(5));
+    members.push_back(queue_page(6));
+    rewrite_removed_buffers = 1'b1;
+    pops = 0;
+    start = cycle;
+    while (!(pages[removed].state == PAGE_DROPPED && errors_settled()) && cycle - start < 30000) begin
+      firmware_read(REG_ERROR, value);
+      if (value != 32'h0) begin
+        check_error_entry(value);
+        pops++;
+      end
+    end
+    rewrite_removed_buffers = 1'b0;
+    firmware_write(REG_RETRY_LIMIT, 32'd3);
+    drain("handle reuse", 30000, 1'b1);
+    ok = buffer_rewrites == 1 && pages[removed].commands == 2 && pages[removed].passes == 1 &&
+         pages[members[0]].state == PAGE_RELEASED && pages[members[1]].state == PAGE_RELEASED;
+    case_end("model_retry_limit_handle_reuse", ok,
+             $sformatf("RETRY_LIMIT for tag %0d popped and its buffer refilled %0d cycles after the removal pass's last accumulator write, %0d entries popped by the polling loop",
+                       pages[removed].tag, buffer_rewrite_cycle - pass_last_write_cycle, pops));
   endtask
 
   // R4 and second-review case 5
@@ -1041,8 +1190,14 @@
     int doomed;
     int parity;
     int lost_parity;
+    int handle;
+    int waiting;
+    int completions_before;
+    int parity_before;
+    int rounds;
     longint start;
     logic [31:0] level;
+    bit verified;
     bit ok;
 
     start_block(CONTROL_ENABLE | (32'd7 << 4), 64, 3);
@@ -1115,6 +1270,55 @@
     case_end("second_review_5_parity_lost_then_restart", ok,
              $sformatf("PARITY_LOST after %0d programs, restarted on channel %0d", 16,
                        pages[lost_parity].command_channel));
+
+    // Three closed stripes of seven verified pages wait for an empty parity handle pool. The tracker
+    // holds all 21 pages, and one handle lets the oldest stripe drain.
+    case_begin("model_parity_handles_held");
+    parity_pool_hold = 1'b1;
+    firmware_read(REG_QUEUE_LEVEL, level);
+    rounds = 0;
+    while (level[2:0] != 3'd0 && rounds < 8) begin
+      handle = queue_page(rounds % 8);
+      wait_state(handle, PAGE_WRITTEN, 10000, "handles");
+      firmware_flush();
+      wait_state(handle, PAGE_RELEASED, 20000, "handles");
+      firmware_read(REG_QUEUE_LEVEL, level);
+      rounds++;
+    end
+    completions_before = completion_log.size();
+    parity_before = parity_commands;
+    members.delete();
+    for (int index = 0; index < 21; index++)
+      members.push_back(queue_page(index % 7));
+    waiting = queue_page(7);
+    start = cycle;
+    verified = 1'b0;
+    while (!verified && cycle - start < 40000) begin
+      @(posedge clk_core);
+      verified = 1'b1;
+      foreach (members[index])
+        verified = verified && pages[members[index]].verified;
+    end
+    wait_core_cycles(1000);
+    firmware_read(REG_QUEUE_LEVEL, level);
+    ok = rounds > 0 && verified && level[2:0] == 3'd0 && parity_commands == parity_before &&
+         completion_log.size() == completions_before && pages[waiting].first_beat_cycle == 0;
+    push_parity_handle();
+    wait_completions(completions_before + 1, 20000, "handles");
+    wait_core_cycles(1000);
+    ok = ok && completion_log.size() == completions_before + 1 && parity_commands == parity_before + 1;
+    if (ok)
+      ok = completion_log[completions_before].first_handle == members[0] &&
+           completion_log[completions_before].mask == 32'h7F;
+    parity_pool_hold = 1'b0;
+    drain("handles", 40000, 1'b1);
+    ok = ok && completion_log.size() >= completions_before + 4 && pages[waiting].state == PAGE_RELEASED;
+    if (ok)
+      ok = completion_log[completions_before + 1].first_handle == members[7] &&
+           completion_log[completions_before + 2].first_handle == members[14];
+    case_end("model_parity_handles_held", ok,
+             $sformatf("pool emptied by %0d one-page stripes, 21 pages verified with no parity handle, the oldest stripe drained first on one push",
+                       rounds));
   endtask
 
   // Second-review case 1, a sequence number is reused only after COMPLETION_ACK
@@ -1320,6 +1524,11 @@
     int block_a;
     int block_b;
     int block_x;
+    int block_c;
+    int block_d;
+    int samples;
+    bit [23:0] rows [4];
+    longint parked;
     int early_page;
     int late_page;
     int after_page;
@@ -1355,6 +1564,7 @@
     firmware_write(map_address(6, block_x / 32), 32'h1 << (block_x % 32));
     block_bad_pushed[6 * 2048 + block_x] = 1'b1;
     firmware_write(REG_FREE_BLOCK, {13'h0, 3'd6, 5'h0, 11'(block_x)});
+    block_c = free_block_next[6];
     push_free_block(6);
 
     // Full free lists and a full parity pool drop a push and report it
@@ -1456,6 +1666,38 @@
              $sformatf("FREE_LEVEL channel 6 %0d+%0d before and %0d+%0d after, map word 0x%08h, relocations to rows 0x%06h and 0x%06h",
                        level[20:18], level[30], value[20:18], value[30], status, pages[members[0]].command_row,
                        pages[members[1]].command_row));
+
+    // Channel 6 now has block A as its current block, C as its spare and an empty free list. A page that
+    // fails three times burns A and then C, and waits with no location until firmware pushes block D.
+    case_begin("model_fail_in_last_block");
+    handle = queue_page(6);
+    fail_handle_count[handle] = 3;
+    for (int count = 1; count <= 3; count++) begin
+      wait_commands(handle, count, 8000, "last block");
+      rows[count - 1] = pages[handle].command_row;
+    end
+    start = cycle;
+    while (pages[handle].fail_cycle <= pages[handle].command_cycle && cycle - start < 4000)
+      @(posedge clk_core);
+    unqualify_relocation(handle);
+    samples = fail_requeue_samples;
+    parked = cycle;
+    wait_core_cycles(1500);
+    firmware_read(REG_FREE_LEVEL, level);
+    ok = pages[handle].commands == 3 && pages[handle].fail_cycle > pages[handle].command_cycle &&
+         level[20:18] == 3'd0 && !level[30] && rows[1][16:0] == {11'(block_a), 6'd2} &&
+         rows[2][16:0] == {11'(block_c), 6'd0};
+    block_d = free_block_next[6];
+    push_free_block(6);
+    wait_commands(handle, 4, 4000, "last block");
+    rows[3] = pages[handle].command_row;
+    ok = ok && fail_requeue_samples == samples;
+    drain("last block", 20000, 1'b1);
+    ok = ok && rows[3][16:0] == {11'(block_d), 6'd0} && pages[handle].state == PAGE_RELEASED;
+    case_end("model_fail_in_last_block", ok,
+             $sformatf("relocated to blocks %0d and %0d, parked with FREE_LEVEL channel 6 at %0d+%0d, reissued to block %0d %0d cycles after parking",
+                       rows[1][16:6], rows[2][16:6], level[20:18], level[30], rows[3][16:6],
+                       pages[handle].command_cycle - parked));
 
     // Counts at READ_THRESHOLD and one over it, and SLVERR beats in read check used as read
     case_begin("READ_THRESHOLD_exact_count");

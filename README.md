@@ -23,8 +23,9 @@ paths over it.
 The block is **not signed off**. The full RTL, its bench, the models and the
 flow through placement are in place. The clock tree, routing, GDS and a full
 sign-off run have not been run. The figures below come from `make ci` on a
-clean checkout of commit 80bb371. Later commits change only documents, run
-records and the pictures.
+clean checkout of commit 80bb371. Later commits change only the bench,
+documents, run records and the pictures, and the function checks of `make ci`
+(lock, design, bench, coverage, mutants) pass on them too.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
