@@ -53,6 +53,11 @@ export CORE_MARGIN_NORTH = 18.90
 export MACRO_KEEPOUT     = 10
 export ROW_CHANNEL       = 80
 export COLUMN_GAP        = 130
+# corridors above the map and the table: global placement keeps to CORRIDOR_DENSITY
+# percent there, except in the register port's pocket under the north edge's pins
+# (flow/macros.tcl)
+export REGISTER_POCKET   = 120.96
+export CORRIDOR_DENSITY  = 0
 
 # routing layers and reserved tracks
 export MIN_ROUTING_LAYER  = Metal2
@@ -89,11 +94,12 @@ export HOLD_MARGIN          = 0.05
 
 # routing
 export CLOCK_LAYERS      = Metal4-Metal5
-# Stronger adjustments (0.50 on Metal2, 0.35 on Metal3) route without overflow and move
-# through traffic off the crowded lower layers, but leave the column gap 221 nets against
-# 399 tracks (55%), over the floorplan's routing budget of one half; they wait for a
-# wider gap (runs/route_07_clock_buffer_piles.rst).
-export LAYER_ADJUSTMENTS = Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10 TopMetal1 0.0
+# Metal3 carries 0.35, as far as the row channels' budget allows: the band's crowded
+# patches held Metal2 and Metal3 shorts, and with 0.35 on Metal3 the detailed router
+# cleared them. Metal2 stays at 0.30, because 0.50 would leave the column gap 221 nets
+# against 399 tracks (55%), over the floorplan's routing budget of one half
+# (runs/route_07_clock_buffer_piles.rst).
+export LAYER_ADJUSTMENTS = Metal2 0.30 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.0
 export ANTENNA_DIODE     = sg13g2_antennanp
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The specification asks for 0.10 ns of SRAM clock lead on the final layout. The tree stage

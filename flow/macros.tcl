@@ -85,4 +85,25 @@ foreach inst [$block getInsts] {
 }
 puts [format "logic band below the array: %.2f um of %.2f um" [expr {$row0_y - $core_bottom}] $core_height]
 
+# corridors above the map and the table
+# The plan keeps only the register port's AHB-Lite slave, bridge and hclk reset
+# synchronizers in the corridors, in a pocket under their pins. Left open, the west
+# corridor above the map took about 33,000 um2 of the relocation unit and 35,000 um2 of
+# the registers, whose nets to the map's pins and to the band then crossed the map, where
+# only TopMetal1 is open. With the west corridor alone blocked, the same logic went above
+# the table. Soft blockages over both corridors keep global placement to
+# CORRIDOR_DENSITY percent there, while repair and clock buffers may still use the rows.
+proc block_corridor {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(CORRIDOR_DENSITY)
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "corridor blockage %.2f %.2f to %.2f %.2f um" {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {double($v) / $dbu}}]]
+}
+set pocket [expr {round($::env(REGISTER_POCKET) * $dbu)}]
+block_corridor [$core xMin] [expr {[[$map getBBox] yMax] + $margin}] \
+  [expr {round($west_x * $dbu)}] [expr {[$core yMax] - $pocket}]
+block_corridor [expr {round(($east_x + $acc_width) * $dbu)}] [expr {[[$table getBBox] yMax] + $margin}] \
+  [$core xMax] [$core yMax]
+
 save_stage 2_4_macros.odb
