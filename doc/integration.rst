@@ -54,13 +54,15 @@ apart, also from one group to the next.
    =====  ==================================================================================  ====  ======  ===========  =========
 
 The north edge holds the AHB-Lite port, ``irq``, ``hclk``, ``hresetn`` and
-the test ports at the north-west, above the corridor where the AHB-Lite slave
-and the bridge sit. ``clk_core`` and ``rst_core_n`` are above the gap between
-the accumulator columns, where the core clock tree starts. The two clock pins
+the scan chains' inputs and outputs at the north-west, above the corridor where
+the AHB-Lite slave and the bridge sit. ``clk_core``, ``rst_core_n``,
+``scan_en`` and ``test_mode`` are above the gap between the accumulator
+columns, where the core clock tree starts, because the two test controls reach
+nearly every flop and clock gate. The two clock pins
 are on Metal4, so the chip can bring its clocks in on the trunk layers, and
 every other pin is on Metal2.
 
-.. table:: North edge pins, west to east (clock-tree stage database of commit cfea8de)
+.. table:: North edge pins, west to east (pin stage of the flow)
 
    =====  ====================================================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                                                                 Pins  Layer   x from (um)  x to (um)
@@ -69,12 +71,12 @@ every other pin is on Metal2.
    2      irq                                                                                                                   1     Metal2  305.66       305.86
    3      hclk                                                                                                                  1     Metal4  308.06       308.26
    4      hresetn                                                                                                               1     Metal2  310.46       310.66
-   5      scan_en                                                                                                               1     Metal2  312.86       313.06
-   6      test_mode                                                                                                             1     Metal2  315.26       315.46
-   7      scan_in                                                                                                               8     Metal2  317.66       334.66
-   8      scan_out                                                                                                              8     Metal2  336.86       353.86
-   9      clk_core                                                                                                              1     Metal4  1250.78      1250.98
-   10     rst_core_n                                                                                                            1     Metal2  1253.18      1253.38
+   5      scan_in                                                                                                               8     Metal2  312.86       329.86
+   6      scan_out                                                                                                              8     Metal2  332.06       349.06
+   7      clk_core                                                                                                              1     Metal4  1248.38      1248.58
+   8      rst_core_n                                                                                                            1     Metal2  1250.78      1250.98
+   9      scan_en                                                                                                               1     Metal2  1253.18      1253.38
+   10     test_mode                                                                                                             1     Metal2  1255.58      1255.78
    =====  ====================================================================================================================  ====  ======  ===========  =========
 
 Clocks

@@ -56,7 +56,7 @@ export COLUMN_GAP        = 130
 # corridors above the map and the table: global placement keeps to CORRIDOR_DENSITY
 # percent there, except in the register port's pocket under the north edge's pins
 # (flow/macros.tcl)
-export REGISTER_POCKET   = 120.96
+export REGISTER_POCKET   = 75.60
 export CORRIDOR_DENSITY  = 0
 
 # routing layers and reserved tracks
@@ -94,12 +94,11 @@ export HOLD_MARGIN          = 0.05
 
 # routing
 export CLOCK_LAYERS      = Metal4-Metal5
-# Metal3 carries 0.35, as far as the row channels' budget allows: the band's crowded
-# patches held Metal2 and Metal3 shorts, and with 0.35 on Metal3 the detailed router
-# cleared them. Metal2 stays at 0.30, because 0.50 would leave the column gap 221 nets
+# Stronger adjustments (0.50 on Metal2, 0.35 on Metal3) would leave the column gap 221 nets
 # against 399 tracks (55%), over the floorplan's routing budget of one half
-# (runs/route_07_clock_buffer_piles.rst).
-export LAYER_ADJUSTMENTS = Metal2 0.30 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.0
+# (runs/route_07_clock_buffer_piles.rst), and Metal3 at 0.35 alone sent the band's traffic
+# round the member table, 8.65 m of wire and -8.2 ns (runs/route_08_map_crossing.rst).
+export LAYER_ADJUSTMENTS = Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10 TopMetal1 0.0
 export ANTENNA_DIODE     = sg13g2_antennanp
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The specification asks for 0.10 ns of SRAM clock lead on the final layout. The tree stage

@@ -41,11 +41,13 @@ foreach index {4 5 6 7} {
   lappend south {*}[channel $index]
 }
 
-# north edge, west to east: the register port, its clock and reset and the test ports over
-# the west corridor, and clk_core with its reset above the column gap, where its tree starts
+# north edge, west to east: the register port, its clock and reset and the scan ports over
+# the west corridor, and clk_core with its reset above the column gap, where its tree starts.
+# scan_en and test_mode reach nearly every flop and clock gate, so they come down the gap
+# with the core clock, not across the bad-block map.
 set north_registers {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
-  ahb_hrdata ahb_hreadyout ahb_hresp irq hclk hresetn scan_en test_mode scan_in scan_out}
-set north_middle {clk_core rst_core_n}
+  ahb_hrdata ahb_hreadyout ahb_hresp irq hclk hresetn scan_in scan_out}
+set north_middle {clk_core rst_core_n scan_en test_mode}
 
 set south_pins [concat {*}[lmap name $south {ports_of $name}]]
 set register_pins [concat {*}[lmap name $north_registers {ports_of $name}]]

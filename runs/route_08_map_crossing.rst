@@ -1,0 +1,78 @@
+Route 8: the traffic across the bad-block map
+=============================================
+
+Run D of route 7 fell to 69 violations and then stopped improving. 44 of them
+were Metal4 wires over the bad-block map, against the Metal4 obstruction that
+the detailed-route stage lays over every macro and against the map's supply
+pins, and 14 more were TopMetal1 shorts over the map. The nets were the map's
+own data inputs and nets of the relocation unit, driven from cells placed in
+the west corridor above the map. Global placement had put about 33,000 um2 of
+the relocation unit and 35,000 um2 of the registers there, because the corridor
+was empty and near the register port, although the plan keeps only the port's
+AHB-Lite slave, bridge and reset synchronizers there. Every net from those
+cells to the band has to cross the map's row, where only TopMetal1 is open over
+the map and two slots of about 22 um lie beside it.
+
+We count the placed nets with a cell in a corridor above its macro and a cell,
+a macro pin or a south pin in the band (a scratch script on the placed
+database). Run C's placement (the flow of route 7) has 315 such nets in the
+west corridor and 36 in the east one. Its global route puts 107 of them on
+TopMetal1 over the map, which holds about 112 tracks there.
+
+Trials
+------
+
+All trials start from run C's databases and were judged at global route, with
+the setup and hold slack from estimated parasitics.
+
+=====  ===================================================  ========  ==========  =========  ===============
+Trial  Change                                               Overflow  Wire (m)    Setup (ns)  Crossing W / E
+=====  ===================================================  ========  ==========  =========  ===============
+C      none (run C)                                         0         7.50        +0.900     315 / 36
+v2     Metal4 obstruction over the macros before global     0         7.50        +0.788     315 / 36
+       route
+v1     v2 and region adjustments below the array (die)      280       8.37        -8.078     315 / 36
+G      hard blockage over the west corridor above the map   0         7.97        +0.348     86 / 248
+v4     G and region adjustments below the array (core)      722       9.29        -8.662     86 / 248
+T2     soft blockages over both corridors, 40% density      n/a       n/a         n/a        270 / 54
+T1     soft blockages over both corridors, 0% density       0         7.58        +0.402     148 / 3
+=====  ===================================================  ========  ==========  =========  ===============
+
+The Metal4 obstruction before global routing changed nothing: the router's
+Metal4 resources are the same with and without it (677,250), so the global
+router already counts the whole macro as blocked on Metal4. The wires over the
+map in run D were the detailed router's own.
+
+Region adjustments (``set_global_routing_region_adjustment``) were meant to
+derate Metal2 and Metal3 in the band alone, to 0.50 and 0.35, and leave the
+column gap at the budget's 0.30. Over the die's margins they wrapped
+zero-capacity edges round to 65,530 tracks (100 warnings GRT-0113), and
+inside the core alone they still ended with 722 overflow, most of it on Metal4
+and TopMetal1, layers that they did not touch. They were dropped.
+
+A hard blockage over the west corridor above the map (G) kept the corridor
+empty, but the same logic moved above the member table, where 248 nets then
+crossed, and the clock-tree stage's setup slack fell from +1.094 to +0.079 ns,
+because no buffer could stand in the corridor. Soft blockages over both
+corridors (T1) keep global placement out while the detailed placer may still
+put the tree's, repair and hold buffers there. Clock-tree setup was then +0.661
+ns, and the crossing fell to 148 nets in the west and 3 in the east. About
+12,500 um2 of the relocation unit's firmware port landed in the register
+port's pocket beside the bridge that drives it. At 40% density (T2) the
+crossing stayed at 270.
+
+Change
+------
+
+Commit 78c2a96 puts soft blockages of 0% density over the west corridor from
+the map's keep-out up to the register port's pocket (32 rows under the core's
+top edge) and over the east corridor above the table's keep-out. Metal3's
+adjustment goes from 0.20 to 0.35, which the routing budget allows (row
+channels 37.6%), because Metal3 held a third of the band's shorts in route 7.
+Metal2 stays at 0.30, because the column gap's budget has no room for more.
+
+Not checked
+-----------
+
+The trial figures were made at 4 threads and are not the flow's own. T2 was
+stopped at global route.
