@@ -200,8 +200,10 @@ distances against the period and area through it.
        about 249 once the scan pins and the clock trunks' double tracks are
        counted.
      - major
-     - The columns are 130 um apart, and the scan and test pins moved to the
-       north-west, so they come down the west corridor.
+     - The columns are 130 um apart, and the scan chains' pins moved to the
+       north-west, so they come down the west corridor. ``scan_en`` and
+       ``test_mode`` came back to the middle later (row C4) and add two nets
+       to the gap.
      - ``make routing-budget`` (column gap line) and the global-route
        overflow of each full run
    * - F2
@@ -211,8 +213,9 @@ distances against the period and area through it.
      - The first full pass kept a placement target of 0.60, and the band
        reached 71% on average (up to 96%) once the clock tree and hold
        buffers were in, and detailed routing converged slowly. Global
-       placement now aims at 0.50, which moves part of the logic into the
-       corridors beside rows 1 and 2.
+       placement now aims at 0.50. The corridors above the map and the
+       table are blocked for global placement since (rows C1 to C7), so the
+       band holds the rest, with the column gap and the row channels.
      - ``scripts/density_map.tcl`` on each run's databases,
        ``runs/route_06_detailed_route_density.rst``
    * - F3
@@ -238,8 +241,9 @@ distances against the period and area through it.
        register port's logic in the west corridor across row 2's west macro,
        about 705 um without a buffer site.
      - minor
-     - Those pins, the test controls and the other scan pins moved to the
-       north-west beside the AHB-Lite port.
+     - Those pins and the scan chains' pins moved to the north-west beside
+       the AHB-Lite port. The test controls went with them at first and came
+       back to the middle (row C4).
      - ``make check-floorplan`` (pin sides) and the routed layout
    * - F6
      - A row piece between 50 and 77.8 um wide need not cross a strap of each
@@ -262,3 +266,85 @@ distances against the period and area through it.
      - No change. They join the TopMetal1 straps to the SRAM grid and carry
        current along the band, and global route shows no overflow with them.
      - global-route overflow of each run, sign-off ir check
+
+Corridor review
+---------------
+
+The blockages over the corridors above the bad-block map and the member table
+were reviewed twice by a reviewer with no part in the change: its first
+version (a hard blockage over the west corridor only, with band-only
+global-route adjustments) before its first run, and its second version (soft
+blockages over both corridors, Metal3 at 0.35) while its first full run was in
+placement. The third version, which the rows below describe, came from those
+findings. The reviewer worked the crossing nets, the pocket, the density of
+the band and the global route's timing on the placed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - With the west corridor alone blocked, the registers and the read check
+       moved above the member table: the east corridor's cells rose from
+       40,000 to 105,400 um2 and its crossing nets from 36 to 248.
+     - major
+     - Both corridors are blocked above their macros.
+     - ``runs/route_08_map_crossing.rst`` (crossing counts per trial)
+   * - C2
+     - A hard blockage leaves no buffer site in about 710 um of the west
+       corridor: clock-tree setup fell from +1.094 to +0.079 ns on the
+       ``test_mode`` path.
+     - major
+     - The blockages are soft, so the detailed placer may put the tree's,
+       repair and hold buffers there (clock-tree setup +0.661 ns), and
+       ``test_mode`` and ``scan_en`` moved beside ``clk_core``.
+     - the clock-tree stage's timing report of each run
+   * - C3
+     - Metal3 at 0.35 over the whole core sent the band's traffic round the
+       member table: 29 congestion iterations, 8.65 m of wire, setup
+       -8.218 ns.
+     - major
+     - Metal3 stays at 0.20.
+     - the global-route stage's log and timing report
+   * - C4
+     - TopMetal1 over the map still held 90 to 94 of its about 104 free
+       tracks, 38 of the 148 crossing nets being ``scan_en`` and
+       ``test_mode`` fanout from the north-west.
+     - major
+     - The two test controls moved to the middle of the north edge.
+     - global-route guides over the map and the detailed router's markers
+       there
+   * - C5
+     - A pocket of 32 rows filled with 299 free-list flops of the relocation
+       unit (10,723 um2), whose reads then crossed the map.
+     - major
+     - The pocket keeps 20 rows, about the register port's own need.
+     - unit areas in the pocket on the placed database
+   * - C6
+     - The scan stitch joins ``u_reloc.map_din[23]`` in the band to a
+       register flop in the blocked rows, and hold repair put a buffer above
+       the map on the net that also drives the map's ``A_DIN[23]``, the shape
+       that held 25 of run D's violations over the map.
+     - major
+     - Open. The stitch must keep scan hops off nets that reach a map pin.
+     - the detailed router's markers on the ``map_din`` nets
+   * - C7
+     - The band reaches 67.2% after the clock tree (peak bin 83%, 59 bins at
+       70% or more), and the column gap and row channels took only about
+       25,000 of the 120,000 um2 moved out of the corridors.
+     - minor
+     - None before the detailed route. If the fullest bins hold its
+       violations, the gap and channel rows get a share of the logic.
+     - the detailed router's markers in those bins
+   * - C8
+     - Region adjustments wrapped zero-capacity edges to 65,530 tracks
+       (GRT-0113) and overflowed by 722 even inside the core; an obstruction
+       over each macro's Metal4 before global routing changed no capacity.
+     - minor
+     - Both were dropped.
+     - ``runs/route_08_map_crossing.rst``
