@@ -61,8 +61,9 @@ PORT_GROUPS += [
 PORT_GROUPS += [(f"channel {index} pins", rf"^(cmd|sts){index}_", "band east") for index in range(4, 8)]
 PORT_GROUPS += [
     ("AHB-Lite pins", r"^(ahb_\w+|irq|hclk|hresetn)(\[\d+\])?$", "north-west corridor"),
-    ("test pins", r"^(scan_en|test_mode|scan_in|scan_out)(\[\d+\])?$", "north-west corridor"),
+    ("scan chain pins", r"^(scan_in|scan_out)(\[\d+\])?$", "north-west corridor"),
     ("core clock pins", r"^(clk_core|rst_core_n)$", "gap top"),
+    ("test control pins", r"^(scan_en|test_mode)$", "gap top"),
 ]
 
 # The band's parts differ only in where their cells sit, so their nets cross the same cut lines.
