@@ -56,23 +56,51 @@ crossed, and the clock-tree stage's setup slack fell from +1.094 to +0.079 ns,
 because no buffer could stand in the corridor. Soft blockages over both
 corridors (T1) keep global placement out while the detailed placer may still
 put the tree's, repair and hold buffers there. Clock-tree setup was then +0.661
-ns, and the crossing fell to 148 nets in the west and 3 in the east. About
-12,500 um2 of the relocation unit's firmware port landed in the register
-port's pocket beside the bridge that drives it. At 40% density (T2) the
-crossing stayed at 270.
+ns, and the crossing fell to 148 nets in the west and 3 in the east. At 40%
+density (T2) the crossing stayed at 270.
+
+A global route of T1's placement with Metal3 at 0.35 (to clear the band's
+Metal3 shorts of route 7 within the row channels' budget) took 29 congestion
+iterations, 8.65 m of wire and -8.218 ns of setup: the band's traffic went
+round the member table through the east margin. Metal3 stays at 0.20.
+
+In T1 the register port's pocket (32 rows) held 299 free-list flops of the
+relocation unit (10,723 um2), which the firmware write register beside the
+bridge pulls up, and 38 of the 148 crossing nets were ``scan_en`` and
+``test_mode`` fanout from their pins in the north-west.
 
 Change
 ------
 
-Commit 78c2a96 puts soft blockages of 0% density over the west corridor from
-the map's keep-out up to the register port's pocket (32 rows under the core's
-top edge) and over the east corridor above the table's keep-out. Metal3's
-adjustment goes from 0.20 to 0.35, which the routing budget allows (row
-channels 37.6%), because Metal3 held a third of the band's shorts in route 7.
-Metal2 stays at 0.30, because the column gap's budget has no room for more.
+Commits 78c2a96 and b040685 put soft blockages of 0% density over the west
+corridor from the map's keep-out up to the register port's pocket, 20 rows
+(75.60 um) under the core's top edge, and over the east corridor above the
+table's keep-out. ``scan_en`` and ``test_mode`` move to the middle of the north
+edge, beside ``clk_core``, so their fanout comes down the column gap (the
+budget's gap line rises from 221 to 222 nets, 49.0%).
+
+Run H, commit b040685 at 8 threads, all stages from the pins:
+
+=========================  =============  =============
+Stage                      Run C (main)   Run H
+=========================  =============  =============
+Placement setup / hold     +1.141 / -0.272  +1.147 / -0.266
+Clock-tree setup / hold    +1.094 / +0.049  +0.856 / +0.050
+Crossing nets W / E        315 / 36       111 / 4
+Global-route overflow      0              0
+Wire (m)                   7.50           7.58
+Global-route setup / hold  +0.900 / -0.112  +1.078 / -0.040
+Cell area (um2)            n/a            2,350,745 (64%)
+=========================  =============  =============
+
+The pocket now holds the AHB-Lite slave, the bridge, the four reset
+synchronizers, 2,417 um2 of the registers and the relocation unit's firmware
+write register (943 um2). One placed cell still stands above the map on a map
+net: the scan hop from a ``map_din`` flop to a bridge flop in the pocket.
 
 Not checked
 -----------
 
 The trial figures were made at 4 threads and are not the flow's own. T2 was
-stopped at global route.
+stopped at global route. The scan stitch still makes hops from flops in the
+band to flops in the pocket across the map.
