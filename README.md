@@ -11,45 +11,40 @@ north edge.
 
 ![Placed block](doc/placed.png)
 
-The picture is the placed block of the current flow (commit a12f5c3,
+The picture is the placed block of the current flow (commit b040685,
 `make picture`): the six accumulator macros in two columns and three rows at
 the top of the core, pins facing south, the bad-block map and member table
-beside the lowest row, and all other logic in one band above the south pins.
-[`doc/placed_paths.png`](doc/placed_paths.png) adds the five worst setup
-paths.
+beside the lowest row with the corridors above them kept empty of logic
+(except the register port's pocket at the north-west), and all other logic in
+one band above the south pins. [`doc/placed_paths.png`](doc/placed_paths.png)
+adds the five worst setup paths.
 
 ## Status
 
 The block is **not signed off**. No sign-off run has been made of the current
 floorplan and RTL. The last full sign-off run (SIGNOFF FAIL, 14 passed) was of
-the previous floorplan, whose route did not converge; its figures stay in
+the first floorplan, whose route did not converge; its figures stay in
 `runs/route_04_first_full_pass.rst`, `runs/signoff.csv` and `signoff/pending`.
 
-The current floorplan (commit cfea8de) puts the accumulator array at the top
-of the core and all other logic in one band above the south pins, and global
-routing has no overflow on any layer with TopMetal1 at its real pitch
-(`runs/route_05_array_at_top.rst`). Detailed routing has not yet converged:
-it falls quickly to about a thousand violations and then slowly, 10 to 20%
-a pass at 6 to 28 minutes a pass (710 after ten passes at 4bbc596,
-`runs/route_06_detailed_route_density.rst`,
-`runs/route_07_clock_buffer_piles.rst`). The router's markers after each pass
-show where: nearly all lie in five patches of the band, each about 100 um
-across, Metal2 and Metal3 shorts where a unit's clock gates, the roots of
-their gated trees and the buffers of wide buses stand together. One cause
-was fixed from that: the tree builder had made all 3,091 clock buffers
-`sg13g2_buf_16` and piled them beside the gates; they are now `sg13g2_buf_4`
-and `sg13g2_buf_8`, with free sites around every clock cell, which takes
-70,000 um2 off the block (a12f5c3). The other, through traffic left on
-Metal2 and Metal3 while Metal4 and Metal5 carry 13% and 23% of their tracks,
-is only tried: stronger global-route adjustments (0.50 and 0.35) route
-without overflow and took the router to 69 violations after seventeen
-passes (881 after eight without them), what is left being Metal4 wiring
-over the bad-block map against the macro obstruction and its supply pins, but they
-leave the column gap over the floorplan's routing budget (55% of its
-tracks), so the repository keeps 0.30 and 0.20 until the floorplan makes
-room for them. Both routes were still running when these figures were
-taken; no stage after detailed routing, and no sign-off run, exists yet for
-this floorplan.
+The current floorplan puts the accumulator array at the top of the core and all
+other logic in one band above the south pins (`runs/route_05_array_at_top.rst`).
+Since commit b040685, soft placement blockages keep global placement out of the
+corridors above the bad-block map and the member table, except for the
+register port's pocket under its pins, and `scan_en` and `test_mode` enter
+beside `clk_core` (`runs/route_08_map_crossing.rst`). Before, about 68,000 um2
+of the relocation unit and registers stood above the map and 315 placed nets
+crossed it, where only TopMetal1 is open, and the last violations of the
+previous trial (run D, 69 after seventeen passes) were wires over the map. Now
+111 nets cross there. Run H of b040685 has no global-route overflow on any
+layer (7.58 m), setup +1.078 ns and hold -0.040 ns at global route.
+
+Detailed routing of run H was still running when these figures were taken:
+75,565, 21,882 and 19,566 violations after passes 0 to 2, against run C's
+67,929, 18,799 and 15,904 (`runs/route_08_map_crossing.rst`). The band is
+fuller than before (about 67% after the clock tree), because it took the logic
+that left the corridors, and its crowded patches hold most of the markers.
+No stage after detailed routing, and no sign-off run, exists yet for this
+floorplan.
 
 The RTL changed once after its freeze, at 6004835, to fix a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
