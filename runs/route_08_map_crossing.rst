@@ -25,18 +25,18 @@ Trials
 All trials start from run C's databases and were judged at global route, with
 the setup and hold slack from estimated parasitics.
 
-=====  ===================================================  ========  ==========  =========  ===============
+=====  ===================================================  ========  ==========  ==========  ===============
 Trial  Change                                               Overflow  Wire (m)    Setup (ns)  Crossing W / E
-=====  ===================================================  ========  ==========  =========  ===============
-C      none (run C)                                         0         7.50        +0.900     315 / 36
-v2     Metal4 obstruction over the macros before global     0         7.50        +0.788     315 / 36
+=====  ===================================================  ========  ==========  ==========  ===============
+C      none (run C)                                         0         7.50        +0.900      315 / 36
+v2     Metal4 obstruction over the macros before global     0         7.50        +0.788      315 / 36
        route
-v1     v2 and region adjustments below the array (die)      280       8.37        -8.078     315 / 36
-G      hard blockage over the west corridor above the map   0         7.97        +0.348     86 / 248
-v4     G and region adjustments below the array (core)      722       9.29        -8.662     86 / 248
-T2     soft blockages over both corridors, 40% density      n/a       n/a         n/a        270 / 54
-T1     soft blockages over both corridors, 0% density       0         7.58        +0.402     148 / 3
-=====  ===================================================  ========  ==========  =========  ===============
+v1     v2 and region adjustments below the array (die)      280       8.37        -8.078      315 / 36
+G      hard blockage over the west corridor above the map   0         7.97        +0.348      86 / 248
+v4     G and region adjustments below the array (core)      722       9.29        -8.662      86 / 248
+T2     soft blockages over both corridors, 40% density      n/a       n/a         n/a         270 / 54
+T1     soft blockages over both corridors, 0% density       0         7.58        +0.402      148 / 3
+=====  ===================================================  ========  ==========  ==========  ===============
 
 The Metal4 obstruction before global routing changed nothing: the router's
 Metal4 resources are the same with and without it (677,250), so the global
@@ -81,22 +81,71 @@ budget's gap line rises from 221 to 222 nets, 49.0%).
 
 Run H, commit b040685 at 8 threads, all stages from the pins:
 
-=========================  =============  =============
-Stage                      Run C (main)   Run H
-=========================  =============  =============
-Placement setup / hold     +1.141 / -0.272  +1.147 / -0.266
-Clock-tree setup / hold    +1.094 / +0.049  +0.856 / +0.050
-Crossing nets W / E        315 / 36       111 / 4
-Global-route overflow      0              0
-Wire (m)                   7.50           7.58
-Global-route setup / hold  +0.900 / -0.112  +1.078 / -0.040
-Cell area (um2)            n/a            2,350,745 (64%)
-=========================  =============  =============
+===========================  ================  ================
+Stage                        Run C (main)      Run H
+===========================  ================  ================
+Placement setup / hold       +1.141 / -0.272   +1.147 / -0.266
+Clock-tree setup / hold      +1.094 / +0.049   +0.856 / +0.050
+Crossing nets W / E          315 / 36          111 / 4
+Global-route overflow        0                 0
+Wire (m)                     7.50              7.58
+Global-route setup / hold    +0.900 / -0.112   +1.078 / -0.040
+Cell area (um2)              n/a               2,350,745 (64%)
+===========================  ================  ================
 
 The pocket now holds the AHB-Lite slave, the bridge, the four reset
 synchronizers, 2,417 um2 of the registers and the relocation unit's firmware
 write register (943 um2). One placed cell still stands above the map on a map
 net: the scan hop from a ``map_din`` flop to a bridge flop in the pocket.
+
+Detailed route
+--------------
+
+Run H's detailed route, 8 threads, against run C (route 7, the flow before
+the corridors) and run D (route 7's trial with 0.50 and 0.35 over the whole
+core):
+
+====  =======  =======  =======  ========
+Pass  Run C    Run D    Run H    H (min)
+====  =======  =======  =======  ========
+0     67,929   65,292   75,565   29
+1     18,799   10,525   21,882   20
+2     15,904   9,427    19,566   18
+3     3,471    1,136    3,948    20
+4     1,713    662      2,080    12
+5     1,274    335      1,556    9
+6     1,081    209      1,240    11
+7     881      186      1,092    10
+8     n/a      155      886      14
+9     n/a      123      740      22
+====  =======  =======  =======  ========
+
+Pass 0 shared the machine with a CI run. Run C was stopped after pass 7, and
+run H was still running in pass 10 when this record was written. The map is clear: after pass 4 one
+marker lies over it, against 74 of run D's after pass 6. What is left lies in
+about six patches of the band, the same places as in runs A and C. The
+fullest 40 um bins after pass 4 (lower-left corner, markers)::
+
+  (1440, 320)  357
+  (1320, 320)  199
+  ( 800, 280)  198
+  ( 840, 280)  136
+  (1480, 440)  125
+  (1280, 320)  111
+
+Those bins hold 83 to 108 cells each with 0.16 to 0.22 signal pins per um2,
+and 4 to 14 clock-tree cells and clock gates (the tracker's entry gates). By
+cell area they are not the fullest: 40 um bins over 80% of their rows number 7
+after placement and 109 after the clock tree and hold repair, and the fullest
+(94%) lie under row 0's west macro. The band as a whole is at 60 to 80% per
+100 um bin after global route (``scripts/density_map.tcl``), and the
+corridors above the map and the table, about 570,000 um2 of rows, hold almost
+nothing.
+
+The clock gates' enable paths, on placement parasitics of the global-route
+database: 318 gates, worst enable slack +0.950 ns (the parity engine's gate,
+which is also the worst setup path), clock up to 0.968 ns ahead of the flops'
+mean arrival (2.568 ns).
 
 Not checked
 -----------

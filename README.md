@@ -39,8 +39,10 @@ previous trial (run D, 69 after seventeen passes) were wires over the map. Now
 layer (7.58 m), setup +1.078 ns and hold -0.040 ns at global route.
 
 Detailed routing of run H was still running when these figures were taken:
-75,565, 21,882 and 19,566 violations after passes 0 to 2, against run C's
-67,929, 18,799 and 15,904 (`runs/route_08_map_crossing.rst`). The band is
+75,565, 21,882, 19,566, 3,948, 2,080, 1,556, 1,240, 1,092, 886 and 740
+violations after passes 0 to 9, against run C's 67,929 to 881 after passes 0
+to 7 (`runs/route_08_map_crossing.rst`). After pass 4 one marker lies over the
+bad-block map, against 74 of run D's. The band is
 fuller than before (about 67% after the clock tree), because it took the logic
 that left the corridors, and its crowded patches hold most of the markers.
 No stage after detailed routing, and no sign-off run, exists yet for this
@@ -53,16 +55,16 @@ and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen.
 
 The figures below name the stage and run they come from. The bench figures
-are from `make ci` on a clean checkout of 466fc24 (23 minutes, sharing the
-machine with two detailed routes).
+are from `make ci` on a clean checkout of 40756b6, whose flow, scripts and RTL
+are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.900 ns after global route (estimated parasitics, 171e12e, the flow of this commit); sign-off not run | `runs/route_07_clock_buffer_piles.rst`, run C |
-| hold, every corner | no violation | -0.112 ns at the fast corner after global route, before the ECO stage's hold repair | same |
-| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.50 m of wire | same |
-| routing budget | every cut line within half its tracks | column gap 49%, band top edge 23%, corridors 31% and 0%, row channels 34% | `make routing-budget` |
-| detailed route | no violation | not converged: 881 after eight passes (run C, 171e12e, stopped); 69 after seventeen with the stronger adjustments (run D, ce1757e, a trial) | `runs/route_07_clock_buffer_piles.rst` |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +1.078 ns after global route (estimated parasitics, run H of b040685, the flow of this commit); sign-off not run | `runs/route_08_map_crossing.rst`, run H |
+| hold, every corner | no violation | -0.040 ns at the fast corner after global route, before the ECO stage's hold repair | same |
+| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.58 m of wire | same |
+| routing budget | every cut line within half its tracks | column gap 49.0%, band top edge 22.8%, corridors 30.5% and 0%, row channels 34.0% | `make routing-budget` |
+| detailed route | no violation | not converged: 740 after ten passes (run H, b040685, still running) | `runs/route_08_map_crossing.rst` |
 | antenna, LVS, DRC, IR, current density, clocks, electrical | clean | not measured on this floorplan; the previous floorplan's figures are in `signoff/pending` | `runs/route_04_first_full_pass.rst` |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: no supply shape on a reserved track, TopMetal2 empty, padding held (floorplan check); routed layout not yet checked | `make check-floorplan` |
 | scan shift, four-state reset run | pass on the final netlist | not run on this floorplan | `make scan-sim`, `make xsim` |
@@ -92,33 +94,38 @@ routed one.
 
 Each open item has its cause in `runs/` and `signoff/pending`.
 
-- Detailed routing of the current floorplan has not converged yet. Up to
-  commit 4bbc596 the router fell to about a thousand violations in eight
-  passes and then by only 10 to 20% a pass, in 6 to 28 minutes a pass at
-  eight threads. The markers of each pass (`scripts/route_markers.py`) put
-  nearly all of what is left in five crowded patches of the band, where a
-  unit's decode, clock gates and bus buffers stand together. The smaller,
-  spread clock buffers of a12f5c3 lower the count by about a fifth from the
-  fourth pass on; the stronger global-route adjustments clear the patches
-  but break the column gap's routing budget; a 160 um gap that keeps the
-  budget routed no better. What stops the trial now is the wiring over the
-  bad-block map (`runs/route_07_clock_buffer_piles.rst`).
+- Detailed routing of the current floorplan has not converged. Run H (b040685)
+  reached 740 violations after pass 9 and was still running when
+  these figures were taken; the wiring over the bad-block map, where run D
+  stopped, is gone. What is left lies in about six patches of the band, the
+  same places as before, where the tracker's entry clock gates, their clock
+  buffers and dense decode stand together (0.16 to 0.22 signal pins per um2).
+  The band carries 60 to 80% of its rows per 100 um bin, while the corridors
+  above the map and the table, about 570,000 um2 of rows, stand empty. The
+  next floorplan step is to give that area back to logic that does not cross
+  the macros (the map and the table at the corridors' far ends, or the row 1
+  and 2 slices there), and to place the clock gates beside their flops
+  (`runs/route_08_map_crossing.rst`).
+- The scan stitch still hops from flops in the band to flops in the register
+  port's pocket across the map, on one net that also drives a map pin (review
+  row C6).
 - Everything after detailed routing is therefore unmeasured on this
-  floorplan: the ECO stage's repair round (it now repairs on parasitics from
-  a separate extraction session, with no manual switch), the trunk rule,
+  floorplan: the ECO stage's repair round (it repairs on parasitics from a
+  separate extraction session, with no manual switch), the trunk rule,
   reserved tracks and padding of the routed layout, the SRAM clock order and
-  clock fanout, the clock-gate enable slack, the comparison of the flow's
-  timing with sign-off's, antennas, DRC, LVS, IR drop and current density,
-  and the sign-off run itself. `signoff/pending` keeps the previous
-  floorplan's figures until a sign-off run replaces them.
-- The clock gates still sit together near their enable logic, each above
-  its own subtree, so they see the clock up to about 1.3 ns before the
-  free-running flops; the enable paths' slack on the routed layout, which
-  the final report prints, is not yet measured.
-- The hand-off views and their checks ran on this floorplan's placed database
-  (all checks pass) and on the previous floorplan's routed one, not yet on a
-  routed database of this floorplan. The integration notes' figures come from
-  the clock-tree stage and say so.
+  clock fanout, the comparison of the flow's timing with sign-off's,
+  antennas, DRC, LVS, IR drop and current density, and the sign-off run
+  itself. `signoff/pending` keeps the first floorplan's figures until a
+  sign-off run replaces them.
+- The clock gates sit near their enable logic, each above its own subtree,
+  and see the clock up to 0.968 ns before the free-running flops' mean
+  arrival. Their enable paths keep at least +0.950 ns of setup slack on
+  placement parasitics of run H's global-route database; the routed figure
+  is not yet measured.
+- The hand-off views and their checks ran on an earlier placed database of
+  this floorplan (all checks pass) and on the first floorplan's routed one,
+  not yet on a routed database of this floorplan. The integration notes'
+  figures come from the clock-tree stage and say so.
 - Release 1.0 waits for the closure to end.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
