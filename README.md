@@ -42,9 +42,10 @@ Detailed routing of run H was still running when these figures were taken:
 75,565, 21,882, 19,566, 3,948, 2,080, 1,556, 1,240, 1,092, 886 and 740
 violations after passes 0 to 9, against run C's 67,929 to 881 after passes 0
 to 7 (`runs/route_08_map_crossing.rst`). After pass 4 one marker lies over the
-bad-block map, against 74 of run D's. The band is
-fuller than before (about 67% after the clock tree), because it took the logic
-that left the corridors, and its crowded patches hold most of the markers.
+bad-block map, against 74 of run D's after pass 6. The band is fuller than
+before (60 to 80% of its rows per 100 um bin after global route), because it
+took the logic that left the corridors, and its crowded patches hold most of
+the markers.
 No stage after detailed routing, and no sign-off run, exists yet for this
 floorplan.
 
