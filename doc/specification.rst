@@ -510,9 +510,10 @@ need a TopMetal1 strap pair of their own.
 
 Global placement spreads the cells to a density of 0.50. The clock tree, the
 hold buffers and the antenna diodes come later and add about 15% to the cell
-area. With the corridors blocked the band reaches about 62% after detailed
-placement and 67% after the clock tree (peak 100 um bin 83%), and the column
-gap and row channels take the rest. At a target of 0.60 the band reached 71% on
+area. With the corridors blocked the band reached about 62% after detailed
+placement and 67% after the clock tree (peak 100 um bin 83%) in trial T1 of
+``runs/route_08_map_crossing.rst``, and the column gap and row channels take
+the rest. At a target of 0.60 the band reached 71% on
 average and 96% in places, and detailed routing fell only slowly, to 1,090
 violations after ten passes (``runs/route_06_detailed_route_density.rst``).
 
