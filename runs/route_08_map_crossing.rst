@@ -118,10 +118,11 @@ Pass  Run C    Run D    Run H    H (min)
 7     881      186      1,092    10
 8     n/a      155      886      14
 9     n/a      123      740      22
+10    n/a      106      450      33
 ====  =======  =======  =======  ========
 
-Pass 0 shared the machine with a CI run. Run C was stopped after pass 7, and
-run H was still running in pass 10 when this record was written. The map is clear: after pass 4 one
+Passes 0 and 10 shared the machine with a CI run. Run C was stopped after pass 7, and
+run H was still running in pass 11 when this record was written. The map is clear: after pass 4 one
 marker lies over it, against 74 of run D's after pass 6. What is left lies in
 about six patches of the band, the same places as in runs A and C. The
 fullest 40 um bins after pass 4 (lower-left corner, markers)::

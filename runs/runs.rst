@@ -7,7 +7,7 @@ propagated clocks from the clock tree on. Overflow is from global routing, and
 the DRC count from the detailed router's last iteration (for the
 route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
-for route_08, pass 9 of run H, which was still running).
+for route_08, pass 10 of run H, which was still running).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -55,7 +55,7 @@ route_07_clock_buffer_piles (run D)      global route      +0.899    0          
 route_07_clock_buffer_piles (run C)      detail route      n/a       n/a        n/a     0         881      n/a
 route_07_clock_buffer_piles (run D)      detail route      n/a       n/a        n/a     0         69       n/a
 route_08_map_crossing (run H)            global route      +1.078    0          -0.040  0         n/a      2,350,745
-route_08_map_crossing (run H)            detail route      n/a       n/a        n/a     0         740      n/a
+route_08_map_crossing (run H)            detail route      n/a       n/a        n/a     0         450      n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

@@ -39,8 +39,8 @@ previous trial (run D, 69 after seventeen passes) were wires over the map. Now
 layer (7.58 m), setup +1.078 ns and hold -0.040 ns at global route.
 
 Detailed routing of run H was still running when these figures were taken:
-75,565, 21,882, 19,566, 3,948, 2,080, 1,556, 1,240, 1,092, 886 and 740
-violations after passes 0 to 9, against run C's 67,929 to 881 after passes 0
+75,565, 21,882, 19,566, 3,948, 2,080, 1,556, 1,240, 1,092, 886, 740 and
+450 violations after passes 0 to 10, against run C's 67,929 to 881 after passes 0
 to 7 (`runs/route_08_map_crossing.rst`). After pass 4 one marker lies over the
 bad-block map, against 74 of run D's after pass 6. The band is fuller than
 before (60 to 80% of its rows per 100 um bin after global route), because it
@@ -56,7 +56,7 @@ and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen.
 
 The figures below name the stage and run they come from. The bench figures
-are from `make ci` on a clean checkout of 40756b6, whose flow, scripts and RTL
+are from `make ci` on a clean checkout of 26677ab, whose flow, scripts and RTL
 are those of this commit.
 
 | Target | Specification | Measured | Source |
@@ -65,7 +65,7 @@ are those of this commit.
 | hold, every corner | no violation | -0.040 ns at the fast corner after global route, before the ECO stage's hold repair | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.58 m of wire | same |
 | routing budget | every cut line within half its tracks | column gap 49.0%, band top edge 22.8%, corridors 30.5% and 0%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | not converged: 740 after ten passes (run H, b040685, still running) | `runs/route_08_map_crossing.rst` |
+| detailed route | no violation | not converged: 450 after eleven passes (run H, b040685, still running) | `runs/route_08_map_crossing.rst` |
 | antenna, LVS, DRC, IR, current density, clocks, electrical | clean | not measured on this floorplan; the previous floorplan's figures are in `signoff/pending` | `runs/route_04_first_full_pass.rst` |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: no supply shape on a reserved track, TopMetal2 empty, padding held (floorplan check); routed layout not yet checked | `make check-floorplan` |
 | scan shift, four-state reset run | pass on the final netlist | not run on this floorplan | `make scan-sim`, `make xsim` |
@@ -96,7 +96,7 @@ routed one.
 Each open item has its cause in `runs/` and `signoff/pending`.
 
 - Detailed routing of the current floorplan has not converged. Run H (b040685)
-  reached 740 violations after pass 9 and was still running when
+  reached 450 violations after pass 10 and was still running when
   these figures were taken; the wiring over the bad-block map, where run D
   stopped, is gone. What is left lies in about six patches of the band, the
   same places as before, where the tracker's entry clock gates, their clock
