@@ -108,3 +108,6 @@ export SRAM_CLOCK_LEAD      = 0.25
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64
 export ECO_ROUTE_ITERATIONS = 64
+# Threads of the detailed router in the route and ECO stages. The router's result depends on
+# its thread count, so it is pinned here; the other stages keep NUM_CORES.
+export ROUTE_THREADS        = 12

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(ROUTE_THREADS)
 # The router runs until it is clean or has made ROUTE_ITERATIONS passes (its own limit is
 # 64), counting its last pass from zero. Every pass's violation count goes to a report,
 # and every pass writes its markers (route_drc.rpt-N.rpt), so that a run stopped before

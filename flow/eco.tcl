@@ -60,7 +60,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_thread_count $::env(NUM_CORES)
+  set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1 \
     -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
   filler_placement $::env(FILL_CELLS)
