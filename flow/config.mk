@@ -53,11 +53,8 @@ export CORE_MARGIN_NORTH = 18.90
 export MACRO_KEEPOUT     = 10
 export ROW_CHANNEL       = 80
 export COLUMN_GAP        = 130
-# corridors above the map and the table: global placement keeps to CORRIDOR_DENSITY
-# percent there, except in the register port's pocket under the north edge's pins
-# (flow/macros.tcl)
+# the register port's pocket under the north edge's pins, above the bad-block map
 export REGISTER_POCKET   = 75.60
-export CORRIDOR_DENSITY  = 0
 
 # routing layers and reserved tracks
 export MIN_ROUTING_LAYER  = Metal2

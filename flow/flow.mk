@@ -44,7 +44,7 @@ $(eval $(call content_stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILE),DESIG
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(COMMON),$(LIB_VARS) TECH_LEF SC_LEF ADDITIONAL_LEFS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_X CORE_MARGIN_SOUTH CORE_MARGIN_NORTH REMOVE_ABC_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX))
 $(eval $(call content_stamp,scan_replace,flow/scan_replace.tcl $(COMMON),$(LIB_VARS) SCAN_CHAINS_CORE SCAN_CHAINS_HCLK))
 $(eval $(call content_stamp,pins,flow/pins.tcl $(COMMON),$(LIB_VARS)))
-$(eval $(call content_stamp,macros,flow/macros.tcl $(COMMON),$(LIB_VARS) MACRO_KEEPOUT ROW_CHANNEL COLUMN_GAP REGISTER_POCKET CORRIDOR_DENSITY))
+$(eval $(call content_stamp,macros,flow/macros.tcl $(COMMON),$(LIB_VARS) MACRO_KEEPOUT ROW_CHANNEL COLUMN_GAP REGISTER_POCKET))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(COMMON),$(LIB_VARS) RESERVED_PITCH))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl $(COMMON),$(LIB_VARS) PLACE_DENSITY PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(COMMON),$(LIB_VARS) SCAN_CHAINS_CORE SCAN_CHAINS_HCLK))

@@ -58,15 +58,23 @@ for {set index 2} {$index >= 0} {incr index -1} {
 }
 
 # bad-block map and member table
-# They stand beside row 0, the map in the west corridor and the table in the east one, with
-# their pins facing south into the band like the accumulators'.
+# They stand at the north ends of the west and east corridors, pins facing south into the
+# corridors below them, which hold logic that reaches the band without crossing a macro.
+# The map leaves the register port's pocket of REGISTER_POCKET under the north edge's pins.
 set map [macro u_reloc.u_bad_block_map.*]
 set table [macro u_reloc.u_member_table.*]
 lassign [size_of $map] map_width map_height
 lassign [size_of $table] table_width table_height
 set corridor [expr {$west_x - $core_left}]
-put $map [snap [expr {$core_left + ($corridor - $map_width) / 2}] $site] $row0_y
-put $table [snap [expr {$east_x + $acc_width + ($corridor - $table_width) / 2}] $site] $row0_y
+set core_top [expr {$core_bottom + $core_height}]
+proc row_below {y} {
+  upvar core_bottom core_bottom row row
+  return [expr {$core_bottom + floor(($y - $core_bottom) / $row + 1e-6) * $row}]
+}
+set map_y [row_below [expr {$core_top - $::env(REGISTER_POCKET) - $::env(MACRO_KEEPOUT) - $map_height}]]
+set table_y [row_below [expr {$core_top - $table_height}]]
+put $map [snap [expr {$core_left + ($corridor - $map_width) / 2}] $site] $map_y
+put $table [snap [expr {$east_x + $acc_width + ($corridor - $table_width) / 2}] $site] $table_y
 
 # keep-outs
 # Rows are cut, and the placer is blocked, for MACRO_KEEPOUT around every macro.
@@ -84,26 +92,5 @@ foreach inst [$block getInsts] {
     [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
 puts [format "logic band below the array: %.2f um of %.2f um" [expr {$row0_y - $core_bottom}] $core_height]
-
-# corridors above the map and the table
-# The plan keeps only the register port's AHB-Lite slave, bridge and hclk reset
-# synchronizers in the corridors, in a pocket under their pins. Left open, the west
-# corridor above the map took about 33,000 um2 of the relocation unit and 35,000 um2 of
-# the registers, whose nets to the map's pins and to the band then crossed the map, where
-# only TopMetal1 is open. With the west corridor alone blocked, the same logic went above
-# the table. Soft blockages over both corridors keep global placement to
-# CORRIDOR_DENSITY percent there, while repair and clock buffers may still use the rows.
-proc block_corridor {x0 y0 x1 y1} {
-  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
-  $blockage setSoft
-  $blockage setMaxDensity $::env(CORRIDOR_DENSITY)
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts [format "corridor blockage %.2f %.2f to %.2f %.2f um" {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {double($v) / $dbu}}]]
-}
-set pocket [expr {round($::env(REGISTER_POCKET) * $dbu)}]
-block_corridor [$core xMin] [expr {[[$map getBBox] yMax] + $margin}] \
-  [expr {round($west_x * $dbu)}] [expr {[$core yMax] - $pocket}]
-block_corridor [expr {round(($east_x + $acc_width) * $dbu)}] [expr {[[$table getBBox] yMax] + $margin}] \
-  [$core xMax] [$core yMax]
 
 save_stage 2_4_macros.odb
