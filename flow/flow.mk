@@ -47,7 +47,7 @@ $(eval $(call content_stamp,pins,flow/pins.tcl $(COMMON),$(LIB_VARS)))
 $(eval $(call content_stamp,macros,flow/macros.tcl $(COMMON),$(LIB_VARS) MACRO_KEEPOUT ROW_CHANNEL COLUMN_GAP REGISTER_POCKET))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(COMMON),$(LIB_VARS) RESERVED_PITCH))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl $(COMMON),$(LIB_VARS) PLACE_DENSITY PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES))
-$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(COMMON),$(LIB_VARS) SCAN_CHAINS_CORE SCAN_CHAINS_HCLK))
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_hops.tcl $(COMMON),$(LIB_VARS) SCAN_CHAINS_CORE SCAN_CHAINS_HCLK))
 $(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES))
 $(eval $(call content_stamp,clock_tree,flow/clock_tree.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN SRAM_CLOCK_LEAD))
 $(eval $(call content_stamp,route_repair,flow/route_repair.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS LAYER_ADJUSTMENTS HOLD_MARGIN))
@@ -60,7 +60,7 @@ $(eval $(call content_stamp,final,flow/final.tcl flow/final_report.tcl flow/stre
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place place-timing cts route final ci-flow check-floorplan check-floorplan-negative clean-flow
+.PHONY: synth floorplan place place-timing cts route final ci-flow check-floorplan check-floorplan-negative scan-hops-negative clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -149,7 +149,16 @@ check-floorplan-negative: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tc
 	grep '^FAIL macros/orientation/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
 	grep '^FAIL macros/pins_south/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
 
-ci-flow: check-floorplan check-floorplan-negative routing-budget routing-budget-negative place-timing
+# The stitch's hop check must stop a chain that hops across a macro from a flop that drives
+# a macro pin.
+scan-hops-negative: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/scan_hops.tcl tests/cases/scan_hop_macro.tcl
+	@mkdir -p $(FLOW_BUILD)/tests
+	if $(OPENROAD) tests/cases/scan_hop_macro.tcl > $(FLOW_BUILD)/tests/scan_hop_macro.log 2>&1; then \
+	  echo "the hop check passed a hop across a macro from a macro pin's net"; exit 1; fi
+	grep '^hop across a macro on a net that reaches a macro pin: ' $(FLOW_BUILD)/tests/scan_hop_macro.txt
+	grep 'scan hops across a macro start on nets that reach a macro pin' $(FLOW_BUILD)/tests/scan_hop_macro.log
+
+ci-flow: check-floorplan check-floorplan-negative routing-budget routing-budget-negative scan-hops-negative place-timing
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
