@@ -54,8 +54,9 @@ apart, also from one group to the next.
    =====  ==================================================================================  ====  ======  ===========  =========
 
 The north edge holds the AHB-Lite port, ``irq``, ``hclk``, ``hresetn`` and
-the scan chains' inputs and outputs at the north-west, above the corridor where
-the AHB-Lite slave and the bridge sit. ``clk_core``, ``rst_core_n``,
+the scan chains' inputs and outputs at the north-west, above the pocket at the
+north end of the west corridor, where the AHB-Lite slave and the bridge sit
+above the bad-block map. ``clk_core``, ``rst_core_n``,
 ``scan_en`` and ``test_mode`` are above the gap between the accumulator
 columns, where the core clock tree starts, because the two test controls reach
 nearly every flop and clock gate. The two clock pins

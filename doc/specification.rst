@@ -490,32 +490,110 @@ edge and the AXI4 port. Row 2 is flush with the core's top edge, and the rows
 are 80 um apart. The low word of each accumulator is in the west column and
 the high word in the east one, and the columns are 130 um apart, which carries
 the beat broadcast up and the drain buses down (the routing budget below sets
-the width). All other logic lies in one band, about 680 um high and the full
-core width, between the array and the south pins, except the register port's
-AHB-Lite slave, bridge and ``hclk`` reset synchronizers, which sit in the west
-corridor under their pins, in a pocket 75.60 um (20 rows) deep under the
-core's top edge. Soft placement blockages cover the rest of the west corridor
-above the map and the whole east corridor above the table. Global placement
-keeps cells out of them, and the detailed placer may still put clock-tree,
-repair and hold buffers there, and a few flops at their edges. Without them
-the placer put about 33,000 um2 of the relocation unit and 35,000 um2 of the
-registers above the map, and 315 placed nets joined cells there to the band
-across the map, where only TopMetal1 is open. With the west corridor alone
-blocked, the registers moved above the table instead. Each row's read, XOR and write slices sit in the channel below it, row
-0's at the top of the band. The bad-block map stands in the west corridor beside
-row 0 and the member table in the east one, both at R0 with their pins facing
-the band. Macros are FIRM and carry a 10 um keep-out, and row pieces under 50
-um wide beside the map and the table are dropped, because their rails would
-need a TopMetal1 strap pair of their own.
+the width). Each row's read, XOR and write slices sit in the channel below it,
+row 0's at the top of the band.
+
+Beside the array a corridor about 462 um wide runs up each side of the core.
+The bad-block map stands at the north end of the west corridor and the member
+table at the north end of the east one, both at R0 with their pins facing
+south into the corridor below them. The table's top is within one row of the
+core's top edge. The map stays clear of the register port's pocket, 75.60 um
+(20 rows) deep under the core's top edge, and of its own 10 um keep-out below
+the pocket, so its top is 88.38 um under the core's top (85.60 um, rounded
+down to the row grid). The pocket holds the AHB-Lite slave, the bridge and the
+``hclk`` reset synchronizers under their pins. All other logic lies in one
+region, made of the band (about 680 um high and the full core width, between
+the array and the south pins) and the two corridors below the map and the
+table. Cells there reach the band, the map's
+pins and the table's pins without crossing a macro. Macros are FIRM and carry
+a 10 um keep-out, and row pieces under 50 um wide beside the map and the table
+are dropped, because their rails would need a TopMetal1 strap pair of their
+own.
+
+.. list-table:: Macro positions (placed database of trial OC1)
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Upper-right corner (um)
+   * - Accumulator 2, low and high word
+     - (501.60, 1323.00), (1317.12, 1323.00)
+     - (1187.09, 1542.77), (2002.61, 1542.77)
+   * - Accumulator 1, low and high word
+     - (501.60, 1024.38), (1317.12, 1024.38)
+     - (1187.09, 1244.15), (2002.61, 1244.15)
+   * - Accumulator 0, low and high word
+     - (501.60, 725.76), (1317.12, 725.76)
+     - (1187.09, 945.53), (2002.61, 945.53)
+   * - Bad-block map
+     - (61.92, 1266.30)
+     - (478.56, 1457.64)
+   * - Member table
+     - (2025.60, 1425.06)
+     - (2442.24, 1543.84)
+
+Up to run H the map and the table stood beside row 0 with their pins on the
+band's top edge, and soft placement blockages kept the corridors above them
+free of logic, because the placer had filled the west corridor with relocation
+and register logic whose nets then crossed the map on TopMetal1
+(``runs/route_08_map_crossing.rst``). Those corridors were about 570,000 um2
+of empty rows, while the band stood at 60 to 80% per 100 um bin and held the
+detailed router's last violations. With the macros at the corridors' north
+ends, the rows below them take logic that needs no wire over a macro, and the
+blockages are gone.
+
+Trial OC1 of ``runs/route_09_open_corridors.rst`` took this floorplan through
+global routing. The table compares it with run H, the last run of the
+previous floorplan. Setup is at the slow corner and hold at the fast one. The
+scan stitch of OC1 also moves a hop that crosses a macro so that it starts at
+a flop that drives no macro pin, and it fails if such a hop is left.
+
+.. list-table:: Previous floorplan (run H) against this one (trial OC1)
+   :header-rows: 1
+
+   * - Figure
+     - Run H
+     - Trial OC1
+   * - 40 um bins over 80% cell area after the clock tree
+     - 109
+     - 45
+   * - 40 um bins over 90% cell area after the clock tree
+     - 6
+     - 1
+   * - Setup WNS after the clock tree
+     - +0.856 ns
+     - +0.591 ns
+   * - Global-route overflow
+     - 0 on every layer
+     - 0 on every layer
+   * - Global-route wire
+     - 7.58 m
+     - 7.68 m
+   * - Setup WNS after global route
+     - +1.078 ns
+     - +0.828 ns
+   * - Hold WNS after global route
+     - -0.040 ns
+     - -0.112 ns
+   * - TopMetal1 usage in global route
+     - 17.66%
+     - 11.31%
+   * - Scan hops across a macro
+     - 19
+     - 13
+   * - Scan hops across a macro on a net that reaches a macro pin
+     - 3
+     - 0
+
+TopMetal1 carries about a third less wire. Setup slack drops by about 0.25 ns
+at both stages, and the worst hold slack moves from -0.040 to -0.112 ns.
+Detailed routing of OC1 had not finished when these figures were taken.
 
 Global placement spreads the cells to a density of 0.50. The clock tree, the
 hold buffers and the antenna diodes come later and add about 15% to the cell
-area. With the corridors blocked the band reached about 62% after detailed
-placement and 67% after the clock tree (peak 100 um bin 83%) in trial T1 of
-``runs/route_08_map_crossing.rst``, and the column gap and row channels take
-the rest. At a target of 0.60 the band reached 71% on
-average and 96% in places, and detailed routing fell only slowly, to 1,090
-violations after ten passes (``runs/route_06_detailed_route_density.rst``).
+area. At a target of 0.60 the band reached 71% on average and 96% in places,
+and detailed routing fell only slowly, to 1,090 violations after ten passes
+(``runs/route_06_detailed_route_density.rst``).
 
 The first floorplan put the array in the lower part of the core and the
 tracker, relocation unit and registers in a north band above it. Every channel
@@ -551,19 +629,29 @@ Each node has a region. The sequencers of channels 0 to 3 sit in the west of
 the band and those of channels 4 to 7 in the east, beside their pins. The
 tracker, relocation unit, parity front, read check, AXI4 reader, ingress,
 registers and core reset synchronizers sit in the centre of the band, with row
-0's slices along its top. The AHB-Lite slave, the bridge and the ``hclk`` reset
-synchronizers stand in the west corridor under the register pins. The slices of
-rows 1 and 2 are reached up the column gap and then along their row channel,
-and the clock and test pins come down the gap from the north edge. The map's
-and the table's pins lie on the band's top edge, so their nets cross no line.
+0's slices along its top. The band and the corridors below the map and the
+table are one logic region, and the map's and the table's pins face into it,
+so their nets cross no line. The AHB-Lite slave, the bridge and the ``hclk``
+reset synchronizers stand in the pocket above the map. The clock and test pins
+come down the column gap from the north edge. The slices of rows 1 and 2 are
+reached up the column gap and then along their row channel. The row channels
+now also open at their outer ends onto the corridors, except that most of the
+west end of row 2's channel faces the map. We still count every slice net up
+the gap, so the gap's figure is the worst case and any net that takes an outer
+end lowers it.
 
-The band's top edge runs along the bottom of row 0 across the whole core. Its
-parts beside the map, beside the table and between the columns are the west
-corridor, the east corridor and the column gap, each counted over the height
-of the macro beside it. A row channel has a line on each side of the gap, where
-the slice nets turn into the channel. Over the array a net can cross the
-columns upright on TopMetal1, or cross the west column on Metal5 (and on
-Metal3 in the row channels).
+The band's top edge is the logic region's edge toward the array and the pocket.
+It runs along the bottom of row 0 across the array, counted over row 0's
+height, and through the map's row across the west corridor. The pocket's nets
+to the rest cross the map's row, over the map on TopMetal1 or through the slots
+of 22.56 and 23.04 um between the map and the corridor's sides, and the map's
+row is also a line of its own, counted over the map's height. Only the core's
+edge lies above the table, so the east corridor has no line, and the budget
+fails if the table's top stands a row or more under the core's top. The column
+gap is counted over row 0's height. A row channel has a line on each side of
+the gap, where the slice nets turn into the channel. Over the array a net can
+cross the columns upright on TopMetal1, or cross the west column on Metal5 (and
+on Metal3 in the row channels).
 
 A line's capacity is the number of tracks of the database's own grid that cross
 it. These are Metal2 and Metal4 at 0.48 um and TopMetal1 at 3.28 um across a
@@ -577,9 +665,9 @@ along the line need the other half for their own wiring, repair buffers and
 detours.
 
 The tables are generated by ``scripts/routing_budget.py`` (``make
-routing-budget``) from the placed database ``build/flow/3_3_place.odb`` of this
-floorplan (core 2,425.44 by 1,515.78 um, columns 130 um apart, commit b040685) and pasted here.
-The first gives the usable tracks of each layer.
+routing-budget``) from the placed database of trial OC1 (core 2,425.44 by
+1,515.78 um, columns 130 um apart, commit b873499) and pasted here. The first
+gives the usable tracks of each layer.
 
 .. list-table::
    :header-rows: 1
@@ -594,13 +682,13 @@ The first gives the usable tracks of each layer.
      - Share
    * - Band top edge
      - 302
-     - 320
+     - 254
      -
-     - 400
+     - 318
      -
-     - 603
-     - 23%
-   * - West corridor
+     - 489
+     - 28%
+   * - Map row
      - 81
      - 65
      -
@@ -608,14 +696,6 @@ The first gives the usable tracks of each layer.
      -
      - 117
      - 30%
-   * - East corridor
-     - 0
-     - 65
-     -
-     - 84
-     -
-     - 114
-     - 0%
    * - Column gap
      - 222
      - 189
@@ -693,7 +773,7 @@ The first gives the usable tracks of each layer.
    * - Total
      - 302
 
-.. list-table:: West corridor
+.. list-table:: Map row
    :header-rows: 1
 
    * - Nets

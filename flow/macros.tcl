@@ -1,4 +1,4 @@
-# SRAM placement: accumulators in two columns and three rows at the top, map and member table beside row 0
+# SRAM placement: accumulators in two columns and three rows at the top, map and member table at the corridors' north ends
 source flow/common.tcl
 load_stage 2_3_pins.odb
 

@@ -117,7 +117,7 @@ foreach inst $macros {
   verdict macros/keepout/$name [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_KEEPOUT) um"
 }
 
-# accumulator rows, top row first, and the map and table beside row 0
+# accumulator rows, top row first, and the map and table at the north ends of the corridors
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -140,11 +140,16 @@ for {set row 2} {$row >= 0} {incr row -1} {
 }
 set array_west $lo_x0
 set array_east $hi_x1
-foreach {name side} {u_reloc.u_bad_block_map.* west u_reloc.u_member_table.* east} {
+
+# The map leaves the register port's pocket and its own keep-out under the core's top edge.
+set pocket [expr {$::env(MACRO_KEEPOUT) + $::env(REGISTER_POCKET)}]
+foreach {name side reserved} [list u_reloc.u_bad_block_map.* west $pocket u_reloc.u_member_table.* east 0] {
   lassign [macro_box $name] x0 y0 x1 y1
   set beside [expr {$side eq "west" ? $x1 < $array_west : $x0 > $array_east}]
-  verdict arrangement/row0/[lindex [split $name .] 1] [expr {$y0 == $row_bottom && $beside}] \
-    [format "at %.2f, %.2f um, %s of the array" [um $x0] [um $y0] $side]
+  set below [expr {[um [$core yMax]] - [um $y1] - $reserved}]
+  verdict arrangement/corridor_north/[lindex [split $name .] 1] [expr {$beside && $below > -0.005 && $below < 3.78}] \
+    [format "at %.2f, %.2f um, %s of the array, top %.2f um under the core's top (%.2f um reserved)" \
+      [um $x0] [um $y0] $side [expr {$below + $reserved}] $reserved]
 }
 
 # pins

@@ -17,6 +17,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # along the line need the other half for their own wiring, repair buffers and detours.
 SHARE = 0.50
 
+# cell row height, um
+ROW = 3.78
+
 # regions, as the floorplan intends them
 UNIT_REGIONS = {
     "g_ch[0].u_seq": "band west",
@@ -36,18 +39,18 @@ UNIT_REGIONS = {
     "u_regs": "band centre",
     "u_rst_core": "band centre",
     "u_rst_h_in_core": "band centre",
-    "u_ahb": "north-west corridor",
-    "u_bridge": "north-west corridor",
-    "u_rst_h": "north-west corridor",
-    "u_rst_core_in_h": "north-west corridor",
+    "u_ahb": "register pocket",
+    "u_bridge": "register pocket",
+    "u_rst_h": "register pocket",
+    "u_rst_core_in_h": "register pocket",
     "u_parity.u_acc0 low": "band top",
     "u_parity.u_acc0 high": "band top",
     "u_parity.u_acc1 low": "row 1 channel west",
     "u_parity.u_acc1 high": "row 1 channel east",
     "u_parity.u_acc2 low": "row 2 channel west",
     "u_parity.u_acc2 high": "row 2 channel east",
-    "u_reloc.u_bad_block_map": "west corridor row 0",
-    "u_reloc.u_member_table": "east corridor row 0",
+    "u_reloc.u_bad_block_map": "west corridor",
+    "u_reloc.u_member_table": "east corridor",
 }
 
 # port groups: name, pattern, region
@@ -60,47 +63,50 @@ PORT_GROUPS += [
 ]
 PORT_GROUPS += [(f"channel {index} pins", rf"^(cmd|sts){index}_", "band east") for index in range(4, 8)]
 PORT_GROUPS += [
-    ("AHB-Lite pins", r"^(ahb_\w+|irq|hclk|hresetn)(\[\d+\])?$", "north-west corridor"),
-    ("scan chain pins", r"^(scan_in|scan_out)(\[\d+\])?$", "north-west corridor"),
+    ("AHB-Lite pins", r"^(ahb_\w+|irq|hclk|hresetn)(\[\d+\])?$", "register pocket"),
+    ("scan chain pins", r"^(scan_in|scan_out)(\[\d+\])?$", "register pocket"),
     ("core clock pins", r"^(clk_core|rst_core_n)$", "gap top"),
     ("test control pins", r"^(scan_en|test_mode)$", "gap top"),
 ]
 
-# The band's parts differ only in where their cells sit, so their nets cross the same cut lines.
+# The band and the corridors below the map and the table form one logic region, whose parts
+# differ only in where their cells sit. The map's and the table's pins face south into it, so
+# their nets cross the same cut lines as the band's.
 AREAS = {
-    "band west": "band",
-    "band centre": "band",
-    "band east": "band",
-    "band top": "band",
+    "band west": "logic region",
+    "band centre": "logic region",
+    "band east": "logic region",
+    "band top": "logic region",
+    "west corridor": "logic region",
+    "east corridor": "logic region",
 }
 
-# Cut lines crossed between two areas. The map's and the table's pins lie on the band's top
-# edge, so their nets from the band cross no cut line.
+# Cut lines crossed between two areas. The slices of rows 1 and 2 are counted up the column
+# gap, although their channels also open onto the corridors at their outer ends. The pocket
+# reaches the logic region across the map's row, over the map on TopMetal1 or down the
+# keep-out slots beside it. Only the core's edge lies above the table, so no line crosses
+# the east corridor.
 ROUTES = {
-    ("band", "west corridor row 0"): [],
-    ("band", "east corridor row 0"): [],
-    ("band", "north-west corridor"): ["band top edge", "west corridor"],
-    ("band", "gap top"): ["band top edge", "column gap"],
-    ("band", "row 1 channel west"): ["band top edge", "column gap", "row 1 channel west"],
-    ("band", "row 1 channel east"): ["band top edge", "column gap", "row 1 channel east"],
-    ("band", "row 2 channel west"): ["band top edge", "column gap", "row 2 channel west"],
-    ("band", "row 2 channel east"): ["band top edge", "column gap", "row 2 channel east"],
-    ("gap top", "west corridor row 0"): ["band top edge", "column gap"],
-    ("gap top", "east corridor row 0"): ["band top edge", "column gap"],
-    ("gap top", "north-west corridor"): ["array on Metal5"],
+    ("logic region", "register pocket"): ["band top edge", "map row"],
+    ("logic region", "gap top"): ["band top edge", "column gap"],
+    ("logic region", "row 1 channel west"): ["band top edge", "column gap", "row 1 channel west"],
+    ("logic region", "row 1 channel east"): ["band top edge", "column gap", "row 1 channel east"],
+    ("logic region", "row 2 channel west"): ["band top edge", "column gap", "row 2 channel west"],
+    ("logic region", "row 2 channel east"): ["band top edge", "column gap", "row 2 channel east"],
+    ("gap top", "register pocket"): ["array on Metal5"],
     ("gap top", "row 1 channel west"): ["row 1 channel west"],
     ("gap top", "row 1 channel east"): ["row 1 channel east"],
     ("gap top", "row 2 channel west"): ["row 2 channel west"],
     ("gap top", "row 2 channel east"): ["row 2 channel east"],
-    ("north-west corridor", "row 1 channel west"): [],
-    ("north-west corridor", "row 2 channel west"): [],
-    ("north-west corridor", "row 1 channel east"): ["row 1 channel west", "row 1 channel east"],
-    ("north-west corridor", "row 2 channel east"): ["row 2 channel west", "row 2 channel east"],
-    ("north-west corridor", "west corridor row 0"): ["west corridor"],
-    ("north-west corridor", "east corridor row 0"): ["west corridor", "band top edge"],
+    ("register pocket", "row 1 channel west"): ["band top edge", "map row"],
+    ("register pocket", "row 2 channel west"): ["band top edge", "map row"],
+    ("register pocket", "row 1 channel east"): ["band top edge", "map row", "row 1 channel west",
+                                                "row 1 channel east"],
+    ("register pocket", "row 2 channel east"): ["band top edge", "map row", "row 2 channel west",
+                                                "row 2 channel east"],
 }
 
-CUT_ORDER = ["band top edge", "west corridor", "east corridor", "column gap",
+CUT_ORDER = ["band top edge", "map row", "column gap",
              "row 1 channel west", "row 1 channel east", "row 2 channel west", "row 2 channel east",
              "array on TopMetal1", "array on Metal5"]
 
@@ -369,6 +375,11 @@ def floorplan(geometry):
     die = geometry["die"]
     map_box = one(r"^u_reloc\.u_bad_block_map\.")
     table_box = one(r"^u_reloc\.u_member_table\.")
+    # The regions hold only while the table stands within a row of the core's top, with
+    # nothing above it to reach.
+    if core[3] - table_box[3] >= ROW:
+        fail("geometry/table", f"the table's top is {core[3] - table_box[3]:.2f} um below the core's top,"
+             f" a row or more, so the east corridor above it has no cut line")
     return {
         "core": core,
         "die": die,
@@ -386,12 +397,13 @@ def cut_lines(plan):
     core = plan["core"]
     west, east = plan["west"], plan["east"]
     bottom, row0_top = plan["bottoms"][0], plan["tops"][0]
+    # The logic region's top edge runs under row 0 across the array and through the map's row.
+    map_row = (core[0], plan["map"][1], west[0], plan["map"][3])
     # Each window is a rectangle that a crossing wire runs through on one track: upright wires
     # for a line along x, horizontal wires for a line along y.
     lines = {
-        "band top edge": ("upright", [(core[0], bottom, core[2], row0_top)]),
-        "west corridor": ("upright", [(core[0], bottom, west[0], plan["map"][3])]),
-        "east corridor": ("upright", [(east[1], bottom, core[2], plan["table"][3])]),
+        "band top edge": ("upright", [(west[0], bottom, east[1], row0_top), map_row]),
+        "map row": ("upright", [map_row]),
         "column gap": ("upright", [(west[1], bottom, east[0], row0_top)]),
         "array on TopMetal1": ("upright", [(west[0], bottom, west[1], core[3]),
                                            (east[0], bottom, east[1], core[3])]),
@@ -428,8 +440,8 @@ def check_pins(geometry, plan):
     bottom = plan["bottoms"][0]
     die = plan["die"]
     areas = {
-        "band": (die[0], die[1], die[2], bottom),
-        "north-west corridor": (die[0], plan["map"][3], plan["west"][0], die[3]),
+        "logic region": (die[0], die[1], die[2], bottom),
+        "register pocket": (die[0], plan["map"][3], plan["west"][0], die[3]),
         "gap top": (plan["west"][1], plan["tops"][0], plan["east"][0], die[3]),
     }
     seen = collections.Counter()
