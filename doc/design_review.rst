@@ -331,8 +331,11 @@ the band and the global route's timing on the placed databases.
        the map on the net that also drives the map's ``A_DIN[23]``, the shape
        that held 25 of run D's violations over the map.
      - major
-     - Open. The stitch must keep scan hops off nets that reach a map pin.
-     - the detailed router's markers on the ``map_din`` nets
+     - The stitch moves a hop across a macro so that it starts at a flop
+       that drives no macro pin, directly or through buffers, and stops if
+       one is left (row O6). On run H's placement 3 of 19 such hops were on
+       macro nets, none after the change.
+     - ``reports/scan_chains.txt`` of each run, ``make scan-hops-negative``
    * - C7
      - The band reaches 67.2% after the clock tree (peak bin 83%, 59 bins at
        70% or more), and the column gap and row channels took only about
@@ -348,3 +351,85 @@ the band and the global route's timing on the placed databases.
      - minor
      - Both were dropped.
      - ``runs/route_08_map_crossing.rst``
+
+Open-corridor review
+--------------------
+
+The move of the bad-block map and the member table to the corridors' north
+ends, with the corridor blockages taken away and the scan stitch's hop rule
+(row C6), was reviewed before its first full run by a reviewer with no part in
+it, on the databases of trial OC1 (``runs/route_09_open_corridors.rst``)
+against run H's. The reviewer worked the macros' read and write paths, the
+pocket's escape over the map, the table's nets, density per 40 and 100 um bin,
+the power grid at the moved macros, the SRAM clock pins after the tree, and the
+scan hops. Trial OC2 carries the fixes of rows O1 and O2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - The member table's clock pin joined a leaf net 533 um away, because
+       no tree net runs through the nearly empty east corridor: 0.37 ns of
+       slew at the typical corner against 150 ps (run H 0.08 ns). Two
+       accumulators were over the limit too (0.20 and 0.16 ns).
+     - major
+     - A net more than 150 um away reaches an SRAM through a chain of
+       ``sg13g2_buf_8`` at most 150 um apart. In OC2 every SRAM clock pin has
+       at most 0.135 ns at the slow corner on placement parasitics.
+     - ``reports/cts_sram_clocks.txt``, sign-off's clock-pin slew check
+   * - O2
+     - Accumulator 0's high word took a late leaf net (2.461 ns slow), later
+       than the flops that launch its inputs: hold -0.40 ns at the slow
+       corner at global route (run H -0.05 ns).
+     - major
+     - The hookup also requires the SRAM's clock no later than any flop that
+       launches its inputs, at both corners.
+     - the global-route and ECO timing reports, sign-off's hold check
+   * - O3
+     - Setup at global route fell from +1.078 to +0.828 ns with no cause
+       given, and the register tree's deepest sink reached 2.93 ns.
+     - minor
+     - The two paths (``test_mode`` into the tracker, accumulator 0's read)
+       meet and are named in the specification and the run record.
+     - the setup report of each run
+   * - O4
+     - The table's address and write-enable flops sit at the top of the
+       column gap, so about ten of its nets cross row 2's channel east,
+       which the budget does not count.
+     - minor
+     - Row 2's east line then carries about 98 nets of 262 tracks (37%). The
+       specification says so.
+     - the table's net ends by region on the placed database
+   * - O5
+     - The floorplan check's new corridor verdicts and the budget's table
+       guard had no bad input.
+     - minor
+     - ``tests/cases/table_lowered.tcl`` lowers the table by ten rows, and
+       the two negative targets expect both failures.
+     - ``make check-floorplan-negative``, ``make routing-budget-negative``
+   * - O6
+     - The hop rule looked at the flop's own Q net only, so a flop that
+       reaches a macro pin through a buffer passed (two such hops in run H).
+     - minor
+     - The rule follows buffers and inverters after the flop.
+     - ``make scan-hops-negative``
+   * - O7
+     - The OC1 build folder held run H's marker reports of passes 1 to 10,
+       copied with its databases.
+     - minor
+     - The run record names only reports that the OC1 route wrote.
+     - ``runs/route_09_open_corridors.rst``
+   * - O8
+     - The east corridor took almost no logic (about 9% of its rows), about
+       288,000 um2 stay empty, and Metal2 and Metal3 demand rose (40.0% and
+       54.6% against 37.2% and 51.8%).
+     - minor
+     - None before the detailed route. The specification says so.
+     - markers per layer of the first detailed route of this floorplan
+

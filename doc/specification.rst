@@ -441,9 +441,18 @@ through buffers only) whose clock arrives at least 0.1 ns before that of every
 flop capturing the SRAM's read data, at both corners, on the final layout.
 The tree stage picks with a lead of 0.25 ns, so that the routed wires may move
 the arrivals by 0.15 ns. The flow finds those flops by tracing forward from the
-``DOUT`` pins. Of the nets early enough, it takes the one with the least wire
+``DOUT`` pins. The SRAM's clock must also come no later than that of any flop
+launching its address, data or control, found by tracing back from its input
+pins, because hold at the SRAM's inputs has no other margin (in trial OC1 an
+accumulator took a late leaf net and its inputs missed hold by 0.40 ns at the
+slow corner). Of the nets early enough, it takes the one with the least wire
 and lead beyond that, because every picosecond of lead comes off the SRAM's own
-address and write-data paths.
+address and write-data paths. A net more than 150 um from the SRAM reaches it
+through a chain of ``sg13g2_buf_8`` at most 150 um apart, and the pick counts
+0.18 ns (slow) and 0.075 ns (fast) for each. In OC1 the member table's pin
+hung on a leaf net 533 um away and saw 0.37 ns of slew at the typical corner.
+The stage reports every SRAM clock pin's slew and arrival in
+``cts_sram_clocks.txt``.
 
 The skew budget follows from three limits. The registers on port paths must
 stay within 500 ps of their clock's mean arrival at every corner, because the
@@ -505,7 +514,13 @@ down to the row grid). The pocket holds the AHB-Lite slave, the bridge and the
 region, made of the band (about 680 um high and the full core width, between
 the array and the south pins) and the two corridors below the map and the
 table. Cells there reach the band, the map's
-pins and the table's pins without crossing a macro. Macros are FIRM and carry
+pins and the table's pins without crossing a macro. In trial OC1 the west
+corridor below the map took the relocation unit's map logic and much of the
+registers (about 53% of its rows after the clock tree), while the east corridor
+below the table stayed nearly empty (about 9%), because little of the logic
+beside it talks to the table. Global placement put the table's address and
+write-enable flops at the top of the column gap, between the relocation unit
+and the table, so those nets reach the table along row 2's channel. Macros are FIRM and carry
 a 10 um keep-out, and row pieces under 50 um wide beside the map and the table
 are dropped, because their rails would need a TopMetal1 strap pair of their
 own.
@@ -585,9 +600,16 @@ a flop that drives no macro pin, and it fails if such a hop is left.
      - 3
      - 0
 
-TopMetal1 carries about a third less wire. Setup slack drops by about 0.25 ns
-at both stages, and the worst hold slack moves from -0.040 to -0.112 ns.
-Detailed routing of OC1 had not finished when these figures were taken.
+TopMetal1 carries about a third less wire, while Metal2 and Metal3 carry a
+little more (40.0% and 54.6% of their global-route resources, against 37.2%
+and 51.8%). Setup slack drops by about 0.25 ns at both stages, on two paths
+that still meet: the ``test_mode`` reset path into the tracker, whose fanout
+now spans the corridors, and accumulator 0's read path, whose SRAM clock lead
+fell. The worst hold slack moves from -0.040 to -0.112 ns at the fast corner,
+and to -0.40 ns at the slow corner at accumulator 0's inputs, whose SRAM had
+taken a late leaf net. That case and the member table's clock slew led to the
+hookup rules of the clock-tree section, which trial OC2 of the same record
+runs.
 
 Global placement spreads the cells to a density of 0.50. The clock tree, the
 hold buffers and the antenna diodes come later and add about 15% to the cell
@@ -631,7 +653,9 @@ tracker, relocation unit, parity front, read check, AXI4 reader, ingress,
 registers and core reset synchronizers sit in the centre of the band, with row
 0's slices along its top. The band and the corridors below the map and the
 table are one logic region, and the map's and the table's pins face into it,
-so their nets cross no line. The AHB-Lite slave, the bridge and the ``hclk``
+so their nets cross no line, except the table's address and write enable from
+the top of the column gap (about ten nets in OC1, along row 2's channel
+east of the gap, which the table below does not count). The AHB-Lite slave, the bridge and the ``hclk``
 reset synchronizers stand in the pocket above the map. The clock and test pins
 come down the column gap from the north edge. The slices of rows 1 and 2 are
 reached up the column gap and then along their row channel. The row channels

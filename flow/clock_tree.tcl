@@ -98,10 +98,11 @@ estimate_parasitics -placement
 
 # SRAM hookup
 # Each SRAM joins a free-running clk_core net whose clock comes at least SRAM_CLOCK_LEAD
-# ahead of every flop that captures the SRAM's read data, at both corners, and which has
-# room under the fanout limit. Of those, it takes the one with the least wire and lead
-# beyond that, weighing 1 ns of lead as 200 um of wire: an SRAM clocked early takes the
-# time from its own address and write data paths.
+# ahead of every flop that captures the SRAM's read data, and no later than any flop that
+# launches its address, data or control, at both corners, and which has room under the
+# fanout limit. Of those, it takes the one with the least wire and lead beyond that,
+# weighing 1 ns of lead as 200 um of wire: an SRAM clocked early takes the time from its
+# own address and write data paths.
 set SRAM_UM_PER_NS 200.0
 proc ungated_core_net {net} {
   while {1} {
@@ -137,6 +138,11 @@ foreach net [$block getNets] {
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+proc is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]}]
+}
+
 # The flops that capture an SRAM's read data, found through the logic after its DOUT pins
 proc capture_flops {sram} {
   set flops [dict create]
@@ -156,7 +162,7 @@ proc capture_flops {sram} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+        if {[is_flop $inst]} {
           dict set flops [$inst getName] $inst
         } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]} {
           foreach output [$inst getITerms] {
@@ -172,22 +178,75 @@ proc capture_flops {sram} {
   return [dict values $flops]
 }
 
+# The flops that launch an SRAM's inputs, found through the logic before its input pins
+proc launch_flops {sram} {
+  set flops [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[is_flop $inst]} {
+        dict set flops [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $flops]
+}
+
+proc earliest_clock {flops} {
+  set late 1e9
+  set early 1e9
+  foreach flop $flops {
+    set clock [get_pins [$flop getName]/CLK]
+    set late [expr {min($late, [get_property $clock arrival_max_rise])}]
+    set early [expr {min($early, [get_property $clock arrival_min_rise])}]
+  }
+  return [list $late $early]
+}
+
+# A net more than SRAM_CLOCK_REACH away reaches its SRAM through a chain of buffers at most
+# that far apart, because one long wire gave the member table's clock pin 0.37 ns of slew
+# at the typical corner. The filter counts each buffer at its delay on a short wire.
+set reach [expr {round($::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+lassign $::env(SRAM_CLOCK_BUFFER_DELAY) buffer_late buffer_early
+proc chain_length {distance} {
+  upvar #0 reach reach
+  return [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+}
+
 set by_sram [dict create]
 foreach iterm $sram_pins {
   dict lappend by_sram [$iterm getInst] $iterm
 }
 set lead $::env(SRAM_CLOCK_LEAD)
+set chained 0
 dict for {sram pins} $by_sram {
-  set late 1e9
-  set early 1e9
-  foreach flop [capture_flops $sram] {
-    set clock [get_pins [$flop getName]/CLK]
-    set late [expr {min($late, [get_property $clock arrival_max_rise])}]
-    set early [expr {min($early, [get_property $clock arrival_min_rise])}]
-  }
+  lassign [earliest_clock [capture_flops $sram]] late early
   if {$late == 1e9} {
     error "no capture flops found for [$sram getName]"
   }
+  lassign [earliest_clock [launch_flops $sram]] launch_late launch_early
+  set limit_late [expr {min($late - $lead, $launch_late)}]
+  set limit_early [expr {min($early - $lead, $launch_early)}]
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -196,10 +255,14 @@ dict for {sram pins} $by_sram {
   set best_score 1e12
   foreach candidate $candidates {
     lassign $candidate net count probe max_arrival min_arrival
-    if {$count + [llength $pins] > $::env(CTS_CLUSTER_SIZE)} continue
-    if {$max_arrival > $late - $lead || $min_arrival > $early - $lead} continue
     lassign [$probe getLocation] probe_x probe_y
     set distance [expr {abs($probe_x - $x) + abs($probe_y - $y)}]
+    set buffers [chain_length $distance]
+    set added [expr {$buffers ? 1 : [llength $pins]}]
+    if {$count + $added > $::env(CTS_CLUSTER_SIZE)} continue
+    set max_arrival [expr {$max_arrival + $buffers * $buffer_late}]
+    set min_arrival [expr {$min_arrival + $buffers * $buffer_early}]
+    if {$max_arrival > $limit_late || $min_arrival > $limit_early} continue
     set score [expr {$distance / 1000.0 + $SRAM_UM_PER_NS * ($late - $max_arrival)}]
     if {$score < $best_score} {
       set best $candidate
@@ -211,14 +274,49 @@ dict for {sram pins} $by_sram {
     error "no clock net early enough for [$sram getName]"
   }
   lassign $best net count probe max_arrival min_arrival
+  lassign [$probe getLocation] probe_x probe_y
+  set buffers [chain_length $best_distance]
+  set source $net
+  for {set step 1} {$step <= $buffers} {incr step} {
+    set name "sramclk_${chained}"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set fraction [expr {double($step) / ($buffers + 1)}]
+    $buffer setLocation [expr {round($probe_x + ($x - $probe_x) * $fraction)}] \
+      [expr {round($probe_y + ($y - $probe_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    set source $output
+    incr chained
+  }
   foreach iterm $pins {
-    $iterm connect $net
+    $iterm connect $source
   }
   set index [lsearch -exact -index 0 $candidates $net]
-  lset candidates $index 1 [expr {$count + [llength $pins]}]
-  puts [format "%s on %s, %.0f um away, clock %.3f/%.3f ns against capture %.3f/%.3f ns" \
-    [$sram getName] [$net getName] [expr {$best_distance / 1000.0}] $max_arrival $min_arrival $late $early]
+  lset candidates $index 1 [expr {$count + ($buffers ? 1 : [llength $pins])}]
+  puts [format "%s on %s, %.0f um away through %d buffers, clock %.3f/%.3f ns against capture %.3f/%.3f ns and launch %.3f/%.3f ns" \
+    [$sram getName] [$net getName] [expr {$best_distance / 1000.0}] $buffers $max_arrival $min_arrival \
+    $late $early $launch_late $launch_early]
 }
+puts "SRAM clock buffers: $chained"
+pad_clock_cells
+detailed_placement
+
+# SRAM clock pins
+# Sign-off holds every clock pin to its slew limit at the typical corner. The stage reports
+# each SRAM's pins at the slow corner, where the slew is larger.
+estimate_parasitics -placement
+set report [open [report_file cts_sram_clocks.txt] w]
+dict for {sram pins} $by_sram {
+  foreach iterm $pins {
+    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    puts $report [format "%-40s %-6s slew %.3f ns, clock %.3f/%.3f ns" [$sram getName] [[$iterm getMTerm] getName] \
+      [get_property $pin slew_max] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+close $report
 estimate_parasitics -placement
 report_clock_skew -corner slow > [report_file cts_skew.txt]
 

@@ -101,6 +101,11 @@ export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill
 # The specification asks for 0.10 ns of SRAM clock lead on the final layout. The tree stage
 # picks nets with 0.25 ns, so that routing may shift the arrivals by 0.15 ns.
 export SRAM_CLOCK_LEAD      = 0.25
+# Longest wire from a clock net to an SRAM clock pin or to the next buffer on its way, and
+# the delay the hookup counts for each such buffer at the slow and fast corners, a little
+# over the 0.14 to 0.17 ns and 0.06 to 0.07 ns that the chains took on placement parasitics
+export SRAM_CLOCK_REACH        = 150
+export SRAM_CLOCK_BUFFER_DELAY = 0.18 0.075
 
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64

@@ -49,7 +49,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(COMMON),$(LIB_VARS) RESERVED_PITC
 $(eval $(call content_stamp,global_place,flow/global_place.tcl $(COMMON),$(LIB_VARS) PLACE_DENSITY PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_hops.tcl $(COMMON),$(LIB_VARS) SCAN_CHAINS_CORE SCAN_CHAINS_HCLK))
 $(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES))
-$(eval $(call content_stamp,clock_tree,flow/clock_tree.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN SRAM_CLOCK_LEAD))
+$(eval $(call content_stamp,clock_tree,flow/clock_tree.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_BUFFER_DELAY))
 $(eval $(call content_stamp,route_repair,flow/route_repair.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS LAYER_ADJUSTMENTS HOLD_MARGIN))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE FILL_CELLS))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX ROUTE_ITERATIONS ROUTE_THREADS ANTENNA_DIODE FILL_CELLS))
@@ -140,14 +140,21 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must reject a placed design whose accumulator macro is mirrored.
-check-floorplan-negative: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl tests/cases/macro_flipped.tcl
+# The check must reject a placed design whose accumulator macro is mirrored, and one whose
+# member table stands below the north end of its corridor.
+check-floorplan-negative: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl tests/cases/macro_flipped.tcl \
+                          tests/cases/table_lowered.tcl
 	$(OPENROAD) tests/cases/macro_flipped.tcl
 	if CHECK_ODB=$(FLOW_BUILD)/tests/macro_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/tests/macro_flipped.log 2>&1; then \
 	  echo "check_floorplan passed a mirrored macro"; exit 1; fi
 	grep '^FAIL macros/orientation/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
 	grep '^FAIL macros/pins_south/u_parity.u_acc1.u_hi.u_macro' $(FLOW_BUILD)/tests/macro_flipped.log
+	$(OPENROAD) tests/cases/table_lowered.tcl
+	if CHECK_ODB=$(FLOW_BUILD)/tests/table_lowered.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/tests/table_lowered.log 2>&1; then \
+	  echo "check_floorplan passed a lowered member table"; exit 1; fi
+	grep '^FAIL arrangement/corridor_north/u_member_table' $(FLOW_BUILD)/tests/table_lowered.log
 
 # The stitch's hop check must stop a chain that hops across a macro from a flop that drives
 # a macro pin.

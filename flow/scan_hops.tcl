@@ -51,11 +51,29 @@ proc crosses_macro {from to} {
   return 0
 }
 
+# A flop drives a macro pin on its Q net or through buffers and inverters after it.
 proc drives_macro {inst} {
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          return 1
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
   }
   return 0
 }
