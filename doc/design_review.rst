@@ -389,8 +389,13 @@ scan hops. Trial OC2 carries the fixes of rows O1 and O2.
        corner at global route (run H -0.05 ns).
      - major
      - The hookup also requires the SRAM's clock no later than any flop that
-       launches its inputs, at both corners.
-     - the global-route and ECO timing reports, sign-off's hold check
+       launches its inputs, at both corners. In OC2 that SRAM's clock comes
+       0.31 ns before its address flops', but its own hold time at the slow
+       corner is 0.74 ns, and a fresh global route of OC2 still shows -0.44
+       ns there (+0.07 ns on placement parasitics). Open until the ECO
+       stage's hold repair, with both corners loaded, is seen to take it.
+     - the timing reports, which now give hold at the slow corner too, and
+       sign-off's hold check
    * - O3
      - Setup at global route fell from +1.078 to +0.828 ns with no cause
        given, and the register tree's deepest sink reached 2.93 ns.

@@ -130,5 +130,6 @@ proc report_slack {file} {
   set report [open [report_file $file] w]
   puts $report [format "setup slow  WNS %8.3f ns  TNS %10.3f ns" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
   puts $report [format "hold  fast  WNS %8.3f ns  TNS %10.3f ns" [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+  puts $report [format "hold  slow  WNS %8.3f ns  TNS %10.3f ns" [sta::worst_slack -min -corner slow] [sta::total_negative_slack -min -corner slow]]
   close $report
 }

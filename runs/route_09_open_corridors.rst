@@ -1,0 +1,104 @@
+Route 9: the map and the table at the corridors' north ends
+===========================================================
+
+Run H of route 8 left its last detailed-route violations in about six crowded
+patches of the band, where the tracker's clock gates, their clock buffers and
+dense decode stand together. The band carried 60 to 80% of its rows per 100 um
+bin, while the corridors above the bad-block map and the member table, about
+570,000 um2 of rows, were kept empty by soft placement blockages. They had to
+be, because any logic above a macro reaches the band only across it.
+
+Trial OC1 turns the corridors round. The map moves to the north end of the
+west corridor, under the register port's pocket and its keep-out, and the
+table to the north end of the east corridor, flush with the core's top edge.
+Both keep R0, so their pins now face south into the corridor below them, and
+the blockages are gone. The rows below the two macros join the band, and a
+cell there reaches the band and the macros' pins without crossing a macro.
+Only the pocket is still cut off, as before, by the map's row.
+
+The same trial carries the scan stitch's change for review row C6: a hop
+whose straight line crosses a macro starts at a flop that drives no macro pin,
+and the stitch stops if one is left. On run H's placement the stitch made 19
+hops across a macro, 3 of them on nets that also drive a macro pin
+(``u_reloc.map_din[21]`` to the pocket, and one write-data flop each of rows 0
+and 1). With the change the same placement keeps 19 hops and none on such a
+net.
+
+Trial OC1
+---------
+
+OC1 is the flow of this record from run H's pin database (commit e781bf9
+with the two changes, 3 threads, in a separate build folder), judged at global
+route. Setup is at the slow corner and hold at the fast one, on estimated
+parasitics.
+
+==========================================  ==============  ==============
+Figure                                      Run H           Trial OC1
+==========================================  ==============  ==============
+design area after placement                 2,251,504 um2   2,251,773 um2
+design area after the clock-tree stage      2,350,287 um2   2,361,319 um2
+40 um bins over 80% (90%) after the tree    109 (6)         45 (1)
+setup after the tree                        +0.856 ns       +0.591 ns
+hold after the tree                         +0.050 ns       +0.050 ns
+global-route overflow                       0               0
+global-route wire                           7.58 m          7.68 m
+TopMetal1 usage at global route             17.66%          11.31%
+setup at global route                       +1.078 ns       +0.828 ns
+hold at global route                        -0.040 ns       -0.112 ns
+scan hops across a macro (on macro nets)    19 (3)          13 (0)
+==========================================  ==============  ==============
+
+Global placement put about 43,000 um2 of the relocation unit, 31,000 um2 of
+the registers and 38,000 um2 of buffers and other top-level cells in the west
+corridor below the map, and about 31,000 um2 in all in the east corridor below
+the table, most of it the read check. The pocket holds the AHB-Lite slave,
+the bridge and 1,900 um2 of the registers, as before, and 943 um2 of the
+relocation unit. The upper half of the east corridor stays nearly empty.
+
+The worst setup paths at global route start at ``test_mode``, which the flow
+leaves free, and end at tracker and relocation flops (+0.84 ns).
+
+Review and trial OC2
+--------------------
+
+The review of OC1 (rows O1 to O8 of the design review) found two faults in
+the SRAM clock hookup that the new floorplan brought out. The member table's
+clock pin hung on a leaf net 533 um away and saw 0.37 ns of slew at the typical
+corner, and accumulator 0's high word took a late leaf net, after the flops
+that launch its address, so that its inputs missed hold by 0.40 ns at the slow
+corner at global route. The hookup now requires an SRAM's clock to come no
+later than any flop that launches its inputs, and a net more than 150 um away
+reaches the SRAM through a chain of ``sg13g2_buf_8`` at most 150 um apart. The
+scan hop rule now follows buffers and inverters after the flop, and a lowered
+table is the new bad case of the floorplan check and the routing budget.
+
+Trial OC2 reran OC1 from the scan stitch with these changes (2 threads).
+Every SRAM clock pin then sees at most 0.135 ns of slew at the slow corner on
+placement parasitics (``cts_sram_clocks.txt``). The table's clock now comes
+from a net near the root through six buffers over 1,036 um, 1.48 ns ahead of
+its capture flops.
+
+=================================  ==============  ==============
+Figure                             OC1             OC2
+=================================  ==============  ==============
+setup after the tree               +0.591 ns       +0.644 ns
+hold after the tree (fast)         +0.050 ns       +0.050 ns
+design area after the tree         2,361,319 um2   2,359,211 um2
+global-route overflow              0               0
+global-route wire                  7.68 m          7.68 m
+setup at global route              +0.828 ns       +0.859 ns
+hold at global route (fast)        -0.112 ns       -0.105 ns
+SRAM clock buffers                 0               11
+=================================  ==============  ==============
+
+A fresh global route of OC2's database with timing at both corners still
+shows hold at -0.44 ns at the slow corner on accumulator 0's high-word
+address pins. The SRAM's clock now comes 0.31 ns before that of its address
+flops, but the SRAM's hold time at the slow corner is 0.74 ns. On placement
+parasitics the same path has +0.07 ns. The global-route stage repairs setup
+only, and hold is repaired in the ECO stage on extracted parasitics with
+both corners loaded, so this stays open until a full run shows it repaired. The flow's timing reports now give
+hold at the slow corner as well.
+
+The floorplan check (81 verdicts), the routing budget and their bad cases,
+and the scan hop check's bad case passed on OC2's databases.
