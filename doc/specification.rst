@@ -431,7 +431,9 @@ then pile up beside their gates, where the detailed router cannot finish
 that drives a clock net keeps two free sites on each side for the same
 reason. A few gated trees came out
 with 16 loads on their root net, so the flow splits each such net between two
-new buffers. At the slow corner the register tree is at most about 2.9 ns deep, and
+new buffers. At the slow corner the register tree's deepest sink is at about 3.0 ns
+(2.97 ns in trial OC2 of ``runs/route_09_open_corridors.rst``, 2.68 ns in run
+H of the previous floorplan), and
 ``runs/cts_01_tree_settings.rst`` compares the settings that were tried.
 
 The tree builder would put the SRAMs on a separate macro tree. Their clock pins
