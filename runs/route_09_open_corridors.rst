@@ -78,18 +78,19 @@ placement parasitics (``cts_sram_clocks.txt``). The table's clock now comes
 from a net near the root through six buffers over 1,036 um, 1.48 ns ahead of
 its capture flops.
 
-=================================  ==============  ==============
-Figure                             OC1             OC2
-=================================  ==============  ==============
-setup after the tree               +0.591 ns       +0.644 ns
-hold after the tree (fast)         +0.050 ns       +0.050 ns
-design area after the tree         2,361,319 um2   2,359,211 um2
-global-route overflow              0               0
-global-route wire                  7.68 m          7.68 m
-setup at global route              +0.828 ns       +0.859 ns
-hold at global route (fast)        -0.112 ns       -0.105 ns
-SRAM clock buffers                 0               11
-=================================  ==============  ==============
+=======================================  ==============  ==============
+Figure                                   OC1             OC2
+=======================================  ==============  ==============
+setup after the tree                     +0.591 ns       +0.644 ns
+hold after the tree (fast)               +0.050 ns       +0.050 ns
+design area after the tree               2,361,319 um2   2,359,211 um2
+global-route overflow                    0               0
+global-route wire                        7.68 m          7.68 m
+setup at global route                    +0.828 ns       +0.859 ns
+hold at global route (fast)              -0.112 ns       -0.105 ns
+SRAM clock buffers                       0               11
+40 um bins over 80% (90%), tree stage   45 (1)          44 (1)
+=======================================  ==============  ==============
 
 A fresh global route of OC2's database with timing at both corners still
 shows hold at -0.44 ns at the slow corner on accumulator 0's high-word
