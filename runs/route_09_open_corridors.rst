@@ -89,7 +89,7 @@ global-route wire                        7.68 m          7.68 m
 setup at global route                    +0.828 ns       +0.859 ns
 hold at global route (fast)              -0.112 ns       -0.105 ns
 SRAM clock buffers                       0               11
-40 um bins over 80% (90%), tree stage   45 (1)          44 (1)
+40 um bins over 80% (90%), tree stage    45 (1)          44 (1)
 =======================================  ==============  ==============
 
 A fresh global route of OC2's database with timing at both corners still
