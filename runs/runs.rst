@@ -56,6 +56,8 @@ route_07_clock_buffer_piles (run C)      detail route      n/a       n/a        
 route_07_clock_buffer_piles (run D)      detail route      n/a       n/a        n/a     0         69       n/a
 route_08_map_crossing (run H)            global route      +1.078    0          -0.040  0         n/a      2,350,745
 route_08_map_crossing (run H)            detail route      n/a       n/a        n/a     0         450      n/a
+route_09_open_corridors (OC1)            global route      +0.828    0          -0.112  0         n/a      2,362,027
+route_09_open_corridors (OC2)            global route      +0.859    0          -0.105  0         n/a      2,359,929
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and
