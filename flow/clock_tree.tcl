@@ -143,13 +143,15 @@ proc is_flop {inst} {
   return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]}]
 }
 
-# The flops that capture an SRAM's read data, found through the logic after its DOUT pins
-proc capture_flops {sram} {
+# The flops that capture an SRAM's read data, found through the logic after its DOUT pins,
+# or those that launch its inputs, found through the logic before its input pins
+proc traced_flops {sram direction} {
   set flops [dict create]
   set seen [dict create]
   set nets {}
   foreach iterm [$sram getITerms] {
-    if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {$direction eq "capture" ? [string match *DOUT* [[$iterm getMTerm] getName]] : [$iterm isInputSignal]} {
       lappend nets [$iterm getNet]
     }
   }
@@ -158,50 +160,22 @@ proc capture_flops {sram} {
     foreach net $nets {
       if {[dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
+      if {$direction eq "capture"} {
+        set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      } else {
+        set driver [$net getFirstOutput]
+        set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+      }
+      foreach inst $cells {
         set master [[$inst getMaster] getName]
         if {[is_flop $inst]} {
           dict set flops [$inst getName] $inst
-        } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+        } elseif {![[$inst getMaster] isBlock] && ($direction ne "capture" || ![string match sg13g2_*lgcp* $master])} {
+          foreach iterm [$inst getITerms] {
+            set onward [expr {$direction eq "capture" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+            if {$onward && [$iterm getNet] ne "NULL"} {
+              lappend next [$iterm getNet]
             }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict values $flops]
-}
-
-# The flops that launch an SRAM's inputs, found through the logic before its input pins
-proc launch_flops {sram} {
-  set flops [dict create]
-  set seen [dict create]
-  set nets {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      if {[is_flop $inst]} {
-        dict set flops [$inst getName] $inst
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend next [$input getNet]
           }
         }
       }
@@ -240,11 +214,11 @@ foreach iterm $sram_pins {
 set lead $::env(SRAM_CLOCK_LEAD)
 set chained 0
 dict for {sram pins} $by_sram {
-  lassign [earliest_clock [capture_flops $sram]] late early
+  lassign [earliest_clock [traced_flops $sram capture]] late early
   if {$late == 1e9} {
     error "no capture flops found for [$sram getName]"
   }
-  lassign [earliest_clock [launch_flops $sram]] launch_late launch_early
+  lassign [earliest_clock [traced_flops $sram launch]] launch_late launch_early
   set limit_late [expr {min($late - $lead, $launch_late)}]
   set limit_early [expr {min($early - $lead, $launch_early)}]
   set box [[lindex $pins 0] getBBox]
