@@ -58,7 +58,8 @@ and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen.
 
 The figures below name the stage and run they come from. The bench figures
-are from `make ci` on a clean checkout of CI_COMMIT.
+are from `make ci` on a clean checkout of 0225a59, whose flow, scripts and RTL
+are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -76,7 +77,7 @@ are from `make ci` on a clean checkout of CI_COMMIT.
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
 | fail status to relocated command | at most 7 cycles | 6 | bench `test=workload` |
 | host page, first to last data beat | at most 512 cycles | 512 | bench `test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | BENCH_FIGURES | `make ci`, `doc/verification.rst` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | bench check 16 of 16 items, 99.5% lines and 99.0% branches, 26 of 30 and 18 of 20 mutants | `make ci`, `doc/verification.rst` |
 
 ### Closed
 
