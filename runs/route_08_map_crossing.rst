@@ -122,7 +122,7 @@ Pass  Run C    Run D    Run H    H (min)
 ====  =======  =======  =======  ========
 
 Passes 0 and 10 shared the machine with a CI run. Run C was stopped after pass 7, and
-run H was still running in pass 11 when this record was written. The map is clear: after pass 4 one
+run H ended with its session in pass 11. The map is clear: after pass 4 one
 marker lies over it, against 74 of run D's after pass 6. What is left lies in
 about six patches of the band, the same places as in runs A and C. The
 fullest 40 um bins after pass 4 (lower-left corner, markers)::
@@ -147,6 +147,20 @@ The clock gates' enable paths, on placement parasitics of the global-route
 database: 318 gates, worst enable slack +0.950 ns (the parity engine's gate,
 which is also the worst setup path), clock up to 0.968 ns ahead of the flops'
 mean arrival (2.568 ns).
+
+Run I
+-----
+
+Run I is the same flow with the detailed router pinned at 12 threads in place
+of 8 (commit e781bf9), started from run H's global-route database. Its passes
+0 to 9 left exactly run H's counts (75,565 down to 740), so over these passes
+the router's result here does not depend on its thread count. Its pass times
+were 21, 16, 15, 21, 14, 11, 12, 12, 16 and 25 minutes, against run H's 29, 20,
+18, 20, 12, 9, 11, 10, 14 and 22. Only the first three passes had the machine
+nearly to themselves; from pass 3 on, trials of the next floorplan and a CI run
+shared it. Run I was stopped in pass 10, once the open-corridor floorplan of
+``runs/route_09_open_corridors.rst`` had been reviewed and its first full run
+needed the machine. This floorplan is not routed further.
 
 Not checked
 -----------

@@ -58,6 +58,13 @@ relocation unit. The upper half of the east corridor stays nearly empty.
 The worst setup paths at global route start at ``test_mode``, which the flow
 leaves free, and end at tracker and relocation flops (+0.84 ns).
 
+OC1's global-route database was also routed in detail at 3 threads beside run
+I, as an early look. Its first two passes left 73,856 and 19,011 violations,
+against run H's 75,565 and 21,882, and it was stopped in pass 2 when run J
+took the machine. OC1's build folder had been seeded with run H's databases
+and reports, so only the marker report of pass 1 there is OC1's own, and those
+of passes 2 to 10 are run H's (review row O7).
+
 Review and trial OC2
 --------------------
 

@@ -7,7 +7,8 @@ propagated clocks from the clock tree on. Overflow is from global routing, and
 the DRC count from the detailed router's last iteration (for the
 route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
-for route_08, pass 10 of run H, which was still running).
+for route_08, pass 10 of run H, which ended with its session, and pass 9 of
+run I, which was stopped in pass 10).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -56,6 +57,7 @@ route_07_clock_buffer_piles (run C)      detail route      n/a       n/a        
 route_07_clock_buffer_piles (run D)      detail route      n/a       n/a        n/a     0         69       n/a
 route_08_map_crossing (run H)            global route      +1.078    0          -0.040  0         n/a      2,350,745
 route_08_map_crossing (run H)            detail route      n/a       n/a        n/a     0         450      n/a
+route_08_map_crossing (run I)            detail route      n/a       n/a        n/a     0         740      n/a
 route_09_open_corridors (OC1)            global route      +0.828    0          -0.112  0         n/a      2,362,027
 route_09_open_corridors (OC2)            global route      +0.859    0          -0.105  0         n/a      2,359,929
 =======================================  ================  ========  =========  ======  ========  =======  ==========
