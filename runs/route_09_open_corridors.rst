@@ -110,3 +110,32 @@ hold at the slow corner as well.
 
 The floorplan check (81 verdicts), the routing budget and their bad cases,
 and the scan hop check's bad case passed on OC2's databases.
+
+Run J
+-----
+
+Run J is the first full run of this floorplan: ``make signoff`` of commit
+0225a59 from an empty build folder (synthesis reused), 8 threads and the
+router at 12. Up to global route it repeats OC2 exactly (the same SRAM hookup,
+7,675,178 um of global-route wire, setup +0.859 ns, hold -0.105 ns at the fast
+corner), and the timing report now also gives hold at the slow corner: -0.411
+ns, TNS -18.344 ns.
+
+A fresh global route of run J's database, timed at the slow corner, has 156
+hold violations. 138 of them are accumulator SRAM inputs (119 ``B_DIN``, 10
+``B_ADDR``, 9 ``A_ADDR``), on every accumulator but row 2's low word, down to
+-0.44 ns. The SRAMs' hold time at the slow corner is about 0.74 ns, more than
+the clock lead and the short paths from their write-data and address flops
+cover once the wires are estimated from the global route. The global-route
+stage repairs setup only, so these go to the ECO stage's hold repair on
+extracted parasitics (review row O2).
+
+Trial OC3 asked, for this record only, that each SRAM's clock come 0.5 ns
+(slow) and 0.2 ns (fast) before its earliest input launch flop, rather than
+no later than it. Accumulator 0's two words then took nets near the root
+(1.48 and 1.57 ns at the slow corner), the others kept theirs. At global route
+setup was +0.866 ns and hold -0.102 ns (fast) and -0.180 ns (slow, TNS -5.878
+ns), and the fresh global route left 78 violating SRAM inputs, down to -0.18
+ns, against run J's 138. A lead over the launch flops alone does not clear the
+SRAMs' 0.74 ns hold time, so the committed flow leaves the rest to the ECO
+stage, and the trial's setting is not in it.
