@@ -139,3 +139,46 @@ ns), and the fresh global route left 78 violating SRAM inputs, down to -0.18
 ns, against run J's 138. A lead over the launch flops alone does not clear the
 SRAMs' 0.74 ns hold time, so the committed flow leaves the rest to the ECO
 stage, and the trial's setting is not in it.
+
+Run J's detailed route, against run H of the previous floorplan (8 threads,
+same router settings):
+
+====  =======  =======  ========
+Pass  Run H    Run J    J (min)
+====  =======  =======  ========
+0     75,565   73,980   17
+1     21,882   19,309   13
+2     19,566   16,911   13
+3     3,948    3,081    12
+4     2,080    1,300    7
+5     1,556    821      7
+6     1,240    650      8
+7     1,092    459      7
+8     886      295      5
+9     740      203      6
+10    450      120      12
+11    n/a      70       15
+12    n/a      51       <1
+13    n/a      31       <1
+14    n/a      31       <1
+15    n/a      29       <1
+16    n/a      29       <1
+====  =======  =======  ========
+
+After pass 16, 10 of the 29 markers lie in the same bin, and the rest are
+scattered, one to four to a bin. By what they join: 19 signal nets, 7 signal
+and obstruction, 2 signal and supply, 1 clock. Passes 12 to 16 took under a
+minute each, because the router then works only
+around its few markers. Run J was still routing, in pass 17, when this record
+was written.
+
+After pass 10, 54 of run J's 120 markers lay in one 40 um bin of the band,
+(1440, 440), and most of the rest within 120 um of it, with about 20 in row 2's
+channel east of the column gap, where the member table's address nets run
+(review row O4). By what they join: 59 signal nets, 27 clock and signal, 20
+signal and obstruction, 11 signal and supply. The crowded bin holds seven of
+the tracker entries' clock gates (``u_misc_gate``) and eleven ``sg13g2_buf_8``,
+the roots of their gated trees, beside the shared decode of their enables. The
+clock gates stand where their enables come from, not among their flops, so the
+roots of many of the 32 entries' small trees meet there. Placing each gate beside
+its own flops is the next step for this patch.

@@ -11,7 +11,8 @@ north edge.
 
 ![Placed block](doc/placed.png)
 
-The picture is the placed block of the current flow (trial OC2 of
+The picture is the placed block of the current flow (trial OC2, which run J
+repeats up to global route, of
 `runs/route_09_open_corridors.rst`, `make picture`): the six accumulator
 macros in two columns and three rows at the top of the core, pins facing
 south, the bad-block map at the north end of the west corridor under the
@@ -40,16 +41,30 @@ comes no later than the flops that launch its inputs, and a clock net more
 than 150 um away reaches it through a buffer chain. The scan stitch keeps its
 hops across a macro off nets that drive a macro pin (review row C6).
 
-Trial OC2 of the current flow (2 threads, outside the flow's own thread count)
-has no global-route overflow on any layer (7.68 m), setup +0.859 ns and hold
--0.105 ns at the fast corner at global route, 44 instead of run H's 109 40 um bins over
-80% cell area after the clock tree, and at most 0.135 ns of slew on any SRAM
-clock pin at the slow corner. A fresh global route of it still shows hold at
--0.44 ns at the slow corner on accumulator 0's high-word address pins, which
-the ECO stage's hold repair has yet to be seen to take. No detailed route or
-later stage of this floorplan has been run in full.
+Run J is the first full run of the current flow (commit 0225a59, `make
+signoff`, 8 threads with the router at 12). Up to global route it matches
+trial OC2 of the same record: no overflow on any layer (7.68 m), setup +0.859
+ns, hold -0.105 ns at the fast corner and -0.411 ns at the slow corner, 44
+instead of run H's 109 40 um bins over 80% cell area after the clock tree, and
+at most 0.135 ns of slew on any SRAM clock pin at the slow corner. A fresh
+global route of its database puts the slow corner's hold misses at 138
+accumulator SRAM inputs, whose hold time there is about 0.74 ns. They go to the
+ECO stage's hold repair (review row O2).
+Run J's detailed route fell faster than run H's on the previous floorplan:
+3,081 violations after pass 3 against run H's 3,948, 295 after pass 8 against
+886, and 29 after pass 16. A third of what is left lies in one 40 um bin of
+the band, where seven of the tracker entries' clock gates and the roots of
+their gated trees stand beside the shared decode of their enables. After pass
+10 that bin held 54 of 120, and about 20 more lay in row 2's channel east of
+the column gap, where the member table's address nets run. Run J was still
+routing when these figures were taken, so no database after global route, and
+no sign-off run, exists yet for this floorplan.
 
-RUN_I_STATUS
+The previous floorplan (commit b040685's corridor blockages) was routed in
+detail by run H at 8 threads and run I at 12 (e781bf9). Both left the same
+counts, 75,565 after pass 0 down to 740 after pass 9, and run H 450 after pass
+10. Neither finished: what was left stood in the band's crowded patches, the
+cause of the floorplan change (`runs/route_08_map_crossing.rst`).
 
 The RTL changed once after its freeze, at 6004835, to fix a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
@@ -63,13 +78,13 @@ are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.859 ns after global route (estimated parasitics, trial OC2 of this flow); sign-off not run | `runs/route_09_open_corridors.rst` |
-| hold, every corner | no violation | -0.105 ns at the fast corner and -0.44 ns at the slow corner after global route (trial OC2), before the ECO stage's hold repair | same |
-| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (trial OC2) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.859 ns after global route (estimated parasitics, run J of this flow); sign-off not run | `runs/route_09_open_corridors.rst` |
+| hold, every corner | no violation | -0.105 ns at the fast corner and -0.411 ns at the slow corner after global route (run J), before the ECO stage's hold repair | same |
+| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (run J) | same |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | RUN_I_ROUTE | `runs/route_08_map_crossing.rst` |
+| detailed route | no violation | current floorplan: not converged, 29 after pass 16 (run J, still running); previous floorplan: not converged, 740 after pass 9 (run I) and 450 after pass 10 (run H) | `runs/route_09_open_corridors.rst`, `runs/route_08_map_crossing.rst` |
 | antenna, LVS, DRC, IR, current density, clocks, electrical | clean | not measured on the current floorplan; the first floorplan's figures are in `signoff/pending` | `runs/route_04_first_full_pass.rst` |
-| SRAM clock pins | at most 150 ps slew at the typical corner, at least 0.1 ns ahead of the capture flops | at most 0.135 ns at the slow corner on placement parasitics (trial OC2), lead set to 0.25 ns at the tree stage | `runs/route_09_open_corridors.rst` |
+| SRAM clock pins | at most 150 ps slew at the typical corner, at least 0.1 ns ahead of the capture flops | at most 0.135 ns at the slow corner on placement parasitics (run J), lead set to 0.25 ns at the tree stage | `runs/route_09_open_corridors.rst` |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: no supply shape on a reserved track, TopMetal2 empty, padding held (floorplan check); routed layout not yet checked | `make check-floorplan` |
 | scan shift, four-state reset run | pass on the final netlist | not run on the current floorplan | `make scan-sim`, `make xsim` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
@@ -97,12 +112,15 @@ previous floorplan and on the first floorplan's routed one.
 
 Each open item has its cause in `runs/` and `signoff/pending`.
 
-- No detailed route of the current floorplan has been run. Its first full run
-  is the next step, judged against run H and run I of the previous floorplan.
-- RUN_I_OPEN
-- Hold at the slow corner on accumulator 0's high-word inputs (-0.44 ns at
-  global route in trial OC2, review row O2) waits for the ECO stage's hold
-  repair.
+- Detailed routing of the current floorplan has not converged yet: run J
+  reached 29 violations after pass 16 and was still running when these
+  figures were taken. The
+  tracker's patch of clock gates and tree roots holds most of what is left;
+  the next step there is to place each clock gate beside its own flops.
+- Hold at the slow corner at 138 accumulator SRAM inputs (down to -0.44 ns on
+  a fresh global route of run J, review row O2) waits for the ECO stage's hold
+  repair. A clock lead of 0.5 ns over the SRAMs' launch flops (trial OC3) left
+  78 of them.
 - The east corridor below the member table takes little logic (about 9% of
   its rows in trial OC1), so about 288,000 um2 stay empty (review row O8).
 - Everything after detailed routing is unmeasured on the current floorplan:
