@@ -163,22 +163,34 @@ Pass  Run H    Run J    J (min)
 14    n/a      31       <1
 15    n/a      29       <1
 16    n/a      29       <1
+17    n/a      34       7
+18    n/a      14       2
+19    n/a      14       2
+20    n/a      11       8
+21    n/a      11       8
+45    n/a      0        <1
 ====  =======  =======  ========
 
-After pass 16, 10 of the 29 markers lie in the same bin, and the rest are
+After pass 16, 10 of the 29 markers lay in the same bin, and the rest were
 scattered, one to four to a bin. By what they join: 19 signal nets, 7 signal
-and obstruction, 2 signal and supply, 1 clock. Passes 12 to 16 took under a
-minute each, because the router then works only
-around its few markers. Run J was still routing, in pass 17, when this record
-was written.
+and obstruction, 2 signal and supply, 1 clock. From pass 12 on the router
+works only around its few markers, and most passes took under a minute. It
+left 34, 14, 14, 11 and 11 after passes 17 to 21, then 1 to 4 for twenty-three
+passes, and **0 after pass 45**, 2 hours 37 minutes after it started.
 
-After pass 10, 54 of run J's 120 markers lay in one 40 um bin of the band,
-(1440, 440), and most of the rest within 120 um of it, with about 20 in row 2's
-channel east of the column gap, where the member table's address nets run
-(review row O4). By what they join: 59 signal nets, 27 clock and signal, 20
-signal and obstruction, 11 signal and supply. The crowded bin holds seven of
-the tracker entries' clock gates (``u_misc_gate``) and eleven ``sg13g2_buf_8``,
-the roots of their gated trees, beside the shared decode of their enables. The
-clock gates stand where their enables come from, not among their flops, so the
-roots of many of the 32 entries' small trees meet there. Placing each gate beside
-its own flops is the next step for this patch.
+The stage then lost the route. The antenna check found 105 nets over the
+ratio, the stage's antenna round inserted 173 diodes, and its placement check
+failed on 51 padding violations (DPL-0011, then DPL-0033), so the stage
+stopped before it saved its database::
+
+  antenna violations after routing: 105
+  [INFO GRT-0015] Inserted 173 diodes.
+  [WARNING DPL-0011] Padding check failed (51).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+``repair_antennas`` legalized six cells itself and placed its diodes without
+the padding that the flow keeps beside clock cells and wide cells. Two changes
+follow for the next run: the stage saves the routed database before its
+antenna round, and the diodes are legalized with the padding in force
+(detailed placement of the changed cells) before the check. Neither has been
+made or run yet.

@@ -8,8 +8,8 @@ the DRC count from the detailed router's last iteration (for the
 route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
 for route_08, pass 10 of run H, which ended with its session, and pass 9 of
-run I, which was stopped in pass 10; for route_09, pass 16 of run J, which
-was still running).
+run I, which was stopped in pass 10; for route_09, pass 45 of run J, whose stage then
+stopped in its antenna round).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -62,7 +62,7 @@ route_08_map_crossing (run I)            detail route      n/a       n/a        
 route_09_open_corridors (OC1)            global route      +0.828    0          -0.112  0         n/a      2,362,027
 route_09_open_corridors (OC2)            global route      +0.859    0          -0.105  0         n/a      2,359,929
 route_09_open_corridors (run J)          global route      +0.859    0          -0.105  0         n/a      2,359,929
-route_09_open_corridors (run J)          detail route      n/a       n/a        n/a     0         29       n/a
+route_09_open_corridors (run J)          detail route      n/a       n/a        n/a     0         0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

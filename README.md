@@ -50,15 +50,15 @@ at most 0.135 ns of slew on any SRAM clock pin at the slow corner. A fresh
 global route of its database puts the slow corner's hold misses at 138
 accumulator SRAM inputs, whose hold time there is about 0.74 ns. They go to the
 ECO stage's hold repair (review row O2).
-Run J's detailed route fell faster than run H's on the previous floorplan:
-3,081 violations after pass 3 against run H's 3,948, 295 after pass 8 against
-886, and 29 after pass 16. A third of what is left lies in one 40 um bin of
-the band, where seven of the tracker entries' clock gates and the roots of
-their gated trees stand beside the shared decode of their enables. After pass
-10 that bin held 54 of 120, and about 20 more lay in row 2's channel east of
-the column gap, where the member table's address nets run. Run J was still
-routing when these figures were taken, so no database after global route, and
-no sign-off run, exists yet for this floorplan.
+Run J's detailed route converged, the first of any floorplan here: 3,081
+violations after pass 3 against run H's 3,948, 295 after pass 8 against 886,
+29 after pass 16 and 0 after pass 45 (2 hours 37 minutes). The stage then
+lost it. Its antenna round inserted 173 diodes for 105 nets, and its placement
+check failed on 51 padding violations around them (DPL-0033), so the stage
+stopped before it saved its database. The stage must save the routed database
+before that round and legalize the diodes with the padding in force. Neither
+change has been made or run, so no database after global route, and no
+sign-off run, exists yet for this floorplan.
 
 The previous floorplan (commit b040685's corridor blockages) was routed in
 detail by run H at 8 threads and run I at 12 (e781bf9). Both left the same
@@ -82,7 +82,7 @@ are those of this commit.
 | hold, every corner | no violation | -0.105 ns at the fast corner and -0.411 ns at the slow corner after global route (run J), before the ECO stage's hold repair | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (run J) | same |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | current floorplan: not converged, 29 after pass 16 (run J, still running); previous floorplan: not converged, 740 after pass 9 (run I) and 450 after pass 10 (run H) | `runs/route_09_open_corridors.rst`, `runs/route_08_map_crossing.rst` |
+| detailed route | no violation | current floorplan: 0 after pass 45 (run J), then lost when the antenna round's placement check stopped the stage; previous floorplan: not converged, 740 after pass 9 (run I) and 450 after pass 10 (run H) | `runs/route_09_open_corridors.rst`, `runs/route_08_map_crossing.rst` |
 | antenna, LVS, DRC, IR, current density, clocks, electrical | clean | not measured on the current floorplan; the first floorplan's figures are in `signoff/pending` | `runs/route_04_first_full_pass.rst` |
 | SRAM clock pins | at most 150 ps slew at the typical corner, at least 0.1 ns ahead of the capture flops | at most 0.135 ns at the slow corner on placement parasitics (run J), lead set to 0.25 ns at the tree stage | `runs/route_09_open_corridors.rst` |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: no supply shape on a reserved track, TopMetal2 empty, padding held (floorplan check); routed layout not yet checked | `make check-floorplan` |
@@ -112,11 +112,13 @@ previous floorplan and on the first floorplan's routed one.
 
 Each open item has its cause in `runs/` and `signoff/pending`.
 
-- Detailed routing of the current floorplan has not converged yet: run J
-  reached 29 violations after pass 16 and was still running when these
-  figures were taken. The
-  tracker's patch of clock gates and tree roots holds most of what is left;
-  the next step there is to place each clock gate beside its own flops.
+- The detailed-route stage stops in its antenna round: run J's route reached 0
+  violations after pass 45, then 173 diodes broke the padding at 51 places and
+  the placement check stopped the stage before it saved the route. The stage
+  must save the routed database before that round and legalize the diodes with
+  the padding in force. The tracker's patch of clock gates and tree roots held
+  most of the late violations; placing each clock gate beside its own flops
+  would ease it.
 - Hold at the slow corner at 138 accumulator SRAM inputs (down to -0.44 ns on
   a fresh global route of run J, review row O2) waits for the ECO stage's hold
   repair. A clock lead of 0.5 ns over the SRAMs' launch flops (trial OC3) left
