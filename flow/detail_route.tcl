@@ -1,5 +1,4 @@
-# Detailed route with the trunk rule and the reserved Metal5 tracks held free, then
-# antenna repair
+# Detailed route with the trunk rule and the reserved Metal5 tracks held free
 source flow/common.tcl
 load_stage 5_1_grt.odb 1
 pad_wide_cells
@@ -56,21 +55,6 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc [report_file route_drc.rpt] -verbose 1 \
   -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}] -drc_report_iter_step 1
 
-# antennas
-# The diodes of the global-route stage cover most nets. What the detailed route's detours
-# leave gets one more round, legalized with the padding in force, and the router then
-# routes the changed nets.
-set violations [check_antennas -report_file [report_file route_antenna_first.rpt]]
-puts "antenna violations after routing: $violations"
-if {$violations} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
-  check_placement
-  filler_placement $::env(FILL_CELLS)
-  detailed_route -output_drc [report_file route_drc.rpt] -verbose 1 \
-    -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}]
-}
-set violations [check_antennas -report_file [report_file route_antenna.rpt]]
-puts "antenna violations after repair: $violations"
-
-save_stage 5_2_route.odb
+# The routed database is saved before the antenna round, which runs as a stage of its own
+# (flow/route_antenna.tcl), so that a failed round costs no detailed route.
+save_stage 5_2_drt.odb

@@ -52,7 +52,8 @@ $(eval $(call content_stamp,detail_place,flow/detail_place.tcl $(COMMON),$(LIB_V
 $(eval $(call content_stamp,clock_tree,flow/clock_tree.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_BUFFER_DELAY))
 $(eval $(call content_stamp,route_repair,flow/route_repair.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS LAYER_ADJUSTMENTS HOLD_MARGIN))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE FILL_CELLS))
-$(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX ROUTE_ITERATIONS ROUTE_THREADS ANTENNA_DIODE FILL_CELLS))
+$(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX ROUTE_ITERATIONS ROUTE_THREADS))
+$(eval $(call content_stamp,route_antenna,flow/route_antenna.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_THREADS ANTENNA_DIODE FILL_CELLS))
 $(eval $(call content_stamp,eco_extract,flow/eco_extract.tcl $(COMMON),$(LIB_VARS)))
 $(eval $(call content_stamp,eco,flow/eco.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES HOLD_MARGIN FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call content_stamp,final,flow/final.tcl flow/final_report.tcl flow/stream_gds.py $(COMMON),$(LIB_VARS) ADDITIONAL_GDS))
@@ -114,9 +115,12 @@ $(FLOW_BUILD)/5_0_route_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(STAMPS)/route_re
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_route_repair.odb $(STAMPS)/global_route.sha
 	$(call run_stage,global_route)
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
+$(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 	$(call run_stage,detail_route)
 	grep -E 'DRT-0194|DRT-0195|DRT-0199' $(FLOW_BUILD)/logs/detail_route.log > $(FLOW_BUILD)/reports/route_iterations.txt
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.sha
+	$(call run_stage,route_antenna)
 
 # The ECO stage reads the routed database's parasitics from a session of its own.
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
