@@ -37,7 +37,29 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  # On a routed database of an earlier floorplan, 50 of 787 hold buffers found no free
+  # site within the placer's default search (500 sites and 100 rows) around the place
+  # where the repair put them. With the search widened to 1,000 um across and 400 um up
+  # and down, all 1,089 new cells of that round were placed. A cell that still finds no
+  # site is listed with its position, and the stage stops. The placer's own report goes
+  # to eco_placement.txt.
+  set failed [catch {tee -variable placer_log \
+    [list detailed_placement -max_displacement {1000 400}]} message]
+  set report [open [report_file eco_placement.txt] w]
+  puts $report $placer_log
+  close $report
+  if {$failed} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {- name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placer_log] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lassign [$inst getLocation] x y
+        puts [format "not placed: %s %s at (%.2f, %.2f)" $name \
+          [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+    error $message
+  }
   set touched {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
