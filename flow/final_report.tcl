@@ -3,8 +3,13 @@
 source flow/common.tcl
 load_stage 6_final.odb 1
 
+# The extractor stores its RC values in the database only, so the timer reads them back
+# from the SPEF; before this, the stage timed the routed block without its wires and
+# reported +0.777 ns where sign-off found -4.718 ns (first full pass).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/6_final.spef
+read_spef $::env(FLOW_BUILD)/6_final.spef
 report_slack final_timing.txt
 set report [open [report_file final_timing.txt] a]
 puts $report [format "max slew violations %d, max capacitance violations %d, max fanout violations %d" \
