@@ -17,6 +17,14 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance viola
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
   set block [ord::get_db_block]
   remove_fillers
+  # The routing layers are set before the global router's incremental session opens, and
+  # fill goes in before the detailed router runs, both as in the antenna round, whose
+  # router finished. In run K the layers were set only after that session closed and the
+  # router ran without fill; it stopped in its fourth pass with DRT-0206, 112 clock trunk
+  # nets, none of them touched by the repair, having lost a piece of their wire. Which of
+  # the differences caused it is not known.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_thread_count $::env(ROUTE_THREADS)
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -81,44 +89,9 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_thread_count $::env(ROUTE_THREADS)
-  # In run K the router stopped in its fourth pass with DRT-0206: 112 clock trunk nets,
-  # none of them touched by the repair, had lost a piece of their wire ("checkConnectivity
-  # break"). The router writes nothing to the database when it stops so, and each such
-  # net then has its wire destroyed and is routed again from its guide, in at most two
-  # more attempts. The router's output of each attempt goes to eco_route_N.txt.
-  set attempt 0
-  while 1 {
-    incr attempt
-    set failed [catch {tee -variable router_log [list detailed_route \
-      -output_drc [report_file eco_drc.rpt] -verbose 1 \
-      -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]]} message]
-    set report [open [report_file eco_route_$attempt.txt] w]
-    puts $report $router_log
-    close $report
-    if {!$failed} break
-    set broken [dict create]
-    foreach {- name} [regexp -all -inline {checkConnectivity break, net (\S+)} $router_log] {
-      dict set broken $name 1
-    }
-    if {$attempt == 3 || [dict size $broken] == 0} {
-      error "detailed route attempt $attempt: $message"
-    }
-    set destroyed 0
-    foreach name [dict keys $broken] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "detailed route attempt $attempt: no net $name in the database"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "detailed route attempt $attempt stopped ($message): [dict size $broken] broken nets, $destroyed wires destroyed"
-  }
   filler_placement $::env(FILL_CELLS)
+  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1 \
+    -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
   check_antennas -report_file [report_file eco_antenna.rpt]
 }
 save_stage 5_3_eco.odb
