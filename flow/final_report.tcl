@@ -2,9 +2,6 @@
 # the database is not written again, because extraction takes the router's patches out
 source flow/common.tcl
 load_stage 6_final.odb 1
-# Fanout does not depend on the parasitics; counted after the SPEF is read, the timer
-# crashed in its fanout check (run K).
-set fanouts [sta::max_fanout_violation_count]
 
 # The extractor stores its RC values in the database only, so the timer reads them back
 # from the SPEF; before this, the stage timed the routed block without its wires and
@@ -15,8 +12,10 @@ write_spef $::env(FLOW_BUILD)/6_final.spef
 read_spef $::env(FLOW_BUILD)/6_final.spef
 report_slack final_timing.txt
 set report [open [report_file final_timing.txt] a]
-puts $report [format "max slew violations %d, max capacitance violations %d, max fanout violations %d" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $fanouts]
+# The fanout count is left out: on run K's database the timer crashed (signal 11) in its
+# fanout check, with or without the SPEF read. Sign-off's electrical check counts fanout.
+puts $report [format "max slew violations %d, max capacitance violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 > [report_file final_setup_paths.txt]
 report_checks -path_delay min -corner fast -group_path_count 5 > [report_file final_hold_paths.txt]
