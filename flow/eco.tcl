@@ -90,6 +90,19 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
+  # Clock trunk nets are routed afresh from their guides. An incremental route that
+  # redoes part of a trunk net's existing wire wrote it back with pieces missing: after
+  # run K's antenna round the router found 112 trunk nets broken and sign-off 154 clock
+  # nets open (sramclk_6_net lost 33 um of Metal5), while a router run on the detailed
+  # route's own database found every net whole.
+  set refreshed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr refreshed
+    }
+  }
+  puts "trunk nets routed afresh: $refreshed"
   detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1 \
     -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
   check_antennas -report_file [report_file eco_antenna.rpt]
