@@ -5,7 +5,9 @@ load_stage 5_2_route.odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-read_spef $::env(FLOW_BUILD)/5_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_2_route_$corner.spef
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -1,9 +1,16 @@
 # Parasitics of the routed database, extracted in a session of its own because the
-# extractor takes the router's patches (minimum-area fills) out of the database it reads
+# extractor takes the router's patches (minimum-area fills) out of the database it reads.
+# The kit's rules are nominal, and sign-off takes their capacitance times 1.12 at the slow
+# corner and 0.88 at the fast one; each corner's SPEF is scaled the same way. The
+# extractor does not annotate the timer, so the report reads the SPEFs back.
 source flow/common.tcl
 load_stage 5_2_route.odb 1
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/5_2_route.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(FLOW_BUILD)/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_2_route_$corner.spef
+}
 report_slack eco_timing_before.txt

@@ -4,12 +4,17 @@ source flow/common.tcl
 load_stage 6_final.odb 1
 
 # The extractor stores its RC values in the database only, so the timer reads them back
-# from the SPEF; before this, the stage timed the routed block without its wires and
-# reported +0.777 ns where sign-off found -4.718 ns (first full pass).
+# from a SPEF; before this, the stage timed the routed block without its wires and
+# reported +0.777 ns where sign-off found -4.718 ns (first full pass). The kit's rules are
+# nominal, and sign-off takes their capacitance times 1.12 at the slow corner and 0.88 at
+# the fast one; the flow scales it the same way, one extraction for each corner.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/6_final.spef
-read_spef $::env(FLOW_BUILD)/6_final.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(FLOW_BUILD)/6_final_$corner.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_final_$corner.spef
+}
 report_slack final_timing.txt
 set report [open [report_file final_timing.txt] a]
 # The fanout count is left out: on run K's database the timer crashed (signal 11) in its

@@ -123,10 +123,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.s
 	$(call run_stage,route_antenna)
 
 # The ECO stage reads the routed database's parasitics from a session of its own.
-$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
+$(FLOW_BUILD)/5_2_route_slow.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
 	$(call run_stage,eco_extract)
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(STAMPS)/eco.sha
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route_slow.spef $(STAMPS)/eco.sha
 	$(call run_stage,eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(STAMPS)/final.sha
