@@ -394,6 +394,12 @@ scan hops. Trial OC2 carries the fixes of rows O1 and O2.
        corner is 0.74 ns, and a fresh global route of OC2 still shows -0.44
        ns there (+0.07 ns on placement parasitics). Open until the ECO
        stage's hold repair, with both corners loaded, is seen to take it.
+       Sign-off of run K's antenna-round database, before that repair: -0.500
+       ns at the slow corner, 208 endpoints, worst at accumulator 0's
+       ``B_ADDR[7]``. The ECO stage's repair round inserted 466 hold buffers
+       for 486 endpoints, but its route stopped (run record "Route 10: the first routed
+       database of the open-corridor floorplan"), so the repair is not
+       yet seen in a sign-off run.
      - the timing reports, which now give hold at the slow corner too, and
        sign-off's hold check
    * - O3

@@ -63,6 +63,9 @@ route_09_open_corridors (OC1)            global route      +0.828    0          
 route_09_open_corridors (OC2)            global route      +0.859    0          -0.105  0         n/a      2,359,929
 route_09_open_corridors (run J)          global route      +0.859    0          -0.105  0         n/a      2,359,929
 route_09_open_corridors (run J)          detail route      n/a       n/a        n/a     0         0        n/a
+route_10_routed_database (run K)         detail route      n/a       n/a        n/a     0         0        n/a
+route_10_routed_database (run K)         antenna round     n/a       n/a        n/a     0         0        2,360,871
+route_10_routed_database (measurement)   sign-off run      -0.332    -0.4       -0.500  n/a       310      n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

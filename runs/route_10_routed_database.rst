@@ -1,0 +1,190 @@
+Route 10: the first routed database of the open-corridor floorplan
+==================================================================
+
+Run J of route 9 routed the open-corridor floorplan to 0 violations after pass
+45 and then lost the route, because the detailed-route stage's antenna round
+stopped on a padding check before the stage saved its database. Run K repeats
+it with the antenna round split off and carries the database on through the
+ECO stage.
+
+Changes
+-------
+
+* The detailed-route stage saves ``5_2_drt.odb`` as soon as the router ends.
+  The antenna round is a stage of its own (``flow/route_antenna.tcl``): it
+  reads that database, lets ``repair_antennas`` insert its diodes, then locks
+  every other cell and legalizes the new diodes alone with the padding in
+  force, destroys the wires of the diodes that moved, and routes again.
+  On a routed database of the first floorplan (33 nets over the ratio, 100
+  diodes, 18 moved) the round added no padding violation to the 5,083 that
+  database already had, and left 3 nets over the ratio.
+* The ECO stage widens the placer's search for its new cells to 1,000 um
+  across and 400 um up and down. On the same old database 50 of 787 hold
+  buffers found no site within the default search (500 sites and 100 rows);
+  with the wider one all 1,089 new cells were placed.
+* The final report reads the extracted parasitics back from a SPEF before it
+  times the block (see below).
+
+Run K
+-----
+
+Run K is ``make signoff`` of commit 03c7faa in run J's build folder, 8
+threads with the router at 12. Every stage up to global route had the same
+inputs as in run J and was reused. The ECO stage was run three times, as
+described below; the third used commit 8851187.
+
+The detailed route repeated run J pass for pass, from 73,980 after pass 0 to
+0 after pass 45, in 9,764 s (2 h 43 min, slightly slower than run J while a
+second job shared the machine). Two runs of this floorplan and two of the
+previous one (runs H and I) now give the same counts at a pinned thread
+count.
+
+The antenna round:
+
+========================================  ===========
+Figure                                    Run K
+========================================  ===========
+nets over the antenna ratio after route   105
+diodes inserted                           173
+diodes moved by legalization              49 (at most 43.1 um)
+padding check after legalization          clean
+router passes to 0 violations             7 (3,434 / 635 / 555 / 38 / 4 / 4 / 0)
+nets over the ratio after the round       6
+stage time                                1,201 s
+========================================  ===========
+
+Extraction and the timer
+------------------------
+
+The extraction session (``flow/eco_extract.tcl``) reported setup +0.846 ns at
+the slow corner, hold -0.346 ns at the fast corner and -0.778 ns at the slow
+corner. The ECO stage, which reads the same extraction back from its SPEF,
+found setup +0.194 ns and hold -0.527 ns (worst over both corners) on the same
+database. The extractor stores its values in the database and the SPEF only;
+it does not annotate the timer, so the extraction session's report, and the
+final report until this record, timed the block without its wires. That is the
+cause of the first full pass's gap (+0.777 ns from the flow against -4.718 ns
+from sign-off). The final report now writes the SPEF and reads it back before
+it reports; the extraction session's own report is still unannotated and is
+not used for any decision.
+
+On the SPEF, the worst setup path at the slow corner runs from
+``u_regs.cq_read[2]`` to ``u_regs.c_rdata[3]`` (+0.194 ns): a 0.65 ns hold
+delay cell from the clock-tree stage, then a ``nand4_1`` and a ``nand3_1``
+that drive 64 and 108 fF with 1.17 and 1.47 ns of slew. The launch clock
+arrives 0.415 ns after the capture clock on this path.
+
+The ECO stage
+-------------
+
+On the SPEF the routed database had 2 fanout-and-capacitance violations and
+486 hold violations (worst -0.527 ns, ``u_parity.u_acc0.u_hi.u_macro/B_ADDR[7]``).
+The repair round inserted 61 buffers on 48 nets (46 fanout, 2 capacitance
+violations) and 466 hold buffers, the wider search placed all 527 new cells
+(at most 146.3 um from where the repair put them), and 1,039 nets lost their
+wires for the incremental route. Setup was +0.194 ns, so no setup repair ran.
+
+The detailed router then stopped in its fourth pass (1,243 violations after
+pass 2) with DRT-0206, "checkConnectivity error": 112 nets were broken, every
+one of them a clock trunk net with the ``clock_trunk`` rule, none of them
+touched by the repair. Two more ECO runs gave the same passes and the same
+error: one (c94ed93) meant to retry with the broken nets' wires destroyed,
+which could not work because the router prints the broken nets outside the log
+that Tcl can read, and one (8851187) with the routing layers set before the
+global router's incremental session and fill placed before the router, as in
+the antenna round.
+
+The cause lies before the ECO stage. A router run with no change at all on the
+antenna round's database (four passes, 6 threads, a scratch session) stopped
+with the same error on the same nets. The database's own wires show it, for
+example ``sramclk_6_net``, the SRAM clock chain's link from ``sramclk_6`` to
+``sramclk_7``:
+
+* after the detailed route (``5_2_drt.odb``) its Metal5 trunk runs from x =
+  1,575.84 to 1,628.16 um, jogs on Metal4, and runs on from 1,630.56 to
+  1,667.52 um, down to ``sramclk_7``;
+* after the antenna round (``5_2_route.odb``) the router had redone the piece
+  around x = 1,630 um: the new piece climbs to Metal5 at x = 1,634.40 um, and
+  there the database holds only a Metal5 segment of zero length. The 33 um of
+  Metal5 from 1,634.40 to 1,667.52 um are gone, and the net is open.
+
+So the antenna round's incremental route wrote back trunk nets with pieces
+missing, without an error of its own; its router reported 0 violations. Until
+the flow keeps trunk nets whole through an incremental route, or does the
+work of the antenna round and the hold repair before the main detailed route,
+``make signoff`` stops in the ECO stage.
+
+Sign-off of the antenna round's database
+----------------------------------------
+
+To see every class at once on this floorplan, the antenna round's database
+went through the final stage unrepaired (``5_2_route.odb`` taken as the ECO
+database, in a separate build folder) and through ``signoff run`` (1.6d,
+8 jobs). It is not the flow's product, since the ECO stage did not run, and it
+carries the broken trunk nets; its figures show where each class stands.
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+lvs                         154 opens, all clock nets (for example
+                            ``clknet_3_5_0_u_parity.u_acc0.data_clk`` in two
+                            pieces); nothing else
+routing                     154 open nets, Min_Area 141 on Metal4 and 169 on
+                            Metal5 at the broken trunk pieces; other rules clean
+parasitics                  154 of 61,597 loaded nets with partial parasitics
+                            (the same open nets)
+antenna                     6 nets over the ratio (up to 268.8 against 200)
+setup, slow corner          -0.332 ns, 2 endpoints (``u_regs.cq_read[2]`` to
+                            ``u_regs.c_rdata[3]``)
+hold, func                  -0.500 ns slow (208 endpoints), -0.288 ns typical,
+                            -0.183 ns fast, at ``u_parity.u_acc0``'s SRAM
+                            address; the ECO stage's repair did not run
+hold, shift                 -0.165 ns slow (55 endpoints, scan inputs of the
+                            read check)
+electrical                  3 pins 0.003 ns over the 2.507 ns slew limit at the
+                            slow corner, 1 pin at 345 fF against 300 fF
+clocks                      6 of 11,656 clock pins over 150 ps at the typical
+                            corner (181 ps at ``u_regs.cq_read[3]``)
+drc                         minimum area only: M2.d 81, all within 2 um of
+                            the die's south or north edge, where the port pins
+                            are; M4.d 141 and M5.d 169 at the stray trunk
+                            pieces; 3,089 s
+ir, power, grid, macros,    pass
+placement, crossings,
+equiv, structure, gatesim,
+mutants, coverage, bench
+==========================  ==================================================
+
+Flow against sign-off
+---------------------
+
+On the same database (before the fix of the final report described below):
+
+======================  ==============  ==============
+Figure                  Flow (SPEF)     Sign-off
+======================  ==============  ==============
+setup, slow corner      +0.194 ns       -0.332 ns
+hold, slow corner       -0.527 ns       -0.500 ns
+hold, typical corner    n/a             -0.288 ns
+hold, fast corner       -0.171 ns       -0.183 ns
+======================  ==============  ==============
+
+Hold agrees within 0.03 ns. Setup differs by 0.53 ns, for a reason that
+sign-off states: the kit's extraction rules are nominal only, and sign-off
+times the slow corner with their capacitance times 1.12 and the fast corner
+with it times 0.88, while the flow had used the nominal values at both. The
+final report now extracts once for each corner and scales the capacitance the
+same way before it reads each corner's SPEF.
+
+The picture of the routed block (``doc/routed.png``) is this database, drawn
+by ``scripts/layout_picture.py`` from the final stage's DEF.
+
+Run L
+-----
+
+Run L is run K's build folder carried on from the antenna round with the
+commits of this record: the trunk nets routed afresh in the antenna round and
+the ECO stage, and the per-corner SPEFs in the extraction session, the ECO
+stage and the final report. It started from ``5_2_drt.odb`` (1,320 trunk
+nets' wires destroyed before the antenna round's route) and had not finished
+when this record was written.

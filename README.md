@@ -19,52 +19,52 @@ south, the bad-block map at the north end of the west corridor under the
 register port's pocket, the member table at the north end of the east
 corridor, and the logic in the band above the south pins and in the corridors
 below the two macros. [`doc/placed_paths.png`](doc/placed_paths.png) adds the
-five worst setup paths.
+five worst setup paths. [`doc/routed.png`](doc/routed.png) is the routed
+block: run K's database after the detailed route and the antenna round
+(`runs/route_10_routed_database.rst`), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-The block is **not signed off**. No sign-off run has been made of the current
-floorplan. The last full sign-off run (SIGNOFF FAIL, 14 passed) was of the
-first floorplan, whose route did not converge; its figures stay in
-`runs/route_04_first_full_pass.rst`, `runs/signoff.csv` and `signoff/pending`.
+The block is **not signed off**. No sign-off run has yet been made of a
+database that the flow carries through its ECO stage on the current floorplan.
+The figures below come from run K (`runs/route_10_routed_database.rst`), whose
+flow up to the antenna round is that of this commit, and from the sign-off run
+of its antenna-round database.
 
-The floorplan changed at this commit's flow. The bad-block map and the member
-table moved from beside the array's lowest row to the north ends of the west
-and east corridors, pins facing south into the corridors, and the soft
-placement blockages that kept the corridors above them empty are gone
-(`runs/route_09_open_corridors.rst`). Before, the corridors were about
-570,000 um2 of empty rows while the band carried 60 to 80% of its rows per
-100 um bin and held the detailed router's last violations. The change was
-reviewed before its first full run (rows O1 to O8 of `doc/design_review.rst`),
-and its two major findings changed the SRAM clock hookup: an SRAM's clock now
-comes no later than the flops that launch its inputs, and a clock net more
-than 150 um away reaches it through a buffer chain. The scan stitch keeps its
-hops across a macro off nets that drive a macro pin (review row C6).
+Run K routed the open-corridor floorplan in detail to 0 violations after pass
+45, the same counts as run J pass for pass, and this time saved the route. The
+antenna round, now a stage of its own, inserted 173 diodes for 105 nets over
+the ratio, legalized them alone with the padding in force, and routed again to
+0 violations, leaving 6 nets over the ratio. But its incremental route wrote
+clock trunk nets back with pieces missing: sign-off found 154 clock nets open,
+and the ECO stage's router stopped on 112 of them (DRT-0206) in each of its
+three runs, so run K has no ECO or final database. The detailed route's own
+database had every net whole when routed again. The antenna round and the ECO
+stage now destroy the trunk nets' wires and route them afresh from their
+guides before they route; run L, the same flow with that change, had not
+finished when this commit was made.
 
-Run J is the first full run of the current flow (commit 0225a59, `make
-signoff`, 8 threads with the router at 12). Up to global route it matches
-trial OC2 of the same record: no overflow on any layer (7.68 m), setup +0.859
-ns, hold -0.105 ns at the fast corner and -0.411 ns at the slow corner, 44
-instead of run H's 109 40 um bins over 80% cell area after the clock tree, and
-at most 0.135 ns of slew on any SRAM clock pin at the slow corner. A fresh
-global route of its database puts the slow corner's hold misses at 138
-accumulator SRAM inputs, whose hold time there is about 0.74 ns. They go to the
-ECO stage's hold repair (review row O2).
-Run J's detailed route converged, the first of any floorplan here: 3,081
-violations after pass 3 against run H's 3,948, 295 after pass 8 against 886,
-29 after pass 16 and 0 after pass 45 (2 hours 37 minutes). The stage then
-lost it. Its antenna round inserted 173 diodes for 105 nets, and its placement
-check failed on 51 padding violations around them (DPL-0033), so the stage
-stopped before it saved its database. The stage must save the routed database
-before that round and legalize the diodes with the padding in force. Neither
-change has been made or run, so no database after global route, and no
-sign-off run, exists yet for this floorplan.
+The antenna round's database went through the final stage and `signoff run`
+unrepaired, as a measurement of every class on this floorplan: LVS, routing
+and parasitics fail only on the 154 open clock nets and the stray trunk
+pieces they leave (310 Min_Area markers on Metal4 and Metal5); antenna 6 nets; setup
+-0.332 ns at the slow corner (2 endpoints); hold -0.500 ns at the slow corner
+at the accumulators' SRAM address and data inputs, which the ECO stage's
+repair had not reached; 3 pins 0.003 ns over the slew limit and 1 over the
+capacitance limit; 6 of 11,656 clock pins over 150 ps at the typical corner.
+IR drop, power, grid, macros, placement, crossings, equivalence, structure,
+gate simulation, bench, mutants and coverage pass. DRC finds minimum-area
+markers only: 81 on Metal2 at the port pins of the south and north edges, and
+310 on Metal4 and Metal5 at the stray trunk pieces.
 
-The previous floorplan (commit b040685's corridor blockages) was routed in
-detail by run H at 8 threads and run I at 12 (e781bf9). Both left the same
-counts, 75,565 after pass 0 down to 740 after pass 9, and run H 450 after pass
-10. Neither finished: what was left stood in the band's crowded patches, the
-cause of the floorplan change (`runs/route_08_map_crossing.rst`).
+The flow's timing of a routed database now agrees with sign-off's. The
+extractor does not annotate the timer, so the flow had timed routed databases
+without their wires (the first full pass's +0.777 ns against -4.718 ns); and
+the kit's extraction rules are nominal, which sign-off scales by 1.12 and 0.88
+at the slow and fast corners. With each corner extracted, scaled and read back,
+the final report gives setup -0.332 ns and hold -0.500 ns (slow) and -0.199 ns
+(fast) on the measured database, against sign-off's -0.332, -0.500 and -0.183
+ns.
 
 The RTL changed once after its freeze, at 6004835, to fix a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
@@ -72,20 +72,23 @@ a completion record at once let the next stripe reopen its sequence number,
 and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen.
 
-The figures below name the stage and run they come from. The bench figures
-are from `make ci` on a clean checkout of 0225a59, whose flow, scripts and RTL
-are those of this commit.
+The bench figures are from `make ci` on a clean checkout of 0225a59, whose
+RTL, bench and checks are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.859 ns after global route (estimated parasitics, run J of this flow); sign-off not run | `runs/route_09_open_corridors.rst` |
-| hold, every corner | no violation | -0.105 ns at the fast corner and -0.411 ns at the slow corner after global route (run J), before the ECO stage's hold repair | same |
-| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (run J) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.332 ns, 2 endpoints (sign-off of run K's antenna-round database, before ECO repair); +0.859 ns at global route | `runs/route_10_routed_database.rst` |
+| hold, every corner | no violation | -0.500 ns slow, -0.288 ns typical, -0.183 ns fast (same sign-off run, before the ECO stage's hold repair) | same |
+| global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | current floorplan: 0 after pass 45 (run J), then lost when the antenna round's placement check stopped the stage; previous floorplan: not converged, 740 after pass 9 (run I) and 450 after pass 10 (run H) | `runs/route_09_open_corridors.rst`, `runs/route_08_map_crossing.rst` |
-| antenna, LVS, DRC, IR, current density, clocks, electrical | clean | not measured on the current floorplan; the first floorplan's figures are in `signoff/pending` | `runs/route_04_first_full_pass.rst` |
-| SRAM clock pins | at most 150 ps slew at the typical corner, at least 0.1 ns ahead of the capture flops | at most 0.135 ns at the slow corner on placement parasitics (run J), lead set to 0.25 ns at the tree stage | `runs/route_09_open_corridors.rst` |
-| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: no supply shape on a reserved track, TopMetal2 empty, padding held (floorplan check); routed layout not yet checked | `make check-floorplan` |
+| detailed route | no violation | 0 after pass 45 (runs J and K); antenna round 0 after 7 passes, but 154 clock nets open in its database | `runs/route_10_routed_database.rst` |
+| LVS, routing | clean | 154 opens, all on clock nets, from trunk pieces that the antenna round's incremental route dropped; nothing else | same |
+| antenna | no net over the ratio | 6 nets (up to 268.8 against 200) | same |
+| DRC | clean | minimum area only: M2.d 81 at the port pins on the south and north edges, M4.d 141 and M5.d 169 at the stray trunk pieces | `runs/route_10_routed_database.rst` |
+| IR drop, power, grid, macros | pass | pass | same |
+| electrical | no violation | 3 pins 0.003 ns over 2.507 ns slew, 1 pin at 345 fF against 300 fF (slow corner) | same |
+| clock pins | at most 150 ps slew at the typical corner | 6 of 11,656 over, up to 181 ps | same |
+| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: clean (floorplan check); antenna round's diodes: padding clean; routed layout not yet checked by `make check-layout` | `make check-floorplan` |
 | scan shift, four-state reset run | pass on the final netlist | not run on the current floorplan | `make scan-sim`, `make xsim` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
@@ -100,48 +103,47 @@ The specification and interface specification, the review tables (the plan's
 first and second reviews, and the reviews of each floorplan change), the
 Murphi models, the reference model, the RTL of every unit at full size with all
 eight macros, the self-checking bench with its figures, mutants and coverage
-in CI, the constraints of both modes, and the flow through global route of the
-current floorplan: zero overflow on every layer with TopMetal1 at its real
-pitch, setup met at global route, and a routing budget that counts every cut
-line from the RTL. The die is the 1.6:1 rectangle of the frozen area around
-the same core. The hand-off views, their checks and the integration notes are
-written; the views were built and checked on an earlier placed database of the
-previous floorplan and on the first floorplan's routed one.
+in CI, the constraints of both modes, and the flow through detailed route of
+the current floorplan: zero overflow on every layer at global route with
+TopMetal1 at its real pitch, setup met at global route, a routing budget that
+counts every cut line from the RTL, and a detailed route that converges to 0
+violations and repeats exactly at a pinned thread count. The flow's timing of
+a routed database agrees with sign-off's. The die is the 1.6:1 rectangle of
+the frozen area around the same core. The hand-off views, their checks and the
+integration notes are written; the views were built and checked on an earlier
+placed database of the previous floorplan and on the first floorplan's routed
+one.
 
 ### Open
 
 Each open item has its cause in `runs/` and `signoff/pending`.
 
-- The detailed-route stage stops in its antenna round: run J's route reached 0
-  violations after pass 45, then 173 diodes broke the padding at 51 places and
-  the placement check stopped the stage before it saved the route. The stage
-  must save the routed database before that round and legalize the diodes with
-  the padding in force. The tracker's patch of clock gates and tree roots held
-  most of the late violations; placing each clock gate beside its own flops
-  would ease it.
-- Hold at the slow corner at 138 accumulator SRAM inputs (down to -0.44 ns on
-  a fresh global route of run J, review row O2) waits for the ECO stage's hold
-  repair. A clock lead of 0.5 ns over the SRAMs' launch flops (trial OC3) left
-  78 of them.
+- The antenna round's incremental route breaks clock trunk nets (154 clock nets open
+  in run K). The fix in this commit, routing the trunk nets afresh in the antenna
+  round and the ECO stage, has not yet been seen to work end to end: in
+  run L the antenna round routed to 0 violations with the trunk nets routed
+  afresh (1,320 of them), and its ECO stage had not finished when this
+  commit was made.
+- No database after the ECO stage exists on the current floorplan, so the ECO
+  stage's repair (hold at the accumulators' SRAM inputs, review row O2; the
+  two setup endpoints; the few slew and capacitance pins), the final
+  database, `make check-layout` and `make clock-report` on a routed layout,
+  the scan shift and reset runs on the final netlist, and a sign-off run of
+  the flow's own product are all still to come.
+- Six nets stay over the antenna ratio after one antenna round (run K; ten in
+  run L's antenna round).
+- The port pins' Metal2 shapes on the south and north edges break the
+  minimum-area rule M2.d (81 markers in run K's measurement).
+- The clock gates sit near their enable logic, each above its own subtree,
+  and see the clock up to 1.202 ns before the free-running flops' mean arrival
+  (final report on run K's antenna-round database), with at least 1.657 ns of
+  setup slack on their enables; 6 clock pins exceed 150 ps.
 - The east corridor below the member table takes little logic (about 9% of
   its rows in trial OC1), so about 288,000 um2 stay empty (review row O8).
-- Everything after detailed routing is unmeasured on the current floorplan:
-  the ECO stage's repair round (it repairs on parasitics from a separate
-  extraction session, with no manual switch), the trunk rule, reserved tracks
-  and padding of the routed layout, the clock tree's routed figures, the
-  comparison of the flow's timing with sign-off's, antennas, DRC, LVS, IR drop
-  and current density, and the sign-off run itself. `signoff/pending` keeps
-  the first floorplan's figures until a sign-off run replaces them.
-- The clock gates sit near their enable logic, each above its own subtree,
-  and see the clock up to 0.968 ns before the free-running flops' mean arrival
-  (run H of the previous floorplan). Their enable paths kept at least +0.950 ns
-  of setup slack on placement parasitics there; the routed figure is not yet
-  measured.
 - The hand-off views and their checks ran on an earlier placed database of
-  the previous floorplan (all checks pass) and on the first floorplan's routed
-  one, not yet on a routed database. The integration notes' figures come from
-  the clock-tree stage and say so.
-- Release 1.0 waits for the closure to end.
+  the previous floorplan and on the first floorplan's routed one, not yet on
+  the current floorplan's routed database. Release 1.0 waits for the closure
+  to end.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
