@@ -28,7 +28,7 @@ block: run K's database after the detailed route and the antenna round
 The block is **not signed off**. No sign-off run has yet been made of a
 database that the flow carries through its ECO stage on the current floorplan.
 The figures below come from run K (`runs/route_10_routed_database.rst`), whose
-flow up to the antenna round is that of this commit, and from the sign-off run
+flow up to the detailed route is that of this commit, and from the sign-off run
 of its antenna-round database.
 
 Run K routed the open-corridor floorplan in detail to 0 violations after pass
