@@ -182,9 +182,52 @@ by ``scripts/layout_picture.py`` from the final stage's DEF.
 Run L
 -----
 
-Run L is run K's build folder carried on from the antenna round with the
-commits of this record: the trunk nets routed afresh in the antenna round and
-the ECO stage, and the per-corner SPEFs in the extraction session, the ECO
-stage and the final report. It started from ``5_2_drt.odb`` (1,320 trunk
-nets' wires destroyed before the antenna round's route) and had not finished
-when this record was written.
+Run L is run K's build folder carried on from the detailed route with the
+later commits of this record: the trunk nets routed afresh in the antenna
+round and the ECO stage, and the per-corner SPEFs in the extraction session,
+the ECO stage and the final report (flow of commit 8aab6b3, 8 threads, router
+at 12).
+
+=======================================  ==================  ==================
+Figure                                   Antenna round       ECO stage
+=======================================  ==================  ==================
+trunk nets routed afresh                 1,320               1,323
+router passes to 0 violations            8 (20,759 / 1,259   10 (23,302 / 1,500
+                                         / 794 / 272 / 225   / 942 / 145 / 114
+                                         / 62 / 9 / 0)       / 86 / 49 / 44 /
+                                                             44 / 0)
+stage time                               1,393 s             2,105 s
+nets over the antenna ratio afterwards   10                  29
+=======================================  ==================  ==================
+
+Both routes ended without a connectivity error, so routing the trunk nets
+afresh kept them whole where run K's antenna round had broken 154. On the
+antenna round's database, read back from the two corner SPEFs, setup was
+-0.127 ns (1 endpoint) and hold -0.105 ns (fast) and -0.305 ns (slow). The
+ECO stage's repair round then found 2 slew, 46 fanout and 3 capacitance
+violations and 1 setup and 279 hold endpoints; it inserted 62 buffers on 51
+nets and 272 hold buffers, and rerouted their 664 nets.
+
+The final report of run L's final database:
+
+=================================  ==========================
+Figure                             Run L final database
+=================================  ==========================
+setup, slow corner                 -2.841 ns (TNS -92.934 ns)
+hold, fast corner                  +0.035 ns
+hold, slow corner                  +0.045 ns
+slew and capacitance violations    147 and 22
+clock gates' enable slack          at least 1.661 ns
+=================================  ==========================
+
+Hold is met at both corners, as the repair asked (margin 0.05 ns). Setup
+collapsed through the repair round's fanout fixes: the worst paths run from
+``scan_en`` through a new ``sg13g2_buf_1`` (``fanout33506``, 3.93 ns) to the
+scan-enable pins of the ingress and register flops. The repair sized these
+buffers without wire parasitics ("no estimated parasitics. Using wire load
+models", EST-0027), so the smallest buffer came to drive a long routed net.
+The fanout violations had been there since the global-route stage, and
+sign-off's electrical check did not count them on run K's database; the
+ECO stage's repair of fanout is what broke setup, slew and capacitance here.
+The next change is to let the ECO stage repair only what sign-off counts, and
+to give its repair estimated parasitics for new nets.

@@ -41,8 +41,10 @@ and the ECO stage's router stopped on 112 of them (DRT-0206) in each of its
 three runs, so run K has no ECO or final database. The detailed route's own
 database had every net whole when routed again. The antenna round and the ECO
 stage now destroy the trunk nets' wires and route them afresh from their
-guides before they route; run L, the same flow with that change, had not
-finished when this commit was made.
+guides before they route. Run L, the same flow with that change, routed
+both without a broken net and built the first final database of this
+floorplan; its sign-off run had not finished when this commit was made, and
+its final report shows the ECO stage's repair breaking setup (below).
 
 The antenna round's database went through the final stage and `signoff run`
 unrepaired, as a measurement of every class on this floorplan: LVS, routing
@@ -118,12 +120,16 @@ one.
 
 Each open item has its cause in `runs/` and `signoff/pending`.
 
-- The antenna round's incremental route breaks clock trunk nets (154 clock nets open
-  in run K). The fix in this commit, routing the trunk nets afresh in the antenna
-  round and the ECO stage, has not yet been seen to work end to end: in
-  run L the antenna round routed to 0 violations with the trunk nets routed
-  afresh (1,320 of them), and its ECO stage had not finished when this
-  commit was made.
+- The ECO stage's repair round fixes fanout violations with buffers sized
+  without wire parasitics: in run L's final database a new `sg13g2_buf_1`
+  takes 3.93 ns on `scan_en`'s tree, and the final report gives setup
+  -2.841 ns, 147 slew and 22 capacitance violations (hold is met at both
+  corners). Sign-off did not count those fanout violations on run K's
+  database. The repair must keep to what sign-off counts and estimate the new
+  nets' wires.
+- Routing the trunk nets afresh in the antenna round and the ECO stage kept
+  them whole in run L (both routes ended without a connectivity error), where
+  run K's antenna round had left 154 clock nets open.
 - No database after the ECO stage exists on the current floorplan, so the ECO
   stage's repair (hold at the accumulators' SRAM inputs, review row O2; the
   two setup endpoints; the few slew and capacitance pins), the final
