@@ -397,9 +397,11 @@ scan hops. Trial OC2 carries the fixes of rows O1 and O2.
        Sign-off of run K's antenna-round database, before that repair: -0.500
        ns at the slow corner, 208 endpoints, worst at accumulator 0's
        ``B_ADDR[7]``. The ECO stage's repair round inserted 466 hold buffers
-       for 486 endpoints, but its route stopped (run record "Route 10: the first routed
-       database of the open-corridor floorplan"), so the repair is not
-       yet seen in a sign-off run.
+       for 486 endpoints, but its route stopped on broken trunk nets. In
+       run L the stage inserted 272 hold buffers and routed them, and its
+       sign-off run met hold at every corner in both modes (worst +0.033 ns):
+       closed (run record "Route 10: the first routed database of the
+       open-corridor floorplan").
      - the timing reports, which now give hold at the slow corner too, and
        sign-off's hold check
    * - O3

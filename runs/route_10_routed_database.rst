@@ -220,7 +220,10 @@ slew and capacitance violations    147 and 22
 clock gates' enable slack          at least 1.661 ns
 =================================  ==========================
 
-Hold is met at both corners, as the repair asked (margin 0.05 ns). Setup
+Hold is met at both corners, as the repair asked (margin 0.05 ns). The
+report's worst setup paths start at ``scan_en``, which the flow's constraints
+leave free so that shift paths get hold repair, and which sign-off's two modes
+hold constant; sign-off's worst setup is the read-back path below. Setup
 collapsed through the repair round's fanout fixes: the worst paths run from
 ``scan_en`` through a new ``sg13g2_buf_1`` (``fanout33506``, 3.93 ns) to the
 scan-enable pins of the ingress and register flops. The repair sized these
@@ -231,3 +234,49 @@ sign-off's electrical check did not count them on run K's database; the
 ECO stage's repair of fanout is what broke setup, slew and capacitance here.
 The next change is to let the ECO stage repair only what sign-off counts, and
 to give its repair estimated parasitics for new nets.
+
+Run L's sign-off run and own checks
+-----------------------------------
+
+``signoff run --record`` (1.6d, 8 jobs) of run L's final database, the first
+sign-off of a database that the flow builds through its ECO stage on this
+floorplan (``runs/signoff.csv`` holds its figures):
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+lvs, routing, parasitics    clean; their pending rows from run K's measurement
+                            were the only failures, and are removed
+drc                         M2.d 81 at the port pins on the south and north
+                            edges, nothing else (2,776 s)
+slack                       hold met at every corner in both modes (worst
+                            +0.033 ns): review row O2 is closed. Setup -0.854
+                            ns at the slow corner in func, 2 endpoints
+                            (``u_regs.cq_read[2]`` to ``u_regs.c_rdata[3]``,
+                            through the ECO stage's ``fanout33462``, an
+                            ``sg13g2_buf_1`` of 1.36 ns into 319 fF)
+electrical                  147 pins over the 2.507 ns slew limit at the slow
+                            corner (up to 6.16 ns, the scan-enable pins behind
+                            the ECO stage's fanout buffers) and 3 over 300 fF
+antenna                     29 nets over the ratio (up to 314.0)
+clocks                      6 of 11,656 clock pins over 150 ps at the typical
+                            corner (up to 193.6 ps)
+ir, power, grid, macros,    pass
+placement, crossings,
+equiv, structure, gatesim,
+mutants, coverage, bench,
+corners, sdc, constrained,
+exceptions, goals, lock
+==========================  ==================================================
+
+The flow's own checks on the same database: ``make scan-sim`` passes (all
+eight chains shift their length exactly), ``make xsim`` passes. ``make
+check-layout`` passes reserved tracks, TopMetal2, padding (16,336 padded
+cells) and the trunk rule's width, spacing and tracks on 1,313 trunk nets, and
+fails ``trunk/layers``: 11,506 trunk shapes lie off Metal4 and Metal5 away from
+the nets' pins (Metal3 jogs of ``clk_core`` and others; the first full pass had
+12,696). ``make clock-report`` gives a register-tree path skew of 1.120 ns
+(slow) and 0.486 ns (fast), no clock net over 8 loads, and accumulator 0's two
+SRAMs clocked 0.129 and 0.234 ns after their earliest capture flops at the
+slow corner (accumulator 2's high word 0.164 ns before, under 0.1 ns at the
+fast corner); the other five SRAMs lead by 0.255 to 0.692 ns.

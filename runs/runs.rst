@@ -66,6 +66,9 @@ route_09_open_corridors (run J)          detail route      n/a       n/a        
 route_10_routed_database (run K)         detail route      n/a       n/a        n/a     0         0        n/a
 route_10_routed_database (run K)         antenna round     n/a       n/a        n/a     0         0        2,360,871
 route_10_routed_database (measurement)   sign-off run      -0.332    -0.4       -0.500  n/a       310      n/a
+route_10_routed_database (run L)         antenna round     -0.127    -0.1       -0.305  0         0        n/a
+route_10_routed_database (run L)         final report      -2.841    -92.9      +0.035  n/a       0        2,365,775
+route_10_routed_database (run L)         sign-off run      -0.854    -1.3       +0.033  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

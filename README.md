@@ -25,48 +25,44 @@ block: run K's database after the detailed route and the antenna round
 
 ## Status
 
-The block is **not signed off**. No sign-off run has yet been made of a
-database that the flow carries through its ECO stage on the current floorplan.
-The figures below come from run K (`runs/route_10_routed_database.rst`), whose
-flow up to the detailed route is that of this commit, and from the sign-off run
-of its antenna-round database.
+The block is **not signed off**: sign-off of the flow's final database fails
+on setup (2 endpoints), slew and capacitance, antennas, clock-pin slew and
+minimum area at the port pins. The figures below come from run L
+(`runs/route_10_routed_database.rst`), the first run that carries the current
+floorplan through the ECO stage to a final database, and from its sign-off run
+(`signoff run --record`, figures in `runs/signoff.csv`). Run L is the flow of
+commit 8aab6b3, whose stages are those of this commit except the ECO stage
+(see Open).
 
-Run K routed the open-corridor floorplan in detail to 0 violations after pass
-45, the same counts as run J pass for pass, and this time saved the route. The
-antenna round, now a stage of its own, inserted 173 diodes for 105 nets over
-the ratio, legalized them alone with the padding in force, and routed again to
-0 violations, leaving 6 nets over the ratio. But its incremental route wrote
-clock trunk nets back with pieces missing: sign-off found 154 clock nets open,
-and the ECO stage's router stopped on 112 of them (DRT-0206) in each of its
-three runs, so run K has no ECO or final database. The detailed route's own
-database had every net whole when routed again. The antenna round and the ECO
-stage now destroy the trunk nets' wires and route them afresh from their
-guides before they route. Run L, the same flow with that change, routed
-both without a broken net and built the first final database of this
-floorplan; its sign-off run had not finished when this commit was made, and
-its final report shows the ECO stage's repair breaking setup (below).
+What run L's sign-off passes: LVS, the router's rules, parasitics (every net
+whole), hold at every corner in both modes (worst +0.033 ns; review row O2 is
+closed), IR drop, power, grid, macros, placement, crossings, equivalence,
+structure, gate simulation, the bench, mutants and coverage, constraints and
+exceptions. What it fails:
 
-The antenna round's database went through the final stage and `signoff run`
-unrepaired, as a measurement of every class on this floorplan: LVS, routing
-and parasitics fail only on the 154 open clock nets and the stray trunk
-pieces they leave (310 Min_Area markers on Metal4 and Metal5); antenna 6 nets; setup
--0.332 ns at the slow corner (2 endpoints); hold -0.500 ns at the slow corner
-at the accumulators' SRAM address and data inputs, which the ECO stage's
-repair had not reached; 3 pins 0.003 ns over the slew limit and 1 over the
-capacitance limit; 6 of 11,656 clock pins over 150 ps at the typical corner.
-IR drop, power, grid, macros, placement, crossings, equivalence, structure,
-gate simulation, bench, mutants and coverage pass. DRC finds minimum-area
-markers only: 81 on Metal2 at the port pins of the south and north edges, and
-310 on Metal4 and Metal5 at the stray trunk pieces.
+- setup -0.854 ns at the slow corner, 2 endpoints, on a register read-back
+  path through a buffer that the ECO stage's fanout repair added;
+- 147 pins over the slew limit and 3 over the capacitance limit at the slow
+  corner, behind the same stage's fanout buffers (an `sg13g2_buf_1` of 3.93
+  ns on `scan_en`'s tree): the repair sized them without wire parasitics;
+- 29 nets over the antenna ratio (10 after the antenna round, the rest after
+  the ECO stage's reroute, which does not repair antennas);
+- 6 of 11,656 clock pins over 150 ps at the typical corner (193.6 ps);
+- DRC M2.d, 81 minimum-area markers at the port pins' Metal2 shapes on the
+  south and north edges; no other rule.
 
-The flow's timing of a routed database now agrees with sign-off's. The
-extractor does not annotate the timer, so the flow had timed routed databases
-without their wires (the first full pass's +0.777 ns against -4.718 ns); and
-the kit's extraction rules are nominal, which sign-off scales by 1.12 and 0.88
-at the slow and fast corners. With each corner extracted, scaled and read back,
-the final report gives setup -0.332 ns and hold -0.500 ns (slow) and -0.199 ns
-(fast) on the measured database, against sign-off's -0.332, -0.500 and -0.183
-ns.
+Getting there took three flow fixes in this round. The detailed route's
+database is saved before the antenna round, which is now a stage of its own
+and legalizes its diodes with the padding in force (run J had lost a converged
+route there). The antenna round and the ECO stage route the clock trunk nets
+afresh from their guides, since an incremental route of their existing wires
+wrote them back with pieces missing (run K: 154 clock nets open, and the ECO
+router stopped on them). And the flow now times routed databases as sign-off
+does: the extractor does not annotate the timer, so the flow had timed them
+without their wires, and sign-off scales the kit's nominal capacitance by 1.12
+and 0.88 at the slow and fast corners. On run K's antenna-round database the
+final report and sign-off then agree: setup -0.332 and -0.332 ns, hold -0.500
+and -0.500 ns (slow), -0.199 and -0.183 ns (fast).
 
 The RTL changed once after its freeze, at 6004835, to fix a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
@@ -79,19 +75,19 @@ RTL, bench and checks are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.332 ns, 2 endpoints (sign-off of run K's antenna-round database, before ECO repair); +0.859 ns at global route | `runs/route_10_routed_database.rst` |
-| hold, every corner | no violation | -0.500 ns slow, -0.288 ns typical, -0.183 ns fast (same sign-off run, before the ECO stage's hold repair) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.854 ns, 2 endpoints (sign-off of run L's final database); +0.859 ns at global route | `runs/route_10_routed_database.rst`, `runs/signoff.csv` |
+| hold, every corner | no violation | met in both modes at every corner, worst +0.033 ns (run L sign-off) | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | 0 after pass 45 (runs J and K); antenna round 0 after 7 passes, but 154 clock nets open in its database | `runs/route_10_routed_database.rst` |
-| LVS, routing | clean | 154 opens, all on clock nets, from trunk pieces that the antenna round's incremental route dropped; nothing else | same |
-| antenna | no net over the ratio | 6 nets (up to 268.8 against 200) | same |
-| DRC | clean | minimum area only: M2.d 81 at the port pins on the south and north edges, M4.d 141 and M5.d 169 at the stray trunk pieces | `runs/route_10_routed_database.rst` |
-| IR drop, power, grid, macros | pass | pass | same |
-| electrical | no violation | 3 pins 0.003 ns over 2.507 ns slew, 1 pin at 345 fF against 300 fF (slow corner) | same |
-| clock pins | at most 150 ps slew at the typical corner | 6 of 11,656 over, up to 181 ps | same |
-| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | placed database: clean (floorplan check); antenna round's diodes: padding clean; routed layout not yet checked by `make check-layout` | `make check-floorplan` |
-| scan shift, four-state reset run | pass on the final netlist | not run on the current floorplan | `make scan-sim`, `make xsim` |
+| detailed route | no violation | 0 after pass 45 (runs J and K), antenna round 0 after 8 passes and ECO stage 0 after 10 (run L) | `runs/route_10_routed_database.rst` |
+| LVS, router rules, parasitics | clean | clean (run L sign-off) | same |
+| antenna | no net over the ratio | 29 nets (up to 314.0 against 200; 10 after the antenna round) | same |
+| DRC | clean | M2.d 81 at the port pins on the south and north edges, nothing else | same |
+| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run L sign-off) | same |
+| electrical | no violation | 147 pins over the slew limit (up to 6.16 ns) and 3 over 300 fF at the slow corner, behind the ECO stage's fanout buffers | same |
+| clock pins | at most 150 ps slew at the typical corner | 6 of 11,656 over, up to 193.6 ps (run L sign-off); register-tree path skew 1.120 ns slow (`make clock-report`) | same |
+| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 11,506 trunk shapes off Metal4 and Metal5 (run L, `make check-layout`) | same |
+| scan shift, four-state reset run | pass on the final netlist | both pass on run L's final netlist | `make scan-sim`, `make xsim` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
@@ -105,51 +101,42 @@ The specification and interface specification, the review tables (the plan's
 first and second reviews, and the reviews of each floorplan change), the
 Murphi models, the reference model, the RTL of every unit at full size with all
 eight macros, the self-checking bench with its figures, mutants and coverage
-in CI, the constraints of both modes, and the flow through detailed route of
-the current floorplan: zero overflow on every layer at global route with
-TopMetal1 at its real pitch, setup met at global route, a routing budget that
-counts every cut line from the RTL, and a detailed route that converges to 0
-violations and repeats exactly at a pinned thread count. The flow's timing of
-a routed database agrees with sign-off's. The die is the 1.6:1 rectangle of
-the frozen area around the same core. The hand-off views, their checks and the
-integration notes are written; the views were built and checked on an earlier
-placed database of the previous floorplan and on the first floorplan's routed
-one.
+in CI, and the constraints of both modes. The flow builds the current
+floorplan from RTL to GDS with `make signoff` and no manual switch: zero
+overflow at global route with TopMetal1 at its real pitch, a detailed route
+that converges and repeats exactly at a pinned thread count, an antenna round
+and an ECO stage that keep every net whole, and a final database that is clean
+for LVS, the router's rules and parasitics, meets hold at every corner, and
+passes IR drop and the scan and reset simulations. The flow's timing of a
+routed database agrees with sign-off's. The die is the 1.6:1 rectangle of the
+frozen area around the same core. The hand-off views, their checks and the
+integration notes are written.
 
 ### Open
 
-Each open item has its cause in `runs/` and `signoff/pending`.
+Each open item has its cause in `runs/route_10_routed_database.rst` and
+`signoff/pending`.
 
-- The ECO stage's repair round fixes fanout violations with buffers sized
-  without wire parasitics: in run L's final database a new `sg13g2_buf_1`
-  takes 3.93 ns on `scan_en`'s tree, and the final report gives setup
-  -2.841 ns, 147 slew and 22 capacitance violations (hold is met at both
-  corners). Sign-off did not count those fanout violations on run K's
-  database. The repair must keep to what sign-off counts and estimate the new
-  nets' wires.
-- Routing the trunk nets afresh in the antenna round and the ECO stage kept
-  them whole in run L (both routes ended without a connectivity error), where
-  run K's antenna round had left 154 clock nets open.
-- No database after the ECO stage exists on the current floorplan, so the ECO
-  stage's repair (hold at the accumulators' SRAM inputs, review row O2; the
-  two setup endpoints; the few slew and capacitance pins), the final
-  database, `make check-layout` and `make clock-report` on a routed layout,
-  the scan shift and reset runs on the final netlist, and a sign-off run of
-  the flow's own product are all still to come.
-- Six nets stay over the antenna ratio after one antenna round (run K; ten in
-  run L's antenna round).
-- The port pins' Metal2 shapes on the south and north edges break the
-  minimum-area rule M2.d (81 markers in run K's measurement).
+- The ECO stage's repair round fixes fanout violations that sign-off does not
+  count, with buffers sized without wire parasitics (EST-0027), and so causes
+  run L's setup miss (-0.854 ns), its 147 slew and 3 capacitance violations.
+  This commit's ECO stage estimates the new nets' wires from the placement
+  before it repairs; it has not been through a sign-off run yet.
+- 29 nets over the antenna ratio: the ECO stage's reroute is not followed by
+  an antenna repair, and one antenna round leaves 10.
+- DRC M2.d at the port pins: their Metal2 shapes are under the minimum area.
+- Clock tree (review item on skew): register-tree path skew 1.120 ns at the
+  slow corner, 6 clock pins over 150 ps, accumulator 0's two SRAMs clocked up
+  to 0.234 ns after their capture flops, and 11,506 trunk shapes off Metal4 and
+  Metal5, where only the via stacks at the nets' pins may leave them.
 - The clock gates sit near their enable logic, each above its own subtree,
-  and see the clock up to 1.202 ns before the free-running flops' mean arrival
-  (final report on run K's antenna-round database), with at least 1.657 ns of
-  setup slack on their enables; 6 clock pins exceed 150 ps.
+  and see the clock up to 1.269 ns before the free-running flops' mean arrival
+  (run L's final report), with at least 1.661 ns of setup slack on their
+  enables.
 - The east corridor below the member table takes little logic (about 9% of
   its rows in trial OC1), so about 288,000 um2 stay empty (review row O8).
-- The hand-off views and their checks ran on an earlier placed database of
-  the previous floorplan and on the first floorplan's routed one, not yet on
-  the current floorplan's routed database. Release 1.0 waits for the closure
-  to end.
+- The hand-off views and their checks have not yet run on this floorplan's
+  final database. Release 1.0 waits for the closure to end.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
