@@ -32,10 +32,6 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  # The repair sizes its new buffers on estimated wires. On the SPEFs alone the new nets
-  # had no parasitics (EST-0027), and in run L the fanout repair put an sg13g2_buf_1 on a
-  # long net of scan_en's tree (3.93 ns; setup -2.841 ns, 147 slew violations).
-  estimate_parasitics -placement
   if {$electrical > 0} {
     repair_design
   }

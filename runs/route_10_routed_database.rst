@@ -232,8 +232,17 @@ models", EST-0027), so the smallest buffer came to drive a long routed net.
 The fanout violations had been there since the global-route stage, and
 sign-off's electrical check did not count them on run K's database; the
 ECO stage's repair of fanout is what broke setup, slew and capacitance here.
-The next change is to let the ECO stage repair only what sign-off counts, and
-to give its repair estimated parasitics for new nets.
+
+Trial ECO-P repeated run L's ECO stage on run L's antenna-round database, in a
+separate build folder, with every net's parasitics estimated from the
+placement (``estimate_parasitics -placement``) before the repair, in place of
+the SPEFs. The repair then inserted 68 buffers on 46 nets and only 19 hold
+buffers, and the final report gave setup -0.859 ns (TNS -1.953 ns), hold
+-0.105 ns (fast) and -0.308 ns (slow), 28 slew and 10 capacitance violations:
+the placement's estimate hides most of the hold misses that the SPEFs show,
+and setup is no better. The committed ECO stage stays as in run L. The next
+change is to keep its repair to what sign-off counts (slew, capacitance, setup
+and hold, not fanout).
 
 Run L's sign-off run and own checks
 -----------------------------------

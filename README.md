@@ -31,8 +31,7 @@ minimum area at the port pins. The figures below come from run L
 (`runs/route_10_routed_database.rst`), the first run that carries the current
 floorplan through the ECO stage to a final database, and from its sign-off run
 (`signoff run --record`, figures in `runs/signoff.csv`). Run L is the flow of
-commit 8aab6b3, whose stages are those of this commit except the ECO stage
-(see Open).
+commit 8aab6b3, whose stages are those of this commit.
 
 What run L's sign-off passes: LVS, the router's rules, parasitics (every net
 whole), hold at every corner in both modes (worst +0.033 ns; review row O2 is
@@ -120,8 +119,10 @@ Each open item has its cause in `runs/route_10_routed_database.rst` and
 - The ECO stage's repair round fixes fanout violations that sign-off does not
   count, with buffers sized without wire parasitics (EST-0027), and so causes
   run L's setup miss (-0.854 ns), its 147 slew and 3 capacitance violations.
-  This commit's ECO stage estimates the new nets' wires from the placement
-  before it repairs; it has not been through a sign-off run yet.
+  A trial that estimated every net from the placement before the repair
+  (trial ECO-P, `runs/route_10_routed_database.rst`) left hold at -0.308 ns (slow) with 19 hold buffers and
+  setup at -0.859 ns, so the stage is as in run L; the next change is to keep
+  its repair to what sign-off counts.
 - 29 nets over the antenna ratio: the ECO stage's reroute is not followed by
   an antenna repair, and one antenna round leaves 10.
 - DRC M2.d at the port pins: their Metal2 shapes are under the minimum area.
