@@ -278,6 +278,9 @@ corners, sdc, constrained,
 exceptions, goals, lock
 ==========================  ==================================================
 
+The picture of run L's final database is ``doc/final.png``, drawn by
+``scripts/layout_picture.py`` from the final stage's DEF.
+
 The flow's own checks on the same database: ``make scan-sim`` passes (all
 eight chains shift their length exactly), ``make xsim`` passes. ``make
 check-layout`` passes reserved tracks, TopMetal2, padding (16,336 padded

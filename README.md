@@ -19,9 +19,9 @@ south, the bad-block map at the north end of the west corridor under the
 register port's pocket, the member table at the north end of the east
 corridor, and the logic in the band above the south pins and in the corridors
 below the two macros. [`doc/placed_paths.png`](doc/placed_paths.png) adds the
-five worst setup paths. [`doc/routed.png`](doc/routed.png) is the routed
-block: run K's database after the detailed route and the antenna round
-(`runs/route_10_routed_database.rst`), drawn by `scripts/layout_picture.py`.
+five worst setup paths. [`doc/final.png`](doc/final.png) is run L's final
+database, the routed block that its sign-off run judged (`make
+final-picture`; `runs/route_10_routed_database.rst`).
 
 ## Status
 
