@@ -107,6 +107,13 @@ export SRAM_CLOCK_LEAD      = 0.25
 export SRAM_CLOCK_REACH        = 150
 export SRAM_CLOCK_BUFFER_DELAY = 0.18 0.075
 
+# ECO stage: clock sinks slower than this at the slow corner get the strongest buffer as
+# their driver (sign-off's limit is 150 ps at the typical corner, about 0.206 ns slow on
+# run L's final database), and antenna rounds after its route, at most
+export CLOCK_SINK_SLEW_SLOW = 0.18
+export CLOCK_STRONG_BUF     = sg13g2_buf_16
+export ANTENNA_ROUNDS       = 3
+
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64
 export ECO_ROUTE_ITERATIONS = 64

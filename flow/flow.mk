@@ -55,7 +55,7 @@ $(eval $(call content_stamp,global_route,flow/global_route.tcl $(COMMON),$(LIB_V
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX ROUTE_ITERATIONS ROUTE_THREADS))
 $(eval $(call content_stamp,route_antenna,flow/route_antenna.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_THREADS ANTENNA_DIODE FILL_CELLS))
 $(eval $(call content_stamp,eco_extract,flow/eco_extract.tcl $(COMMON),$(LIB_VARS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES HOLD_MARGIN FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/route_rounds.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES HOLD_MARGIN FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINK_SLEW_SLOW CLOCK_STRONG_BUF ANTENNA_ROUNDS ANTENNA_DIODE))
 $(eval $(call content_stamp,final,flow/final.tcl flow/final_report.tcl flow/stream_gds.py $(COMMON),$(LIB_VARS) ADDITIONAL_GDS))
 
 .PHONY: FORCE
