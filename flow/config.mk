@@ -113,6 +113,9 @@ export SRAM_CLOCK_BUFFER_DELAY = 0.18 0.075
 export CLOCK_SINK_SLEW_SLOW = 0.18
 export CLOCK_STRONG_BUF     = sg13g2_buf_16
 export ANTENNA_ROUNDS       = 3
+# SRAM clock lead that the ECO stage restores on the routed database: the specification's
+# 0.10 ns and 0.05 ns for the wire of a new connection
+export SRAM_CLOCK_ECO_LEAD  = 0.15
 
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64

@@ -3,6 +3,7 @@
 # rounds
 source flow/common.tcl
 source flow/route_rounds.tcl
+source flow/sram_clock.tcl
 load_stage 5_2_route.odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -28,14 +29,20 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance viola
 # Only new and resized cells move, and only the nets whose pins changed are rerouted.
 set slow_sinks [slow_clock_sinks $::env(CLOCK_SINK_SLEW_SLOW)]
 puts "clock sinks over $::env(CLOCK_SINK_SLEW_SLOW) ns: [llength $slow_sinks]"
-if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $slow_sinks] > 0} {
+set late_srams [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD) 0]
+if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $slow_sinks] > 0 || $late_srams > 0} {
   set block [ord::get_db_block]
   remove_fillers
   # Fill goes in before the detailed router runs, as in the antenna round.
   set before [snapshot_cells]
   global_route -start_incremental
   upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
-  # The stronger clock drivers move their flops' clock edges, so slack is read again.
+  # An SRAM whose clock no longer leads its capture flops by the specification's 0.1 ns
+  # and SRAM_CLOCK_ECO_LEAD - 0.1 ns for its new wire moves to an earlier net. Run L's
+  # routed clock put accumulator 0's high word 0.019 ns after its capture flops (slow).
+  puts "SRAMs moved to an earlier clock net: [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD)]"
+  # The stronger clock drivers and the SRAMs' new nets move clock edges, so slack is read
+  # again.
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "after the clock drivers: setup %.3f ns, hold %.3f ns" $setup $hold]

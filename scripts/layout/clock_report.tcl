@@ -48,10 +48,22 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extractor keeps its values in the database and does not annotate the timer, so each
+# corner's extraction is written as SPEF and read back for that corner. Without that, the
+# report timed run L's final database with pin loads alone: accumulator 0's high word read
+# 0.234 ns behind its capture flops at the slow corner, where the wired database (and
+# sign-off's clock arrivals) put it 0.019 ns behind. The capacitance is scaled as
+# sign-off scales the kit's nominal rules, 1.12 slow and 0.88 fast.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  set parasitics "extracted from the routing with the kit's OpenRCX rules"
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    set spef [file rootname $report_file]_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted from the routing with the kit's OpenRCX rules (capacitance times 1.12 slow, 0.88 fast)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement, because the database has no detailed routing"
