@@ -1,5 +1,6 @@
 # Clock tree, SRAM clock pins, post-tree timing repair
 source flow/common.tcl
+source flow/sram_clock.tcl
 load_stage 3_3_place.odb
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -40,16 +41,6 @@ clock_tree_synthesis \
 # fanout
 # The root net of a small gated tree can come out with 16 loads. Its loads are split
 # between two new buffers, each at the centre of its half.
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -98,181 +89,19 @@ estimate_parasitics -placement
 
 # SRAM hookup
 # Each SRAM joins a free-running clk_core net whose clock comes at least SRAM_CLOCK_LEAD
-# ahead of every flop that captures the SRAM's read data, and no later than any flop that
-# launches its address, data or control, at both corners, and which has room under the
-# fanout limit. Of those, it takes the one with the least wire and lead beyond that,
-# weighing 1 ns of lead as 200 um of wire: an SRAM clocked early takes the time from its
-# own address and write data paths.
-set SRAM_UM_PER_NS 200.0
-proc ungated_core_net {net} {
-  while {1} {
-    if {[$net getName] eq "clk_core"} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk_core" || ![ungated_core_net $net]} continue
-  set loads [clock_loads $net]
-  set probe ""
-  foreach iterm $loads {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set probe $iterm
-      break
-    }
-  }
-  if {$probe eq ""} continue
-  set pin [get_pins [[$probe getInst] getName]/A]
-  lappend candidates [list $net [llength $loads] [$probe getInst] \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-
-proc is_flop {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]}]
-}
-
-# The flops that capture an SRAM's read data, found through the logic after its DOUT pins,
-# or those that launch its inputs, found through the logic before its input pins
-proc traced_flops {sram direction} {
-  set flops [dict create]
-  set seen [dict create]
-  set nets {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm getNet] eq "NULL"} continue
-    if {$direction eq "capture" ? [string match *DOUT* [[$iterm getMTerm] getName]] : [$iterm isInputSignal]} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      if {$direction eq "capture"} {
-        set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-      } else {
-        set driver [$net getFirstOutput]
-        set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
-      }
-      foreach inst $cells {
-        set master [[$inst getMaster] getName]
-        if {[is_flop $inst]} {
-          dict set flops [$inst getName] $inst
-        } elseif {![[$inst getMaster] isBlock] && ($direction ne "capture" || ![string match sg13g2_*lgcp* $master])} {
-          foreach iterm [$inst getITerms] {
-            set onward [expr {$direction eq "capture" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
-            if {$onward && [$iterm getNet] ne "NULL"} {
-              lappend next [$iterm getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict values $flops]
-}
-
-proc earliest_clock {flops} {
-  set late 1e9
-  set early 1e9
-  foreach flop $flops {
-    set clock [get_pins [$flop getName]/CLK]
-    set late [expr {min($late, [get_property $clock arrival_max_rise])}]
-    set early [expr {min($early, [get_property $clock arrival_min_rise])}]
-  }
-  return [list $late $early]
-}
-
-# A net more than SRAM_CLOCK_REACH away reaches its SRAM through a chain of buffers at most
-# that far apart, because one long wire gave the member table's clock pin 0.37 ns of slew
-# at the typical corner. The filter counts each buffer at its delay on a short wire.
-set reach [expr {round($::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron])}]
-set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
-lassign $::env(SRAM_CLOCK_BUFFER_DELAY) buffer_late buffer_early
-proc chain_length {distance} {
-  upvar #0 reach reach
-  return [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
-}
-
+# ahead of every flop that captures its read data (hook_sram in flow/sram_clock.tcl).
+set candidates [sram_clock_candidates]
 set by_sram [dict create]
 foreach iterm $sram_pins {
   dict lappend by_sram [$iterm getInst] $iterm
 }
-set lead $::env(SRAM_CLOCK_LEAD)
 set chained 0
 dict for {sram pins} $by_sram {
-  lassign [earliest_clock [traced_flops $sram capture]] late early
-  if {$late == 1e9} {
-    error "no capture flops found for [$sram getName]"
-  }
-  lassign [earliest_clock [traced_flops $sram launch]] launch_late launch_early
-  set limit_late [expr {min($late - $lead, $launch_late)}]
-  set limit_early [expr {min($early - $lead, $launch_early)}]
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  set best_score 1e12
-  foreach candidate $candidates {
-    lassign $candidate net count probe max_arrival min_arrival
-    lassign [$probe getLocation] probe_x probe_y
-    set distance [expr {abs($probe_x - $x) + abs($probe_y - $y)}]
-    set buffers [chain_length $distance]
-    set added [expr {$buffers ? 1 : [llength $pins]}]
-    if {$count + $added > $::env(CTS_CLUSTER_SIZE)} continue
-    set max_arrival [expr {$max_arrival + $buffers * $buffer_late}]
-    set min_arrival [expr {$min_arrival + $buffers * $buffer_early}]
-    if {$max_arrival > $limit_late || $min_arrival > $limit_early} continue
-    set score [expr {$distance / 1000.0 + $SRAM_UM_PER_NS * ($late - $max_arrival)}]
-    if {$score < $best_score} {
-      set best $candidate
-      set best_distance $distance
-      set best_score $score
-    }
-  }
-  if {$best eq ""} {
+  set choice [hook_sram $sram $pins $::env(SRAM_CLOCK_LEAD) candidates chained]
+  if {$choice eq ""} {
     error "no clock net early enough for [$sram getName]"
   }
-  lassign $best net count probe max_arrival min_arrival
-  lassign [$probe getLocation] probe_x probe_y
-  set buffers [chain_length $best_distance]
-  set source $net
-  for {set step 1} {$step <= $buffers} {incr step} {
-    set name "sramclk_${chained}"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set fraction [expr {double($step) / ($buffers + 1)}]
-    $buffer setLocation [expr {round($probe_x + ($x - $probe_x) * $fraction)}] \
-      [expr {round($probe_y + ($y - $probe_y) * $fraction)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $output
-    set source $output
-    incr chained
-  }
-  foreach iterm $pins {
-    $iterm connect $source
-  }
-  set index [lsearch -exact -index 0 $candidates $net]
-  lset candidates $index 1 [expr {$count + ($buffers ? 1 : [llength $pins])}]
-  puts [format "%s on %s, %.0f um away through %d buffers, clock %.3f/%.3f ns against capture %.3f/%.3f ns and launch %.3f/%.3f ns" \
-    [$sram getName] [$net getName] [expr {$best_distance / 1000.0}] $buffers $max_arrival $min_arrival \
-    $late $early $launch_late $launch_early]
+  puts "[$sram getName] $choice"
 }
 puts "SRAM clock buffers: $chained"
 pad_clock_cells

@@ -54,11 +54,14 @@ set register_pins [concat {*}[lmap name $north_registers {ports_of $name}]]
 set middle_pins [concat {*}[lmap name $north_middle {ports_of $name}]]
 
 # Metal2 pins on the Metal2 track grid. The south edge spreads its pins over the whole
-# core width, the north groups keep a pitch of five tracks.
+# core width, the north groups keep a pitch of five tracks. A pin is 0.20 by 0.80 um
+# (0.16 um2), over the kit's minimum Metal2 area of 0.144 um2: where the router joins a
+# pin from Metal3, the pin is the whole Metal2 shape, and run L's 0.60 um pins (0.12 um2)
+# broke the rule (M2.d) at 81 ports.
 set track 0.48
-set pin_size {0.20 0.60}
-set south_y 0.30
-set north_y [expr {$die_height - 0.30}]
+set pin_size {0.20 0.80}
+set south_y 0.40
+set north_y [expr {$die_height - 0.40}]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]

@@ -1,5 +1,5 @@
-# Steps shared by the stages that change a routed database: the ECO stage now, the antenna
-# round once it is next rebuilt.
+# Steps shared by the stages that change a routed database: the antenna rounds after the
+# detailed route and the ECO stage
 
 # Clock trunk nets are routed afresh from their guides. An incremental route that redoes
 # part of a trunk net's existing wire wrote it back with pieces missing: after run K's

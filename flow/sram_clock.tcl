@@ -1,8 +1,7 @@
-# SRAM clock order: procedures of the ECO stage (the clock-tree stage keeps its own copy
-# until it is next rebuilt). Each SRAM's clock must come at least 0.1 ns before that of
-# every flop that captures its read data, at both corners, on the final layout, and no
-# later than that of any flop that launches its address, data or control (specification,
-# Clocks).
+# SRAM clock order, for the clock-tree stage and the ECO stage. Each SRAM's clock must
+# come at least 0.1 ns before that of every flop that captures its read data, at both
+# corners, on the final layout, and no later than that of any flop that launches its
+# address, data or control (specification, Clocks).
 
 proc clock_loads {net} {
   set loads {}
@@ -125,19 +124,98 @@ proc sram_clock_candidates {} {
   return $candidates
 }
 
-# An SRAM whose clock leads its capture flops by less than `lead` at either corner moves to
-# an earlier free-running net, through a chain of buffers at most SRAM_CLOCK_REACH apart
-# where the net is farther, each counted at SRAM_CLOCK_BUFFER_DELAY. Of the nets early
-# enough, with room under the fanout limit, it takes the one with the least wire and lead
-# beyond that (1 ns of lead weighed as 200 um of wire). The buffers that drove only the
-# old connection are removed. Returns the number of SRAMs moved; with apply 0 it changes
-# nothing and returns the number of SRAMs that lead by too little.
-proc rehook_late_srams {lead {apply 1}} {
+# Joins an SRAM's clock pins to the free-running net that suits them best: its clock, with
+# a chain of buffers at most SRAM_CLOCK_REACH apart where the net is farther (each counted
+# at SRAM_CLOCK_BUFFER_DELAY), comes at least `lead` before that of every capture flop
+# and no later than that of any launching flop, at both corners, and the net has room
+# under the fanout limit. Of those nets it takes the one with the least wire and lead
+# beyond that, weighing 1 ns of lead as 200 um of wire, because an SRAM clocked early
+# takes the time from its own address and write-data paths. The pins leave the net that
+# they were on, if any. Returns a line that describes the choice, or "" if no net serves
+# (then nothing changes). candidates_var names the caller's candidate list, whose load
+# counts are kept up to date; chained_var counts the chain buffers made so far.
+proc hook_sram {sram pins lead candidates_var chained_var} {
+  upvar 1 $candidates_var candidates $chained_var chained
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(SRAM_CLOCK_REACH) * $dbu)}]
-  set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
   lassign $::env(SRAM_CLOCK_BUFFER_DELAY) buffer_late buffer_early
+  lassign [earliest_clock [traced_flops $sram capture]] late early
+  if {$late == 1e9} {
+    error "no capture flops found for [$sram getName]"
+  }
+  lassign [earliest_clock [traced_flops $sram launch]] launch_late launch_early
+  set limit_late [expr {min($late - $lead, $launch_late)}]
+  set limit_early [expr {min($early - $lead, $launch_early)}]
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set old [[lindex $pins 0] getNet]
+  set best ""
+  set best_score 1e12
+  foreach candidate $candidates {
+    lassign $candidate net count probe max_arrival min_arrival
+    if {$net eq $old} continue
+    lassign [$probe getLocation] probe_x probe_y
+    set distance [expr {abs($probe_x - $x) + abs($probe_y - $y)}]
+    set buffers [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+    set added [expr {$buffers ? 1 : [llength $pins]}]
+    if {$count + $added > $::env(CTS_CLUSTER_SIZE)} continue
+    set max_arrival [expr {$max_arrival + $buffers * $buffer_late}]
+    set min_arrival [expr {$min_arrival + $buffers * $buffer_early}]
+    if {$max_arrival > $limit_late || $min_arrival > $limit_early} continue
+    set score [expr {$distance / 1000.0 + 200.0 * ($late - $max_arrival)}]
+    if {$score < $best_score} {
+      set best [list $net $probe $distance $buffers $max_arrival $min_arrival]
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best net probe distance buffers max_arrival min_arrival
+  lassign [$probe getLocation] probe_x probe_y
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+  set source $net
+  for {set step 1} {$step <= $buffers} {incr step} {
+    set name "sramclk_${chained}"
+    while {[$block findInst $name] ne "NULL"} {
+      incr chained
+      set name "sramclk_${chained}"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set fraction [expr {double($step) / ($buffers + 1)}]
+    $buffer setLocation [expr {round($probe_x + ($x - $probe_x) * $fraction)}] \
+      [expr {round($probe_y + ($y - $probe_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    set source $output
+    incr chained
+  }
+  foreach iterm $pins {
+    $iterm connect $source
+  }
+  set index [lsearch -exact -index 0 $candidates $net]
+  lset candidates $index 1 [expr {[lindex $candidates $index 1] + ($buffers ? 1 : [llength $pins])}]
+  return [format "on %s, %.0f um away through %d buffers, clock %.3f/%.3f ns against capture %.3f/%.3f ns and launch %.3f/%.3f ns" \
+    [$net getName] [expr {$distance / double($dbu)}] $buffers $max_arrival $min_arrival \
+    $late $early $launch_late $launch_early]
+}
+
+# On the routed database: an SRAM whose clock leads its capture flops by less than `lead`
+# at either corner moves to an earlier net (hook_sram), and the buffers that drove only
+# its old connection are removed. Returns the number of SRAMs moved; with apply 0 it
+# changes nothing and returns the number of SRAMs that lead by too little.
+proc rehook_late_srams {lead {apply 1}} {
+  set block [ord::get_db_block]
   set by_sram [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -153,77 +231,25 @@ proc rehook_late_srams {lead {apply 1}} {
   set chained 0
   dict for {sram pins} $by_sram {
     lassign [earliest_clock [traced_flops $sram capture]] late early
-    if {$late == 1e9} {
-      error "no capture flops found for [$sram getName]"
-    }
-    lassign [earliest_clock [traced_flops $sram launch]] launch_late launch_early
     lassign [sram_clock_arrival $pins] sram_late sram_early
     set lead_late [expr {$late - $sram_late}]
     set lead_early [expr {$early - $sram_early}]
+    set leads [format "%.3f/%.3f ns" $lead_late $lead_early]
     if {$lead_late >= $lead && $lead_early >= $lead} {
-      puts [format "%s: clock leads its capture flops by %.3f/%.3f ns" [$sram getName] $lead_late $lead_early]
+      puts "[$sram getName]: clock leads its capture flops by $leads"
       continue
     }
     if {!$apply} {
-      puts [format "%s: clock leads its capture flops by only %.3f/%.3f ns" [$sram getName] $lead_late $lead_early]
+      puts "[$sram getName]: clock leads its capture flops by only $leads"
       incr moved
       continue
     }
-    set limit_late [expr {min($late - $lead, $launch_late)}]
-    set limit_early [expr {min($early - $lead, $launch_early)}]
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set old [[lindex $pins 0] getNet]
-    set best ""
-    set best_score 1e12
-    foreach candidate $candidates {
-      lassign $candidate net count probe max_arrival min_arrival
-      if {$net eq $old} continue
-      lassign [$probe getLocation] probe_x probe_y
-      set distance [expr {abs($probe_x - $x) + abs($probe_y - $y)}]
-      set buffers [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
-      set added [expr {$buffers ? 1 : [llength $pins]}]
-      if {$count + $added > $::env(CTS_CLUSTER_SIZE)} continue
-      set max_arrival [expr {$max_arrival + $buffers * $buffer_late}]
-      set min_arrival [expr {$min_arrival + $buffers * $buffer_early}]
-      if {$max_arrival > $limit_late || $min_arrival > $limit_early} continue
-      set score [expr {$distance / 1000.0 + 200.0 * ($late - $max_arrival)}]
-      if {$score < $best_score} {
-        set best [list $net $probe $distance $buffers $max_arrival $min_arrival]
-        set best_score $score
-      }
-    }
-    if {$best eq ""} {
-      puts [format "%s: clock leads its capture flops by %.3f/%.3f ns, and no free-running net is early enough" \
-        [$sram getName] $lead_late $lead_early]
+    set choice [hook_sram $sram $pins $lead candidates chained]
+    if {$choice eq ""} {
+      puts "[$sram getName]: clock leads its capture flops by $leads, and no free-running net is early enough"
       continue
     }
-    lassign $best net probe distance buffers max_arrival min_arrival
-    lassign [$probe getLocation] probe_x probe_y
-    foreach iterm $pins {
-      $iterm disconnect
-    }
-    set source $net
-    for {set step 1} {$step <= $buffers} {incr step} {
-      set name "sramclk_eco_${chained}"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set fraction [expr {double($step) / ($buffers + 1)}]
-      $buffer setLocation [expr {round($probe_x + ($x - $probe_x) * $fraction)}] \
-        [expr {round($probe_y + ($y - $probe_y) * $fraction)}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm X] connect $output
-      set source $output
-      incr chained
-    }
-    foreach iterm $pins {
-      $iterm connect $source
-    }
-    set index [lsearch -exact -index 0 $candidates $net]
-    lset candidates $index 1 [expr {[lindex $candidates $index 1] + ($buffers ? 1 : [llength $pins])}]
     # buffers left driving nothing
     set removed 0
     while {$old ne "NULL" && ![llength [clock_loads $old]]} {
@@ -241,9 +267,7 @@ proc rehook_late_srams {lead {apply 1}} {
       }
     }
     incr moved
-    puts [format "%s: led its capture flops by %.3f/%.3f ns; now on %s, %.0f um away through %d buffers, clock %.3f/%.3f ns against capture %.3f/%.3f ns and launch %.3f/%.3f ns; %d buffers removed" \
-      [$sram getName] $lead_late $lead_early [$net getName] [expr {$distance / double($dbu)}] $buffers \
-      $max_arrival $min_arrival $late $early $launch_late $launch_early $removed]
+    puts "[$sram getName]: led its capture flops by $leads; now $choice; $removed buffers removed"
   }
   return $moved
 }
