@@ -196,7 +196,10 @@ append output [rst_table "Reserved tracks ($source)" \
   {Layer {Pitch (um)} Every {First y (um)} {Last y (um)} Tracks {Index from die} {Index from core}} $rows] \n
 
 # parasitics
-# A routed database is extracted as the final report does, a placed one estimated.
+# A routed database is extracted as the final report does, a placed one estimated. The
+# extractor does not annotate the timer, so each corner's extraction is written as SPEF
+# and read back for that corner, its capacitance scaled as sign-off scales the kit's
+# nominal rules (1.12 slow, 1.00 typical, 0.88 fast).
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -206,7 +209,13 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+  foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    set spef $::env(FLOW_BUILD)/reports/integration_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
   set parasitics extracted
 } else {
   estimate_parasitics -placement
