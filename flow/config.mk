@@ -116,6 +116,11 @@ export ANTENNA_ROUNDS       = 3
 # SRAM clock lead that the ECO stage restores on the routed database: the specification's
 # 0.10 ns and 0.05 ns for the wire of a new connection
 export SRAM_CLOCK_ECO_LEAD  = 0.15
+# Slack that the ECO stage's timing repair aims for, past zero, because the antenna rounds
+# and the trunk nets' fresh routes after it move clock arrivals (run M: -0.008 ns setup
+# and -0.031 ns hold after a repair to 0 and 0.05 ns)
+export ECO_SETUP_MARGIN     = 0.10
+export ECO_HOLD_MARGIN      = 0.10
 
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64

@@ -30,7 +30,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance viola
 set slow_sinks [slow_clock_sinks $::env(CLOCK_SINK_SLEW_SLOW)]
 puts "clock sinks over $::env(CLOCK_SINK_SLEW_SLOW) ns: [llength $slow_sinks]"
 set late_srams [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD) 0]
-if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $slow_sinks] > 0 || $late_srams > 0} {
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0 || [llength $slow_sinks] > 0 || $late_srams > 0} {
   set block [ord::get_db_block]
   remove_fillers
   # Fill goes in before the detailed router runs, as in the antenna round.
@@ -52,11 +52,14 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $slow_sinks] > 0 || $
       repair_design_on $left
     }
   }
-  if {$setup < 0} {
-    repair_timing -setup -skip_pin_swap -max_passes 5
+  # The repair aims past zero: the antenna rounds and the trunk nets' fresh routes after
+  # it move clock arrivals and loads, and in run M, repaired to 0 ns of setup and 0.05 ns
+  # of hold, the final database read -0.008 ns of setup and -0.031 ns of hold (fast).
+  if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   }
   legalize_changed $before eco_placement.txt
   # The repair sizes its new cells before their wires exist (EST-0027: the extracted
