@@ -133,8 +133,9 @@ proc sram_clock_candidates {} {
 # takes the time from its own address and write-data paths. The pins leave the net that
 # they were on, if any. Returns a line that describes the choice, or "" if no net serves
 # (then nothing changes). candidates_var names the caller's candidate list, whose load
-# counts are kept up to date; chained_var counts the chain buffers made so far.
-proc hook_sram {sram pins lead candidates_var chained_var} {
+# counts are kept up to date; chained_var counts the chain buffers made so far; a chain
+# has at least min_buffers buffers.
+proc hook_sram {sram pins lead candidates_var chained_var {min_buffers 0}} {
   upvar 1 $candidates_var candidates $chained_var chained
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -158,7 +159,7 @@ proc hook_sram {sram pins lead candidates_var chained_var} {
     if {$net eq $old} continue
     lassign [$probe getLocation] probe_x probe_y
     set distance [expr {abs($probe_x - $x) + abs($probe_y - $y)}]
-    set buffers [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+    set buffers [expr {max($min_buffers, int(ceil(double($distance) / $reach)) - 1)}]
     set added [expr {$buffers ? 1 : [llength $pins]}]
     if {$count + $added > $::env(CTS_CLUSTER_SIZE)} continue
     set max_arrival [expr {$max_arrival + $buffers * $buffer_late}]
@@ -211,8 +212,8 @@ proc hook_sram {sram pins lead candidates_var chained_var} {
 }
 
 # On the routed database: an SRAM whose clock leads its capture flops by less than `lead`
-# at either corner moves to an earlier net (hook_sram), and the buffers that drove only
-# its old connection are removed. Returns the number of SRAMs moved; with apply 0 it
+# at either corner moves to an earlier net (hook_sram) through at least one buffer, and
+# the buffers that drove only its old connection are removed. Returns the number of SRAMs moved; with apply 0 it
 # changes nothing and returns the number of SRAMs that lead by too little.
 proc rehook_late_srams {lead {apply 1}} {
   set block [ord::get_db_block]
@@ -245,7 +246,11 @@ proc rehook_late_srams {lead {apply 1}} {
       continue
     }
     set old [[lindex $pins 0] getNet]
-    set choice [hook_sram $sram $pins $lead candidates chained]
+    # The new connection always goes through a buffer of its own. In run N accumulator 0's
+    # high word joined a trunk net 94 um away directly: 0.547 ns of clock slew at its pins
+    # (slow), which raised its hold time from about 0.74 to 1.25 ns and failed hold at its
+    # inputs by 0.314 ns.
+    set choice [hook_sram $sram $pins $lead candidates chained 1]
     if {$choice eq ""} {
       puts "[$sram getName]: clock leads its capture flops by $leads, and no free-running net is early enough"
       continue
