@@ -7,13 +7,17 @@ source flow/sram_clock.tcl
 load_stage 5_2_route.odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
+# Clock nets keep to CLOCK_LAYERS, as in the global-route stage. Without it the leaf nets
+# of the swapped clock drivers were rerouted mostly on Metal2 and Metal3 in run M (one of
+# them, whose sinks span 430 um, then gave 0.337 ns of slew at the slow corner where it
+# had 0.202 ns, and another took 21 antenna diodes).
 # The routing layers are set before the global router's incremental session opens, and
 # fill goes in before the detailed router runs, both as in the antenna round, whose
 # router finished. In run K the layers were set only after that session closed and the
 # router ran without fill; it stopped in its fourth pass with DRT-0206, 112 clock trunk
 # nets, none of them touched by the repair, having lost a piece of their wire. Which of
 # the differences caused it is not known.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_thread_count $::env(ROUTE_THREADS)
 
 foreach corner {slow fast} {

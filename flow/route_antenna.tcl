@@ -8,7 +8,7 @@ source flow/route_rounds.tcl
 load_stage 5_2_drt.odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_thread_count $::env(ROUTE_THREADS)
 
 set violations [check_antennas -report_file [report_file route_antenna_first.rpt]]
