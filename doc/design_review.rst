@@ -443,6 +443,13 @@ scan hops. Trial OC2 carries the fixes of rows O1 and O2.
        288,000 um2 stay empty, and Metal2 and Metal3 demand rose (40.0% and
        54.6% against 37.2% and 51.8%).
      - minor
-     - None before the detailed route. The specification says so.
+     - None before the detailed route. The specification says so. The
+       detailed route of this floorplan then converged: runs J and K ended at
+       0 violations after pass 45, and the run that repeats it with 0.80 um
+       port pins (run O) at 1 after pass 54; the ECO routes of runs L, M and
+       N ended at 0. The empty rows cost no routing, so the row is closed
+       with the area left empty (run records "Route 10: the first routed
+       database of the open-corridor floorplan" and "Route 11: an ECO stage
+       that repairs what sign-off counts").
      - markers per layer of the first detailed route of this floorplan
 

@@ -10,8 +10,10 @@ the interface specification.
 
 The tables whose caption names a database are printed by ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which reads the
-final database by default. The ones here come from the clock-tree stage
-database of commit cfea8de, so the final database's figures will replace them.
+final database by default. The ones here come from run M's final database
+(the ECO stage of commit 68e7555 over run L's route, run record "Route 11: an
+ECO stage that repairs what sign-off counts"); the next full build's final
+database will replace them.
 
 Pins
 ----
@@ -21,11 +23,13 @@ port order. Channels 0 to 3 come first from the west, each with its command
 port and then its status port, followed by the host write stream, the parity
 output, the AXI4 read address and read data channels, the read-back stream,
 and channels 4 to 7. Within a group the ports follow the order in the table
-and buses run lowest bit first. Every signal pin is 0.20 by 0.60 um and sits
-on the die's edge, and neighbouring pins are 2.40 um (five Metal2 tracks)
-apart, also from one group to the next.
+and buses run lowest bit first. Every signal pin is 0.20 by 0.80 um (0.16 um2,
+over the kit's Metal2 minimum area; run M's database, built before that
+change, has 0.20 by 0.60 um pins, which fail it) and sits on the die's edge,
+and neighbouring pins are 2.40 um (five Metal2 tracks) apart, also from one
+group to the next.
 
-.. table:: South edge pins, west to east (clock-tree stage database of commit cfea8de)
+.. table:: South edge pins, west to east (run M's final database, flow of commit 68e7555)
 
    =====  ==================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                               Pins  Layer   x from (um)  x to (um)
@@ -63,7 +67,7 @@ nearly every flop and clock gate. The two clock pins
 are on Metal4, so the chip can bring its clocks in on the trunk layers, and
 every other pin is on Metal2.
 
-.. table:: North edge pins, west to east (pin stage of the flow)
+.. table:: North edge pins, west to east (run M's final database, flow of commit 68e7555)
 
    =====  ====================================================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                                                                 Pins  Layer   x from (um)  x to (um)
@@ -90,24 +94,26 @@ derates, at each corner. The SRAMs take their clock from nets of the
 read data, so their arrivals lie below the flops'. The ``hclk`` tree is small
 and shallow because its 100 flops sit under its pin.
 
-.. table:: Clock insertion delays from the clock pin, estimated parasitics, no OCV derates (clock-tree stage database of commit cfea8de)
+.. table:: Clock insertion delays from the clock pin, extracted parasitics, no OCV derates (run M's final database, flow of commit 68e7555)
 
    ========  ==================  ======  ========  =========  ========
    Clock     Sinks               Corner  Min (ns)  Mean (ns)  Max (ns)
    ========  ==================  ======  ========  =========  ========
-   clk_core  11559 flops         slow    2.174     2.478      2.876
-   clk_core  11559 flops         typ     1.445     1.718      2.165
-   clk_core  11559 flops         fast    1.046     1.285      1.743
-   clk_core  14 SRAM clock pins  slow    0.503     1.729      2.191
-   clk_core  14 SRAM clock pins  typ     0.335     1.194      1.470
-   clk_core  14 SRAM clock pins  fast    0.244     0.899      1.082
-   hclk      100 flops           slow    0.490     0.494      0.501
-   hclk      100 flops           typ     0.314     0.318      0.325
-   hclk      100 flops           fast    0.213     0.217      0.223
+   clk_core  11556 flops         slow    2.137     2.575      3.018
+   clk_core  11556 flops         typ     1.307     1.562      1.810
+   clk_core  11556 flops         fast    0.921     1.080      1.281
+   clk_core  14 SRAM clock pins  slow    1.154     1.887      2.346
+   clk_core  14 SRAM clock pins  typ     0.680     1.132      1.392
+   clk_core  14 SRAM clock pins  fast    0.455     0.779      0.939
+   hclk      100 flops           slow    0.474     0.483      0.498
+   hclk      100 flops           typ     0.294     0.300      0.309
+   hclk      100 flops           fast    0.198     0.203      0.210
    ========  ==================  ======  ========  =========  ========
 
-These delays are estimates until the final database replaces them, because
-the clock-tree stage has no routed wires.
+The delays come from the routed wires, extracted per corner with the
+capacitance scaled as sign-off scales it (1.12 slow, 1.00 typical, 0.88 fast).
+The SRAMs have Liberty models at each of the three corners, so these figures
+rest on no typical-only model.
 
 Port budgets
 ------------
@@ -217,7 +223,7 @@ and the ``VDD`` strap 37.8 um east of its ``VSS`` strap. Below them the grid
 has Metal1 rails on every row and Metal5 straps of 0.84 um that alternate
 every 15.12 um.
 
-.. table:: TopMetal1 supply straps, centres and the height that every strap covers (clock-tree stage database of commit cfea8de)
+.. table:: TopMetal1 supply straps, centres and the height that every strap covers (run M's final database, flow of commit 68e7555)
 
    ===  ======  ==========  ==========  ============  ===========  ===========  =========
    Net  Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y from (um)  y to (um)
@@ -280,11 +286,12 @@ reserved ones have index 3 mod 4, at y = 1.26 + 1.68k um. The core's lower
 edge is 72 tracks above the die's, so the index is the same counted from
 either edge, and the first reserved track inside the core is at 31.50 um. The block keeps its Metal5 shapes at the kit's spacing from a
 minimum-width wire (0.20 um) on each reserved track, so a chip wire there must
-have minimum width. The routed database of the first full pass still had 913
-signal wires on reserved tracks (same run record), so this holds only once
-the final database passes that check.
+have minimum width. Run M's final database passes that check (``make
+check-layout``: no shape on a reserved track and none closer than the kit's
+spacing); the routed database of the first full pass had 913 signal wires
+there.
 
-.. table:: Reserved tracks (clock-tree stage database of commit cfea8de)
+.. table:: Reserved tracks (run M's final database, flow of commit 68e7555)
 
    ======  ==========  =====  ============  ===========  ======  ==============  ===============
    Layer   Pitch (um)  Every  First y (um)  Last y (um)  Tracks  Index from die  Index from core
@@ -319,18 +326,18 @@ The block has full scan in eight chains, stitched by location after global
 placement, so their lengths and order follow the placement. Each chain stays
 in one clock domain. The scan-chain file of the hand-off gives every chain's
 flops in order. The lengths below are from the scan stitch stage of the build
-that made the clock-tree stage database above.
+that made run M's final database.
 
 =====  ============  ===============  ================  =====
 Chain  Clock         Scan in          Scan out          Flops
 =====  ============  ===============  ================  =====
-0      ``clk_core``  ``scan_in[0]``   ``scan_out[0]``   1,654
-1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   1,651
-2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   1,651
-3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   1,650
-4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   1,651
+0      ``clk_core``  ``scan_in[0]``   ``scan_out[0]``   1,650
+1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   1,654
+2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   1,650
+3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   1,651
+4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   1,650
 5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   1,651
-6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   1,651
+6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   1,650
 7      ``hclk``      ``scan_in[7]``   ``scan_out[7]``   100
 =====  ============  ===============  ================  =====
 

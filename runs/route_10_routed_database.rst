@@ -292,3 +292,12 @@ the nets' pins (Metal3 jogs of ``clk_core`` and others; the first full pass had
 SRAMs clocked 0.129 and 0.234 ns after their earliest capture flops at the
 slow corner (accumulator 2's high word 0.164 ns before, under 0.1 ns at the
 fast corner); the other five SRAMs lead by 0.255 to 0.692 ns.
+
+Correction: the clock report's figures above were timed without the wires.
+The report extracted the database but did not read the extraction back, and
+the extractor does not annotate the timer. On its wires, run L's final
+database has a clk_core path skew of 1.673 ns (slow) and 0.686 ns (fast), and
+accumulator 0's high and low words lead their capture flops by -0.019 and
++0.096 ns at the slow corner; accumulator 2's high word leads by 0.484 and
+0.189 ns. The run record "Route 11: an ECO stage that repairs what sign-off
+counts" gives the corrected report.

@@ -9,7 +9,7 @@ route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
 for route_08, pass 10 of run H, which ended with its session, and pass 9 of
 run I, which was stopped in pass 10; for route_09, pass 45 of run J, whose stage then
-stopped in its antenna round).
+stopped in its antenna round; for route_11's run O, pass 54, the router's last).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -69,6 +69,11 @@ route_10_routed_database (measurement)   sign-off run      -0.332    -0.4       
 route_10_routed_database (run L)         antenna round     -0.127    -0.1       -0.305  0         0        n/a
 route_10_routed_database (run L)         final report      -2.841    -92.9      +0.035  n/a       0        2,365,775
 route_10_routed_database (run L)         sign-off run      -0.854    -1.3       +0.033  n/a       0        n/a
+route_11_eco_scope (run M)               final report      -0.008    -0.008     -0.031  n/a       0        n/a
+route_11_eco_scope (run M)               sign-off run      -0.008    -0.008     -0.052  n/a       0        n/a
+route_11_eco_scope (run N)               final report      +0.120    0          -0.141  n/a       0        n/a
+route_11_eco_scope (run O)               global route      +0.560    0          -0.114  0         n/a      2,359,307
+route_11_eco_scope (run O)               detail route      n/a       n/a        n/a     0         1        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

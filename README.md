@@ -19,49 +19,47 @@ south, the bad-block map at the north end of the west corridor under the
 register port's pocket, the member table at the north end of the east
 corridor, and the logic in the band above the south pins and in the corridors
 below the two macros. [`doc/placed_paths.png`](doc/placed_paths.png) adds the
-five worst setup paths. [`doc/final.png`](doc/final.png) is run L's final
+five worst setup paths. [`doc/final.png`](doc/final.png) is run M's final
 database, the routed block that its sign-off run judged (`make
-final-picture`; `runs/route_10_routed_database.rst`).
+final-picture`; `runs/route_11_eco_scope.rst`).
 
 ## Status
 
-The block is **not signed off**: sign-off of the flow's final database fails
-on setup (2 endpoints), slew and capacitance, antennas, clock-pin slew and
-minimum area at the port pins. The figures below come from run L
-(`runs/route_10_routed_database.rst`), the first run that carries the current
-floorplan through the ECO stage to a final database, and from its sign-off run
-(`signoff run --record`, figures in `runs/signoff.csv`). Run L is the flow of
-commit 8aab6b3, whose stages are those of this commit.
+The block is **not signed off**. Sign-off of the flow's final database (run M)
+fails on setup by 0.008 ns at 1 endpoint, on hold by 0.052 ns at 1 scan
+endpoint (fast corner), on 22 clock pins over 150 ps and on minimum area at
+the port pins; it passes the electrical and antenna checks, which run L had
+failed. The figures below come from run M (run record "Route 11: an ECO stage
+that repairs what sign-off counts", `runs/route_11_eco_scope.rst`): the ECO
+stage of commit 68e7555 on run L's antenna-round database, every earlier stage
+being run L's (flow of commit 8aab6b3), and from its sign-off run (`signoff
+run --record`, figures in `runs/signoff.csv`). Later commits change the flow
+in ways that no sign-off run has judged yet (listed under Open).
 
-What run L's sign-off passes: LVS, the router's rules, parasitics (every net
-whole), hold at every corner in both modes (worst +0.033 ns; review row O2 is
-closed), IR drop, power, grid, macros, placement, crossings, equivalence,
-structure, gate simulation, the bench, mutants and coverage, constraints and
-exceptions. What it fails:
+What run M's sign-off passes: LVS, the router's rules, parasitics, slew,
+capacitance and fanout at every corner, antennas (0 nets over the ratio), hold
+at the slow corner, IR drop, power, grid, macros, placement, crossings,
+equivalence, structure, gate simulation, the bench, mutants and coverage,
+constraints and exceptions. What it fails:
 
-- setup -0.854 ns at the slow corner, 2 endpoints, on a register read-back
-  path through a buffer that the ECO stage's fanout repair added;
-- 147 pins over the slew limit and 3 over the capacitance limit at the slow
-  corner, behind the same stage's fanout buffers (an `sg13g2_buf_1` of 3.93
-  ns on `scan_en`'s tree): the repair sized them without wire parasitics;
-- 29 nets over the antenna ratio (10 after the antenna round, the rest after
-  the ECO stage's reroute, which does not repair antennas);
-- 6 of 11,656 clock pins over 150 ps at the typical corner (193.6 ps);
-- DRC M2.d, 81 minimum-area markers at the port pins' Metal2 shapes on the
-  south and north edges; no other rule.
+- setup -0.008 ns at the slow corner, 1 endpoint, the register read-back path
+  of run L (`u_regs.cq_read[2]` to `u_regs.c_rdata[3]`), now without the
+  fanout buffer that cost run L 0.85 ns;
+- hold -0.052 ns at the fast corner in both modes, 1 endpoint, a scan path
+  into `u_parity.pass_last[7]`: the ECO stage repaired it to +0.05 ns on
+  its parasitics, and the antenna round and the trunk nets' fresh routes
+  after the repair moved it;
+- 22 of 11,656 clock pins over 150 ps at the typical corner (up to 275.9 ps):
+  all behind the clock buffers that the ECO stage swapped for
+  `sg13g2_buf_16`, whose nets its incremental global route sent mostly onto
+  Metal2 and Metal3 because it did not hold clock nets to their layers;
+- DRC M2.d at the port pins' Metal2 shapes (0.12 um2 against 0.144 um2).
 
-Getting there took three flow fixes in this round. The detailed route's
-database is saved before the antenna round, which is now a stage of its own
-and legalizes its diodes with the padding in force (run J had lost a converged
-route there). The antenna round and the ECO stage route the clock trunk nets
-afresh from their guides, since an incremental route of their existing wires
-wrote them back with pieces missing (run K: 154 clock nets open, and the ECO
-router stopped on them). And the flow now times routed databases as sign-off
-does: the extractor does not annotate the timer, so the flow had timed them
-without their wires, and sign-off scales the kit's nominal capacitance by 1.12
-and 0.88 at the slow and fast corners. On run K's antenna-round database the
-final report and sign-off then agree: setup -0.332 and -0.332 ns, hold -0.500
-and -0.500 ns (slow), -0.199 and -0.183 ns (fast).
+The ECO stage no longer repairs fanout, which sign-off does not count: each
+net over the slew or capacitance limit gets a stronger driver of the same
+family on its extracted parasitics, and antenna rounds follow its route. That
+took run L's 147 slew and 3 capacitance pins, its 29 antenna nets and its
+0.854 ns setup miss to none, none and 0.008 ns.
 
 The RTL changed once after its freeze, at 6004835, to fix a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
@@ -74,19 +72,20 @@ RTL, bench and checks are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.854 ns, 2 endpoints (sign-off of run L's final database); +0.859 ns at global route | `runs/route_10_routed_database.rst`, `runs/signoff.csv` |
-| hold, every corner | no violation | met in both modes at every corner, worst +0.033 ns (run L sign-off) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.008 ns, 1 endpoint (sign-off of run M's final database; run L -0.854 ns); +0.859 ns at global route | `runs/route_11_eco_scope.rst`, `runs/signoff.csv` |
+| hold, every corner | no violation | -0.052 ns at the fast corner in both modes, 1 scan endpoint; met at the slow and typical corners (run M sign-off; run L met it, +0.033 ns) | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | 0 after pass 45 (runs J and K), antenna round 0 after 8 passes and ECO stage 0 after 10 (run L) | `runs/route_10_routed_database.rst` |
-| LVS, router rules, parasitics | clean | clean (run L sign-off) | same |
-| antenna | no net over the ratio | 29 nets (up to 314.0 against 200; 10 after the antenna round) | same |
-| DRC | clean | M2.d 81 at the port pins on the south and north edges, nothing else | same |
-| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run L sign-off) | same |
-| electrical | no violation | 147 pins over the slew limit (up to 6.16 ns) and 3 over 300 fF at the slow corner, behind the ECO stage's fanout buffers | same |
-| clock pins | at most 150 ps slew at the typical corner | 6 of 11,656 over, up to 193.6 ps (run L sign-off); register-tree path skew 1.120 ns slow (`make clock-report`) | same |
-| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 11,506 trunk shapes off Metal4 and Metal5 (run L, `make check-layout`) | same |
-| scan shift, four-state reset run | pass on the final netlist | both pass on run L's final netlist | `make scan-sim`, `make xsim` |
+| detailed route | no violation | 0 after pass 45 (runs J and K); run M's ECO route 0 after 9 passes and its antenna round 0 after 24 | `runs/route_11_eco_scope.rst` |
+| LVS, router rules, parasitics | clean | clean (run M sign-off) | same |
+| antenna | no net over the ratio | 0 nets (run M sign-off; run L 29) | same |
+| DRC | clean | M2.d 81 at the port pins on the south and north edges, nothing else (run M sign-off) | same |
+| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run M sign-off) | same |
+| electrical | no violation | none at any corner (run M sign-off; run L 147 slew and 3 capacitance pins) | same |
+| clock pins | at most 150 ps slew at the typical corner | 22 of 11,656 over, up to 275.9 ps, all behind the ECO stage's swapped clock buffers (run M sign-off); path skew 1.666 ns slow, accumulator 0's SRAMs lead their capture flops by -0.085 and +0.028 ns (slow) against 0.1 ns (`make clock-report`) | same |
+| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 11,996 trunk shapes off Metal4 and Metal5 (run M, `make check-layout`) | same |
+| scan shift, four-state reset run | pass on the final netlist | both pass on run M's final netlist | `make scan-sim`, `make xsim` |
+| hand-off views | every view built and held to the layout and the RTL's ports | built from run M's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
@@ -97,47 +96,56 @@ RTL, bench and checks are those of this commit.
 ### Closed
 
 The specification and interface specification, the review tables (the plan's
-first and second reviews, and the reviews of each floorplan change), the
-Murphi models, the reference model, the RTL of every unit at full size with all
-eight macros, the self-checking bench with its figures, mutants and coverage
-in CI, and the constraints of both modes. The flow builds the current
-floorplan from RTL to GDS with `make signoff` and no manual switch: zero
-overflow at global route with TopMetal1 at its real pitch, a detailed route
-that converges and repeats exactly at a pinned thread count, an antenna round
-and an ECO stage that keep every net whole, and a final database that is clean
-for LVS, the router's rules and parasitics, meets hold at every corner, and
-passes IR drop and the scan and reset simulations. The flow's timing of a
-routed database agrees with sign-off's. The die is the 1.6:1 rectangle of the
-frozen area around the same core. The hand-off views, their checks and the
-integration notes are written.
+first and second reviews, and the reviews of each floorplan change; row O8 is
+closed with the detailed route's convergence), the Murphi models, the
+reference model, the RTL of every unit at full size with all eight macros, the
+self-checking bench with its figures, mutants and coverage in CI, and the
+constraints of both modes. The flow builds the current floorplan from RTL to
+GDS with `make signoff` and no manual switch: zero overflow at global route
+with TopMetal1 at its real pitch, a detailed route that converges and repeats
+exactly at a pinned thread count, antenna rounds and an ECO stage that keep
+every net whole, and a final database that is clean for LVS, the router's
+rules, parasitics, slew, capacitance and antennas, and passes IR drop and the
+scan and reset simulations. The flow's timing of a routed database agrees with
+sign-off's. The die is the 1.6:1 rectangle of the frozen area around the same
+core. The hand-off views are built from the final database and pass their
+checks, and the integration notes carry that database's figures.
 
 ### Open
 
-Each open item has its cause in `runs/route_10_routed_database.rst` and
-`signoff/pending`.
+Each open item has its cause in `runs/route_11_eco_scope.rst` and
+`signoff/pending`. Commits after 68e7555 carry fixes that no sign-off run has
+judged yet.
 
-- The ECO stage's repair round fixes fanout violations that sign-off does not
-  count, with buffers sized without wire parasitics (EST-0027), and so causes
-  run L's setup miss (-0.854 ns), its 147 slew and 3 capacitance violations.
-  A trial that estimated every net from the placement before the repair
-  (trial ECO-P, `runs/route_10_routed_database.rst`) left hold at -0.308 ns (slow) with 19 hold buffers and
-  setup at -0.859 ns, so the stage is as in run L; the next change is to keep
-  its repair to what sign-off counts.
-- 29 nets over the antenna ratio: the ECO stage's reroute is not followed by
-  an antenna repair, and one antenna round leaves 10.
-- DRC M2.d at the port pins: their Metal2 shapes are under the minimum area.
-- Clock tree (review item on skew): register-tree path skew 1.120 ns at the
-  slow corner, 6 clock pins over 150 ps, accumulator 0's two SRAMs clocked up
-  to 0.234 ns after their capture flops, and 11,506 trunk shapes off Metal4 and
-  Metal5, where only the via stacks at the nets' pins may leave them.
+- Setup (-0.008 ns) and hold (-0.052 ns, fast) at one endpoint each. The ECO
+  stage repairs on the extracted parasitics, where a split net keeps its old
+  wire on the driver's side and the new net has none, and the antenna round
+  and the trunk nets' fresh routes then move the arrivals. Commit ede5f96
+  repairs to 0.10 ns of setup and hold; run N, with that margin, still ended
+  with 0.038 ns of scan-path hold misses, so the next step is a second repair
+  round on the ECO stage's own extracted database.
+- 22 clock pins over 150 ps: commit 2c3618b holds clock nets to Metal4 and
+  Metal5 in the ECO stage's and antenna rounds' incremental global route.
+- DRC M2.d at the port pins: commit cc8ec9e makes the pins 0.20 by 0.80 um.
+  Run O, a full run of that commit, routed to 1 violation after 54 passes
+  and had not reached its final database at the end of this round.
+- SRAM clock order (own clock report): accumulator 0's two SRAMs lead their
+  capture flops by -0.085 and +0.028 ns at the slow corner, against 0.1 ns.
+  The ECO stage moves such an SRAM to an earlier net (5530761); run N moved
+  both but joined the high word to a loaded trunk net directly, whose 0.547 ns
+  of clock slew raised the SRAM's hold time and failed hold at its inputs by
+  0.314 ns, so commit 85d689a gives a moved SRAM a buffer of its own.
+- Clock fanout (own clock report): two leaf nets carry 21 and 4 antenna
+  diodes beside their flops, from the same reroute as the clock pins.
+- Clock tree: path skew 1.666 ns at the slow corner (the worst pair is the
+  member table's early clock against a relocation flop that feeds it), and
+  11,996 trunk shapes off Metal4 and Metal5 where only the via stacks at the
+  nets' pins may leave them.
 - The clock gates sit near their enable logic, each above its own subtree,
-  and see the clock up to 1.269 ns before the free-running flops' mean arrival
-  (run L's final report), with at least 1.661 ns of setup slack on their
+  and see the clock up to 1.302 ns before the free-running flops' mean arrival
+  (run M's final report), with at least 1.666 ns of setup slack on their
   enables.
-- The east corridor below the member table takes little logic (about 9% of
-  its rows in trial OC1), so about 288,000 um2 stay empty (review row O8).
-- The hand-off views and their checks have not yet run on this floorplan's
-  final database. Release 1.0 waits for the closure to end.
+- Release 1.0 waits for the closure to end.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
