@@ -11,8 +11,8 @@ set eco $::env(ECO_NAME)
 load_stage $::env(ECO_SOURCE).odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
-# Clock nets are not held to CLOCK_LAYERS here, as the global-route and antenna stages hold
-# them. Held there, the incremental route of run P's first round (2,289 nets) was still in
+# In the repair session, clock nets are not held to CLOCK_LAYERS, as the global-route and
+# antenna stages hold them; the clock session below holds them. Held in the repair session, the incremental route of run P's first round (2,289 nets) was still in
 # the global router's maze routing 54 minutes after its last log line, and was stopped;
 # with -allow_congestion on top (run R1) it passed but left nets detoured (one 470 um
 # across got three times its guides and 1.37 pF of load), and the final database read
@@ -42,22 +42,20 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance viola
 set slow_sinks [slow_clock_sinks $::env(CLOCK_SINK_SLEW_SLOW)]
 puts "clock sinks over $::env(CLOCK_SINK_SLEW_SLOW) ns: [llength $slow_sinks]"
 set late_srams [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD) 0]
-if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0 || [llength $slow_sinks] > 0 || $late_srams > 0} {
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0 || $late_srams > 0} {
   set block [ord::get_db_block]
   remove_fillers
   # Fill goes in before the detailed router runs, as in the antenna round.
   set before [snapshot_cells]
   global_route -start_incremental
-  upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
   # An SRAM whose clock no longer leads its capture flops by the specification's 0.1 ns
   # and SRAM_CLOCK_ECO_LEAD - 0.1 ns for its new wire moves to an earlier net. Run L's
   # routed clock put accumulator 0's high word 0.019 ns after its capture flops (slow).
   puts "SRAMs moved to an earlier clock net: [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD)]"
-  # The stronger clock drivers and the SRAMs' new nets move clock edges, so slack is read
-  # again.
+  # The SRAMs' new nets move clock edges, so slack is read again.
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "after the clock drivers: setup %.3f ns, hold %.3f ns" $setup $hold]
+  puts [format "after the SRAM clocks: setup %.3f ns, hold %.3f ns" $setup $hold]
   if {$electrical > 0} {
     set left [size_up_drivers [electrical_violator_nets]]
     if {[llength $left]} {
@@ -105,6 +103,36 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
   refresh_trunk_nets
   detailed_route -output_drc [report_file ${eco}_drc.rpt] -verbose 1 \
     -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
+}
+# Clock session: the drivers of the slow clock sinks are swapped for the strongest buffer
+# in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
+# global-route and antenna stages. Swapped inside the repair session above, their leaf nets
+# were rerouted mostly on Metal2 and Metal3 (runs M and N: 22 clock pins over 150 ps,
+# every one on such a net), and holding the clock layers there kept the repair's
+# incremental route of 2,289 nets from ending (run P). Here only the swapped drivers' nets
+# are dirty. The database before this session is kept beside the result.
+if {[llength $slow_sinks] > 0} {
+  save_stage $::env(ECO_RESULT)_unclocked.odb
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_LAYERS)
+  remove_fillers
+  set before [snapshot_cells]
+  global_route -start_incremental
+  upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
+  legalize_changed $before ${eco}_clock_placement.txt
+  set touched [changed_nets $before]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock session nets rerouted: [dict size $touched]"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  refresh_trunk_nets
+  detailed_route -output_drc [report_file ${eco}_clock_drc.rpt] -verbose 1 \
+    -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 # Antenna rounds over the whole routed database: the rerouted nets, and what the antenna
 # round of the route stage left.
