@@ -51,7 +51,26 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
   # An SRAM whose clock no longer leads its capture flops by the specification's 0.1 ns
   # and SRAM_CLOCK_ECO_LEAD - 0.1 ns for its new wire moves to an earlier net. Run L's
   # routed clock put accumulator 0's high word 0.019 ns after its capture flops (slow).
-  puts "SRAMs moved to an earlier clock net: [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD)]"
+  set moved [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD)]
+  puts "SRAMs moved to an earlier clock net: $moved"
+  # The moved SRAMs' buffers are legalized and their nets routed globally at once, while
+  # they are the only dirty nets. The clock trunk nets that they join carry a
+  # non-default rule, and beside the SRAMs the global router can fit them only by
+  # dropping the rule net by net (GRT-0273); with the repair's nets dirty as well, each
+  # drop reran the maze routing of every dirty net. In run S (and run O) the incremental
+  # route of 2,268 nets was still in the maze routing after an hour, while the SRAM nets
+  # alone routed in 13 s and the repair's nets without them in 1 s (route 13 probes).
+  if {$moved > 0} {
+    legalize_changed $before ${eco}_sram_placement.txt
+    foreach net [dict values [changed_nets $before]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  set repair_start [snapshot_cells]
   # The SRAMs' new nets move clock edges, so slack is read again.
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -71,7 +90,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   }
-  legalize_changed $before ${eco}_placement.txt
+  legalize_changed $repair_start ${eco}_placement.txt
   # The repair sizes its new cells before their wires exist (EST-0027: the extracted
   # parasitics cover the old nets only): in run L a hold buffer placed 260 um from its
   # load drove 0.41 pF. Once the new cells stand, every net is estimated from the
