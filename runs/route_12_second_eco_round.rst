@@ -70,6 +70,10 @@ cause, not proven: without ``-allow_congestion`` the incremental router keeps
 rerouting the nets through overflowed cells until none is left, and with the
 clock nets held to Metal4 and Metal5 (2c3618b) the overflow there may not
 clear. Run N's ECO stage, without the clock layers, passed the same step.
+Route 13 disproved this cause: run O's own ECO stage, without the clock
+layers, had stopped in the same route, and so did run S; the route does not end
+when the moved SRAMs' clock trunk nets and the repair's nets are dirty together
+(``runs/route_13_split_eco_sessions.rst``).
 Commit c9a27b7 ends the ECO rounds' incremental route with
 ``-allow_congestion``, leaving what congestion remains to the detailed router.
 Run R's ECO stage reached its detailed route within 15 minutes of its start,
