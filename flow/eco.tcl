@@ -12,9 +12,12 @@ load_stage $::env(ECO_SOURCE).odb 1
 pad_wide_cells
 set_dont_use $::env(DONT_USE_CELLS)
 # In the repair session, clock nets are not held to CLOCK_LAYERS, as the global-route and
-# antenna stages hold them; the clock session below holds them. Held in the repair session, the incremental route of run P's first round (2,289 nets) was still in
-# the global router's maze routing 54 minutes after its last log line, and was stopped;
-# with -allow_congestion on top (run R1) it passed but left nets detoured (one 470 um
+# antenna stages hold them; the clock session below holds them. The incremental route of
+# run P's first round (2,289 nets, clock layers held) was still in the global router's
+# maze routing 54 minutes after its last log line; runs S and O, without the clock
+# layers, stopped in the same place, and route 13 traced it to the moved SRAMs' trunk
+# nets routed together with the repair's nets (handled below), not to the layers. With
+# -allow_congestion on top (run R1) that route passed but left nets detoured (one 470 um
 # across got three times its guides and 1.37 pF of load), and the final database read
 # -4.339 ns of setup on the test-enable paths and -1.958 ns of hold behind one clock
 # gate. Without the clock layers (runs M and N) the swapped clock drivers' leaf nets were
@@ -127,9 +130,9 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
 # in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
 # global-route and antenna stages. Swapped inside the repair session above, their leaf nets
 # were rerouted mostly on Metal2 and Metal3 (runs M and N: 22 clock pins over 150 ps,
-# every one on such a net), and holding the clock layers there kept the repair's
-# incremental route of 2,289 nets from ending (run P). Here only the swapped drivers' nets
-# are dirty. The database before this session is kept beside the result.
+# every one on such a net). Run P held the clock layers in that session, and its
+# incremental route of 2,289 nets did not end, for the cause above. Here only the swapped
+# drivers' nets are dirty. The database before this session is kept beside the result.
 if {[llength $slow_sinks] > 0} {
   save_stage $::env(ECO_RESULT)_unclocked.odb
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
