@@ -41,15 +41,22 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance viola
   $setup $hold $electrical]
 
 # repair round
-# Only new and resized cells move, and only the nets whose pins changed are rerouted.
+# Only new and resized cells move, and only the nets whose pins changed are rerouted. The
+# round has three incremental global routes, each closed before the next opens, and one
+# detailed route after them: the moved SRAMs' nets, the clock drivers' swap with clock
+# nets held to CLOCK_LAYERS, and the timing repair.
 set slow_sinks [slow_clock_sinks $::env(CLOCK_SINK_SLEW_SLOW)]
 puts "clock sinks over $::env(CLOCK_SINK_SLEW_SLOW) ns: [llength $slow_sinks]"
 set late_srams [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD) 0]
-if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0 || $late_srams > 0} {
+set repair [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) \
+  || $electrical > 0 || $late_srams > 0}]
+if {$repair || [llength $slow_sinks] > 0} {
   set block [ord::get_db_block]
   remove_fillers
   # Fill goes in before the detailed router runs, as in the antenna round.
   set before [snapshot_cells]
+}
+if {$repair} {
   global_route -start_incremental
   # An SRAM whose clock no longer leads its capture flops by the specification's 0.1 ns
   # and SRAM_CLOCK_ECO_LEAD - 0.1 ns for its new wire moves to an earlier net. Run L's
@@ -70,14 +77,44 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
-    global_route -start_incremental
   }
+  global_route -end_incremental
+}
+# Clock session: the drivers of the slow clock sinks are swapped for the strongest buffer
+# in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
+# global-route and antenna stages. Swapped inside the repair's route, their leaf nets were
+# rerouted mostly on Metal2 and Metal3 (runs M and N: 22 clock pins over 150 ps, every one
+# on such a net); run P held the clock layers in that route, which did not end, for the
+# cause above. This session comes before any detailed route of the round: opened after
+# one (run T), the clock layers made the global router reroute the trunk nets whose
+# detailed wires leave Metal4 and Metal5, dropping their rule net by net, and it had not
+# ended after 12 minutes. The swap also moves clock arrivals, which the repair below
+# then sees.
+if {[llength $slow_sinks] > 0} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_LAYERS)
+  set clock_start [snapshot_cells]
+  global_route -start_incremental
+  upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
+  legalize_changed $clock_start ${eco}_clock_placement.txt
+  set touched [changed_nets $clock_start]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock session nets rerouted: [dict size $touched]"
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if {$repair} {
+  global_route -start_incremental
   set repair_start [snapshot_cells]
-  # The SRAMs' new nets move clock edges, so slack is read again.
+  # The SRAMs' new nets and the swapped clock drivers move clock edges, so slack is read
+  # again.
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "after the SRAM clocks: setup %.3f ns, hold %.3f ns" $setup $hold]
+  puts [format "after the SRAM and clock-driver changes: setup %.3f ns, hold %.3f ns" $setup $hold]
   if {$electrical > 0} {
     set left [size_up_drivers [electrical_violator_nets]]
     if {[llength $left]} {
@@ -113,7 +150,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
     }
     legalize_changed $placed ${eco}_placement_2.txt
   }
-  set touched [changed_nets $before]
+  set touched [changed_nets $repair_start]
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -121,40 +158,12 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
+}
+if {$repair || [llength $slow_sinks] > 0} {
   filler_placement $::env(FILL_CELLS)
   refresh_trunk_nets
   detailed_route -output_drc [report_file ${eco}_drc.rpt] -verbose 1 \
     -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
-}
-# Clock session: the drivers of the slow clock sinks are swapped for the strongest buffer
-# in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
-# global-route and antenna stages. Swapped inside the repair session above, their leaf nets
-# were rerouted mostly on Metal2 and Metal3 (runs M and N: 22 clock pins over 150 ps,
-# every one on such a net). Run P held the clock layers in that session, and its
-# incremental route of 2,289 nets did not end, for the cause above. Here only the swapped
-# drivers' nets are dirty. The database before this session is kept beside the result.
-if {[llength $slow_sinks] > 0} {
-  save_stage $::env(ECO_RESULT)_unclocked.odb
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(CLOCK_LAYERS)
-  remove_fillers
-  set before [snapshot_cells]
-  global_route -start_incremental
-  upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
-  legalize_changed $before ${eco}_clock_placement.txt
-  set touched [changed_nets $before]
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "clock session nets rerouted: [dict size $touched]"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  refresh_trunk_nets
-  detailed_route -output_drc [report_file ${eco}_clock_drc.rpt] -verbose 1 \
-    -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 # Antenna rounds over the whole routed database: the rerouted nets, and what the antenna
 # round of the route stage left.
