@@ -9,7 +9,7 @@ route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
 for route_08, pass 10 of run H, which ended with its session, and pass 9 of
 run I, which was stopped in pass 10; for route_09, pass 45 of run J, whose stage then
-stopped in its antenna round; for route_11's run O, pass 54, the router's last).
+stopped in its antenna round; for route_11's run O and route_13's run T, pass 54, the router's last).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -76,6 +76,9 @@ route_11_eco_scope (run O)               global route      +0.560    0          
 route_11_eco_scope (run O)               detail route      n/a       n/a        n/a     0         1        n/a
 route_12_second_eco_round (run Q)        antenna round     -0.764    -7.5       -0.118  n/a       0        n/a
 route_12_second_eco_round (run R1)       final report      -4.339    -187.0     -1.405  n/a       0        n/a
+route_13_split_eco_sessions (run T)      global route      +0.560    0          -0.114  0         n/a      2,359,307
+route_13_split_eco_sessions (run T)      detail route      n/a       n/a        n/a     0         1        n/a
+route_13_split_eco_sessions (run T1)     sign-off run      -1.183    -12.08     +0.046  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

@@ -37,14 +37,21 @@ run --record`, figures in `runs/signoff.csv`). Later commits change the flow
 in ways that no sign-off run has judged yet (listed under Open).
 
 Route 12 (`runs/route_12_second_eco_round.rst`) ran the later ECO stages on
-run O's detailed route (commit cc8ec9e, port pins at 0.20 by 0.80 um). Holding
-the clock nets to Metal4 and Metal5 in the ECO stage's incremental global route
-kept that route from ending (run P), and letting it end with congestion
-detoured the nets that the repair touched: run R1's final database read
--4.339 ns of setup (test-enable paths that only the flow times) and -1.958 ns
-of hold behind one clock gate, and its sign-off failed accordingly. The ECO
-stage now routes as run M's did (a7caceb), with a second repair round on its
-own extraction (94c3380) that no run has reached yet.
+run O's detailed route (commit cc8ec9e, port pins at 0.20 by 0.80 um); run
+R1's sign-off failed on detoured nets. Route 13
+(`runs/route_13_split_eco_sessions.rst`) found why the ECO stage's incremental
+global route did not end (the moved SRAMs' trunk nets routed with the repair's
+nets, and the clock layers held after a detailed route) and splits the round
+into three incremental routes ahead of one detailed route (e74c6d4). Run T,
+`make signoff` from an empty build folder, rebuilt run O's routed database
+pass for pass. Its first ECO round with e74c6d4 met hold at every corner
+(+0.046 ns) and left 4 clock pins over 150 ps (up to 167.6 ps), but sign-off
+of that round (run T1, timing, electrical, antenna, routing and LVS items
+only) reads setup -1.183 ns at 14 endpoints and 27 slew and 8 capacitance
+pins over, at hold buffers and a scan input; the second round stops in its
+antenna round with `DPL-0033` (two padding misses), so `make signoff` of this
+commit does not reach the final database. Run M stays the best full sign-off
+run, and the figures below are its.
 
 What run M's sign-off passes: LVS, the router's rules, parasitics, slew,
 capacitance and fanout at every corner, antennas (0 nets over the ratio), hold
@@ -127,7 +134,15 @@ Each open item has its cause in `runs/route_11_eco_scope.rst`,
 `runs/route_12_second_eco_round.rst` and `signoff/pending`. Commits after
 68e7555 carry fixes that no sound sign-off run has judged yet.
 
-- Setup (-0.008 ns) and hold (-0.052 ns, fast) at one endpoint each. The ECO
+- `make signoff` of e74c6d4 stops in the second ECO round: its first antenna
+  round's diode legalization fails the padding check (`DPL-0033`, two misses;
+  run T, route 13).
+- Run T1 (route 13), the first ECO round of e74c6d4: setup -1.183 ns at 14
+  endpoints, 27 slew and 8 capacitance pins over at the slow corner (hold
+  buffers driving up to 678 fF), and accumulator 0's low word's `B_DIN[26]`
+  and `B_DIN[27]` over the slew limit at all three corners. Their cause has
+  not been traced.
+- Setup (-0.008 ns) and hold (-0.052 ns, fast) at one endpoint each (run M). The ECO
   stage repairs on the extracted parasitics, where a split net keeps its old
   wire on the driver's side and the new net has none, and the antenna round
   and the trunk nets' fresh routes then move the arrivals. Commit ede5f96
@@ -135,7 +150,9 @@ Each open item has its cause in `runs/route_11_eco_scope.rst`,
   with 0.038 ns of scan-path hold misses. Commit 94c3380 adds a second repair
   round on the first round's own extraction; no run has yet reached it from a
   sound first round.
-- 22 clock pins over 150 ps behind the ECO stage's swapped clock drivers.
+- 22 clock pins over 150 ps behind the ECO stage's swapped clock drivers
+  (run M); 4, up to 167.6 ps, in run T1, whose swap has an incremental route
+  of its own with the clock layers held.
   Two fixes failed in route 12: the clock layers in the ECO stage's
   incremental global route (run P: the route did not end) and the same with
   congestion allowed (run R1: detoured nets). The ECO stage routes as run M's
@@ -158,8 +175,8 @@ Each open item has its cause in `runs/route_11_eco_scope.rst`,
   (run M's final report), with at least 1.666 ns of setup slack on their
   enables.
 - Release 1.0 waits for the closure to end. A full build from an empty
-  folder, with both ECO rounds and the sign-off steps, takes about six hours
-  on this machine (route 11 and 12 stage times).
+  folder takes about 3 h 15 min to the routed database (run T) and about
+  2 h 10 min for each ECO round, then the final stage and the sign-off steps.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
