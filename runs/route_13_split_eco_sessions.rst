@@ -206,5 +206,13 @@ The flow's own figures on the round's extraction (the second round's first
 line) equal sign-off's: -1.183 ns and +0.046 ns. The clock session did what it
 was for (22 pins over to 4, and hold met at every corner, as in run L), but the round left setup and electrical misses that
 run M's round had not: hold buffers driving up to 678 fF, and a setup path
-1.2 ns short. Their cause has not been traced: the paths and nets were not
-read before this record was written.
+1.2 ns short. Run T1's worst setup path (sign-off's slow-corner report, func)
+runs from ``u_tracker.g_entry[16].u_entry.acc[0]`` through the hold buffer
+``hold33524`` (``sg13g2_dlygate4sd3_1``), which drives 656.2 fF in 3.014 ns
+into ``gain28841`` (2.201 ns at 4.115 ns of input slew); ``hold33524`` and
+``hold33547`` also head the capacitance list. So the setup and electrical
+misses come from hold buffers that ended up driving long wires, which the
+stage's check on placement parasitics (0 changed nets over a limit) did not
+see. Why the estimate missed them (placement, or the detailed route's
+detours) has not been read; the other 13 setup endpoints and 25 slew pins
+were not read one by one.

@@ -140,8 +140,10 @@ Each open item has its cause in `runs/route_11_eco_scope.rst`,
 - Run T1 (route 13), the first ECO round of e74c6d4: setup -1.183 ns at 14
   endpoints, 27 slew and 8 capacitance pins over at the slow corner (hold
   buffers driving up to 678 fF), and accumulator 0's low word's `B_DIN[26]`
-  and `B_DIN[27]` over the slew limit at all three corners. Their cause has
-  not been traced.
+  and `B_DIN[27]` over the slew limit at all three corners. The worst setup
+  path and the worst capacitance pins sit on hold buffers
+  (`sg13g2_dlygate4sd3_1`) that drive up to 678 fF of wire, which the ECO
+  stage's check on placement parasitics did not see; why is not yet read.
 - Setup (-0.008 ns) and hold (-0.052 ns, fast) at one endpoint each (run M). The ECO
   stage repairs on the extracted parasitics, where a split net keeps its old
   wire on the driver's side and the new net has none, and the antenna round
