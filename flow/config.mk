@@ -121,6 +121,11 @@ export SRAM_CLOCK_ECO_LEAD  = 0.15
 # and -0.031 ns hold after a repair to 0 and 0.05 ns)
 export ECO_SETUP_MARGIN     = 0.10
 export ECO_HOLD_MARGIN      = 0.10
+# A net whose global-route guides span, as a half perimeter, more than twice its pins'
+# span plus this many um counts as detoured; the ECO stage routes such nets directly. Run
+# T's routed database has one such net (guides 1,817 um for pins 671 um apart), its first
+# ECO round sixteen, fifteen of them new (route 14).
+export DETOUR_SLACK         = 200
 
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64

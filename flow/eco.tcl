@@ -34,11 +34,30 @@ set_thread_count $::env(ROUTE_THREADS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/$::env(ECO_SOURCE)_$corner.spef
 }
+# Nets that an earlier round's incremental global route sent far round their pins (see
+# detoured_nets) are routed directly before the detailed route below; until then their
+# parasitics are estimated from the placement, so that the repair does not size for the
+# detour. Run T's second round, without this, met its 15 detoured nets as slew and
+# capacitance misses on delay cells that no stronger cell clears.
+set detours {}
+foreach row [detoured_nets] {
+  lappend detours [lindex $row 0]
+  puts [format "detoured net %s: pins %.0f um, guides %.0f um (half perimeters)" {*}$row]
+}
+puts "detoured nets: [llength $detours]"
+if {[llength $detours]} {
+  estimate_from_placement $detours $::env(ECO_SOURCE)
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
   $setup $hold $electrical]
+# Cells that break the padding rule are legalized again in the repair session. Run T's
+# first round placed two SRAM clock buffers without padding, since the padding was set
+# before they existed, beside tie cells; its second round then stopped on them.
+set misplaced [padding_offenders]
+puts "cells that break the padding: [llength $misplaced]"
 
 # repair round
 # Only new and resized cells move, and only the nets whose pins changed are rerouted. The
@@ -49,7 +68,7 @@ set slow_sinks [slow_clock_sinks $::env(CLOCK_SINK_SLEW_SLOW)]
 puts "clock sinks over $::env(CLOCK_SINK_SLEW_SLOW) ns: [llength $slow_sinks]"
 set late_srams [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD) 0]
 set repair [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) \
-  || $electrical > 0 || $late_srams > 0}]
+  || $electrical > 0 || $late_srams > 0 || [llength $detours] || [llength $misplaced]}]
 if {$repair || [llength $slow_sinks] > 0} {
   set block [ord::get_db_block]
   remove_fillers
@@ -63,6 +82,8 @@ if {$repair} {
   # routed clock put accumulator 0's high word 0.019 ns after its capture flops (slow).
   set moved [rehook_late_srams $::env(SRAM_CLOCK_ECO_LEAD)]
   puts "SRAMs moved to an earlier clock net: $moved"
+  # The new SRAM clock buffers get the clock cells' padding before they are legalized.
+  pad_clock_cells
   # The moved SRAMs' buffers are legalized and their nets routed globally at once, while
   # they are the only dirty nets. The clock trunk nets that they join carry a
   # non-default rule, and beside the SRAMs the global router can fit them only by
@@ -130,7 +151,7 @@ if {$repair} {
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   }
-  legalize_changed $repair_start ${eco}_placement.txt
+  legalize_changed $repair_start ${eco}_placement.txt $misplaced
   # The repair sizes its new cells before their wires exist (EST-0027: the extracted
   # parasitics cover the old nets only): in run L a hold buffer placed 260 um from its
   # load drove 0.41 pF. Once the new cells stand, every net is estimated from the
@@ -158,6 +179,20 @@ if {$repair} {
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
+  check_placement
+  # Nets that this round's incremental route, or an earlier one, sent far round their
+  # pins are routed directly.
+  set detours {}
+  foreach row [detoured_nets] {
+    lappend detours [lindex $row 0]
+  }
+  puts "detoured nets routed directly: [llength $detours]"
+  if {[llength $detours]} {
+    route_directly $detours
+    foreach row [detoured_nets] {
+      puts [format "still detoured: %s: pins %.0f um, guides %.0f um" {*}$row]
+    }
+  }
 }
 if {$repair || [llength $slow_sinks] > 0} {
   filler_placement $::env(FILL_CELLS)
