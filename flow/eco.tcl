@@ -93,11 +93,7 @@ if {$repair} {
   # alone routed in 13 s and the repair's nets without them in 1 s (route 13 probes).
   if {$moved > 0} {
     legalize_changed $before ${eco}_sram_placement.txt
-    foreach net [dict values [changed_nets $before]] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    destroy_wires [dict values [changed_nets $before]]
   }
   global_route -end_incremental
 }
@@ -119,11 +115,7 @@ if {[llength $slow_sinks] > 0} {
   upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
   legalize_changed $clock_start ${eco}_clock_placement.txt
   set touched [changed_nets $clock_start]
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_wires [dict values $touched]
   puts "clock session nets rerouted: [dict size $touched]"
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -172,11 +164,7 @@ if {$repair} {
     legalize_changed $placed ${eco}_placement_2.txt
   }
   set touched [changed_nets $repair_start]
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_wires [dict values $touched]
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
   check_placement

@@ -211,6 +211,16 @@ proc legalize_changed {before report_name {free {}}} {
   }
 }
 
+# The detailed wires of the given nets are removed, so that the detailed router routes
+# them again from their guides.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc snapshot_cells {} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -349,9 +359,7 @@ proc route_directly {names} {
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route_directly: no net $name" }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    destroy_wires [list $net]
     grt::add_net_to_route $net
   }
   global_route -verbose
