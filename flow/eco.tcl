@@ -35,19 +35,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/$::env(ECO_SOURCE)_$corner.spef
 }
 # Nets that an earlier round's incremental global route sent far round their pins (see
-# detoured_nets) are routed directly before the detailed route below; until then their
-# parasitics are estimated from the placement, so that the repair does not size for the
-# detour. Run T's second round, without this, met its 15 detoured nets as slew and
-# capacitance misses on delay cells that no stronger cell clears.
+# detoured_nets) are routed directly before the detailed route below. Until then the
+# timer reads their extracted parasitics, detour included: the electrical fixes may size
+# their drivers, and repair_design then drops their extracted parasitics. Estimating them
+# from the placement instead left the estimator with changes pending, and the next
+# repair_design stopped (EST-0104, run U's first try).
 set detours {}
 foreach row [detoured_nets] {
   lappend detours [lindex $row 0]
   puts [format "detoured net %s: pins %.0f um, guides %.0f um (half perimeters)" {*}$row]
 }
 puts "detoured nets: [llength $detours]"
-if {[llength $detours]} {
-  estimate_from_placement $detours $::env(ECO_SOURCE)
-}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -365,20 +365,6 @@ proc route_directly {names} {
   global_route -verbose
 }
 
-# The named nets' parasitics are estimated from the placement, in place of their
-# extracted ones, while the rest keep the extraction read from SOURCE's files. The
-# estimator is set up by a whole estimate first (one net's estimate alone crashed in
-# computeAverageCutResistance), and the extraction is then read again over it.
-proc estimate_from_placement {names source} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_BUILD)/${source}_$corner.spef
-  }
-  foreach name $names {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-}
-
 # Cells that the placement check names under its padding rule, read from its report; a
 # report line that is not an instance name stops the stage.
 proc padding_offenders {} {
