@@ -6,6 +6,7 @@
 # ECO_RESULT name the databases, ECO_NAME the reports.
 source flow/common.tcl
 source flow/route_rounds.tcl
+source flow/eco_steps.tcl
 source flow/sram_clock.tcl
 set eco $::env(ECO_NAME)
 load_stage $::env(ECO_SOURCE).odb 1
@@ -120,7 +121,12 @@ if {[llength $slow_sinks] > 0} {
 }
 if {$repair} {
   global_route -start_incremental
+  # Cells that break the padding count as new, so that they are legalized and their nets
+  # rerouted with the repair's.
   set repair_start [snapshot_cells]
+  foreach name $misplaced {
+    dict unset repair_start $name
+  }
   # The SRAMs' new nets and the swapped clock drivers move clock edges, so slack is read
   # again.
   set setup [sta::worst_slack -max]
@@ -141,7 +147,7 @@ if {$repair} {
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   }
-  legalize_changed $repair_start ${eco}_placement.txt $misplaced
+  legalize_changed $repair_start ${eco}_placement.txt
   # The repair sizes its new cells before their wires exist (EST-0027: the extracted
   # parasitics cover the old nets only): in run L a hold buffer placed 260 um from its
   # load drove 0.41 pF. Once the new cells stand, every net is estimated from the
