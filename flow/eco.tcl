@@ -1,9 +1,9 @@
 # ECO on the routed database: one repair round on extracted parasitics, with incremental
-# routing, where setup, hold, slew, capacitance or clock-pin slew still fail, then antenna
-# rounds. The flow runs it twice: on the routed database (ECO_NAME eco) and again on that
+# routing, where setup, hold, slew, capacitance or clock-pin slew still fail. The flow runs it twice: on the routed database (ECO_NAME eco) and again on that
 # round's result with its own extraction (eco2), since the first round repairs on the old
-# nets' parasitics and its routing moves clock arrivals afterwards. ECO_SOURCE and
-# ECO_RESULT name the databases, ECO_NAME the reports.
+# nets' parasitics and its routing moves clock arrivals afterwards. ECO_SOURCE names the
+# database read, ECO_ROUTED the one written after the detailed route, ECO_NAME the
+# reports; the antenna rounds are flow/eco_antenna.tcl.
 source flow/common.tcl
 source flow/route_rounds.tcl
 source flow/eco_steps.tcl
@@ -192,11 +192,7 @@ if {$repair || [llength $slow_sinks] > 0} {
   detailed_route -output_drc [report_file ${eco}_drc.rpt] -verbose 1 \
     -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}]
 }
-# Antenna rounds over the whole routed database: the rerouted nets, and what the antenna
-# round of the route stage left.
-set violations [check_antennas -report_file [report_file ${eco}_antenna.rpt]]
-puts "antenna violations after the ECO route: $violations"
-for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  set violations [antenna_round ${eco}_antenna_$round $::env(ECO_ROUTE_ITERATIONS)]
-}
-save_stage $::env(ECO_RESULT).odb
+# The antenna rounds follow in a session of their own (flow/eco_antenna.tcl): after the
+# direct route of detoured nets the global router holds those nets alone, and the
+# antenna repair's first diode then crashed it (GRT addDirtyNet, run U's second try).
+save_stage $::env(ECO_ROUTED).odb

@@ -63,7 +63,8 @@ $(eval $(call content_stamp,global_route,flow/global_route.tcl $(COMMON),$(LIB_V
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES RESERVED_LAYER RESERVED_PITCH RESERVED_EVERY RESERVED_INDEX ROUTE_ITERATIONS ROUTE_THREADS))
 $(eval $(call content_stamp,route_antenna,flow/route_antenna.tcl flow/route_rounds.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ITERATIONS ROUTE_THREADS ANTENNA_DIODE FILL_CELLS ANTENNA_ROUNDS))
 $(eval $(call content_stamp,eco_extract,flow/eco_extract.tcl $(COMMON),$(LIB_VARS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_steps.tcl flow/route_rounds.tcl flow/sram_clock.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINK_SLEW_SLOW CLOCK_STRONG_BUF ANTENNA_ROUNDS ANTENNA_DIODE SRAM_CLOCK_ECO_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_BUFFER_DELAY CTS_ROOT_BUF CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETOUR_SLACK))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_steps.tcl flow/route_rounds.tcl flow/sram_clock.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_SINK_SLEW_SLOW CLOCK_STRONG_BUF SRAM_CLOCK_ECO_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_BUFFER_DELAY CTS_ROOT_BUF CTS_CLUSTER_SIZE ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETOUR_SLACK))
+$(eval $(call content_stamp,eco_antenna,flow/eco_antenna.tcl flow/route_rounds.tcl $(COMMON),$(LIB_VARS) PAD_SITES PAD_MIN_INPUTS CLOCK_PAD_SITES FILL_CELLS ECO_ROUTE_ITERATIONS ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ANTENNA_DIODE))
 $(eval $(call content_stamp,final,flow/final.tcl flow/final_report.tcl flow/stream_gds.py $(COMMON),$(LIB_VARS) ADDITIONAL_GDS))
 
 .PHONY: FORCE
@@ -135,14 +136,20 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.s
 $(FLOW_BUILD)/5_2_route_slow.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
 	$(call run_stage_as,eco_extract,eco_extract,ECO_SOURCE=5_2_route ECO_NAME=eco)
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco,eco,ECO_SOURCE=5_2_route ECO_RESULT=5_3_eco ECO_NAME=eco)
+$(FLOW_BUILD)/5_3_eco_route.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route_slow.spef $(STAMPS)/eco.sha
+	$(call run_stage_as,eco,eco,ECO_SOURCE=5_2_route ECO_ROUTED=5_3_eco_route ECO_NAME=eco)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_route.odb $(STAMPS)/eco_antenna.sha
+	$(call run_stage_as,eco_antenna,eco_antenna,ECO_ROUTED=5_3_eco_route ECO_RESULT=5_3_eco ECO_NAME=eco)
 
 $(FLOW_BUILD)/5_3_eco_slow.spef: $(FLOW_BUILD)/5_3_eco.odb $(STAMPS)/eco_extract.sha
 	$(call run_stage_as,eco2_extract,eco_extract,ECO_SOURCE=5_3_eco ECO_NAME=eco2)
 
-$(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco2,eco,ECO_SOURCE=5_3_eco ECO_RESULT=5_4_eco2 ECO_NAME=eco2)
+$(FLOW_BUILD)/5_4_eco2_route.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_slow.spef $(STAMPS)/eco.sha
+	$(call run_stage_as,eco2,eco,ECO_SOURCE=5_3_eco ECO_ROUTED=5_4_eco2_route ECO_NAME=eco2)
+
+$(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/5_4_eco2_route.odb $(STAMPS)/eco_antenna.sha
+	$(call run_stage_as,eco2_antenna,eco_antenna,ECO_ROUTED=5_4_eco2_route ECO_RESULT=5_4_eco2 ECO_NAME=eco2)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco2.odb $(STAMPS)/final.sha
 	$(call run_stage,final)
