@@ -126,6 +126,9 @@ export ECO_HOLD_MARGIN      = 0.10
 # T's routed database has one such net (guides 1,817 um for pins 671 um apart), its first
 # ECO round sixteen, fifteen of them new (route 14).
 export DETOUR_SLACK         = 200
+# Buffers that the ECO stage puts at a driver that no stronger cell of its family clears,
+# weakest first
+export ECO_BUFFERS          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # Detailed-route passes in the route and ECO stages, at most; the router stops once clean
 export ROUTE_ITERATIONS     = 64

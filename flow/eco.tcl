@@ -132,10 +132,18 @@ if {$repair} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "after the SRAM and clock-driver changes: setup %.3f ns, hold %.3f ns" $setup $hold]
+  # Nets that no stronger driver clears get a buffer at their driver, except the
+  # detoured ones, which the direct route below shortens. Run T's rounds gave such nets
+  # to repair_design, which changed nothing on them (it sees the extraction of no net
+  # that it changes) and left four of them over the slew limit in run U.
   if {$electrical > 0} {
-    set left [size_up_drivers [electrical_violator_nets]]
-    if {[llength $left]} {
-      repair_design_on $left
+    set weak {}
+    foreach name [size_up_drivers [electrical_violator_nets]] {
+      if {$name ni $detours} { lappend weak $name }
+    }
+    if {[llength $weak]} {
+      set left [buffer_drivers $weak $::env(ECO_BUFFERS) $eco]
+      if {[llength $left]} { puts "nets still over a limit: $left" }
     }
   }
   # The repair aims past zero: the antenna rounds and the trunk nets' fresh routes after

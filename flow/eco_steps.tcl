@@ -14,7 +14,9 @@ proc destroy_wires {nets} {
 
 # Signal nets (no non-default rule) whose global-route guides reach far beyond their pins:
 # the guides' bounding box, as a half perimeter, exceeds twice the pins' by over
-# DETOUR_SLACK um. The incremental global route of run T's first ECO round left fifteen
+# DETOUR_SLACK um. Pins count by their own shapes, not their cells': with an SRAM's
+# outline, run U missed a hold buffer's net of 0.18 pF to an SRAM input 94 um away.
+# The incremental global route of run T's first ECO round left fifteen
 # new such nets, some with guides across 700 by 900 um for pins about 100 um apart
 # (net33535: 3,423 um of wire and 0.68 pF on a hold delay cell), because it routes the
 # changed nets round the crowding that the routed nets' usage leaves; the timing repair
@@ -28,7 +30,7 @@ proc detoured_nets {} {
     if {![llength $guides]} continue
     set px {}; set py {}
     foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       lappend px [$box xMin] [$box xMax]
       lappend py [$box yMin] [$box yMax]
     }
@@ -92,4 +94,55 @@ proc padding_offenders {} {
   }
   if {![llength $names]} { error "placement check failed: $message" }
   return $names
+}
+
+# Each named net gets a buffer at its driver, which then drives only the buffer: the
+# weakest of MASTERS that clears the net's slew and capacitance limits, or the
+# strongest. For nets whose driver has no stronger cell of its family (sg13g2_nand4_1
+# and sg13g2_o21ai_1 driving 370 to 500 um, up to 2.97 ns of slew in run U), where
+# repair_design, which sees the extraction of no net that it changes, left them as they
+# were. Returns the nets still over a limit.
+proc buffer_drivers {names masters tag} {
+  set block [ord::get_db_block]
+  set left {}
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      puts "net $name: no driver to buffer"
+      lappend left $name
+      continue
+    }
+    incr count
+    set inner [odb::dbNet_create $block ${tag}_bufnet_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] \
+      ${tag}_buf_$count]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $driver disconnect
+    $driver connect $inner
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $inner }
+      if {[$mterm getIoType] eq "OUTPUT"} { $iterm connect $net }
+    }
+    set cleared 0
+    foreach master $masters {
+      replace_cell [get_cells [$buffer getName]] $master
+      if {![net_violates $name] && ![net_violates [$inner getName]]} {
+        set cleared 1
+        break
+      }
+    }
+    puts "net $name: [$buffer getName] $master at the driver [[$driver getInst] getName]\
+      [expr {$cleared ? "" : "(still over a limit)"}]"
+    if {!$cleared} { lappend left $name }
+  }
+  return $left
 }
