@@ -218,5 +218,72 @@ both ECO rounds run the new stage. Its first round found one detoured net
 directly, and read on its own extraction setup -0.149 ns and hold +0.025 ns
 (run T's first round: -1.183 ns and +0.046 ns).
 
+Run V's first round took 1,384 s to its routed database (28 detailed-route
+passes to 0) and 2,833 s for its antenna session (two rounds, 40 and 6
+diodes, 18 passes in all); run T's first round had taken 7,815 s for both.
+Its second round found no detoured net (counting pins by their cells'
+outlines, as 5d2967f does), gave the seven nets
+that no stronger driver cleared to ``repair_design`` as before, and routed
+to 0. Sign-off of run V: setup +0.162 ns and hold +0.085 ns, met; DRC, LVS
+and the rest pass; 14 slew pins over at the slow corner, on the four weak
+drivers' nets (up to 3.011 ns at ``_26979_/A``); 8 clock pins over 150 ps, up
+to 282.7 ps.
+
 Run W takes run V's first round and runs the second round, the final stage
-and the sign-off steps with 7c12f22.
+and the sign-off steps with 7c12f22, each sign-off step made directly with
+the earlier databases held (``make -o``; the ``signoff`` target's sub-makes
+do not pass ``-o`` on, and run U's first sign-off attempt began to rebuild
+the first round before it was stopped). Its second round counted three
+detoured nets by pin shapes (``net33450`` into ``B_DIN[27]``, ``net33457``,
+``net33630``) and routed them directly (``net33630`` stayed just over the
+limit, 482 um against 428 um), buffered the five nets that no stronger
+driver cleared with ``sg13g2_buf_2`` each, added 61 hold buffers, and routed
+to 0 in 7 passes; its antenna session cut 1 net to 0 in one round (4
+diodes). The round took 1,348 s and its antenna session 869 s. The flow's
+final report read setup +0.160 ns, hold +0.089 ns (fast), and no slew or
+capacitance violation.
+
+==========================  ===========================================
+Item                        Run W sign-off
+==========================  ===========================================
+setup, slow                 met, +0.160 ns
+hold, every corner          met, +0.086 ns
+electrical                  pass at every corner, both modes
+clock pins, typical         8 of 11,656 over 150 ps, up to 282.7 ps
+DRC                         pass (2,564 s)
+LVS, router's rules,        pass
+antenna, parasitics, IR,
+power, gate simulation,
+equivalence and the rest
+==========================  ===========================================
+
+Its summary line::
+
+    SIGNOFF FAIL monohull_pvr (not signed off): 27 passed; failed: slack;
+    open: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The slack item failed only on its pending row, which named run M's misses
+(``nothing fails under the pending row monohull_pvr:slack: remove the row``);
+the row is removed after this run. Setup (+0.160 ns) equals the flow's final
+report; hold reads +0.086 ns against the flow's +0.089 ns. The signoff steps'
+own checks on run W: scan shift and the four-state reset run pass, current
+density passes, the views' checks pass and their bad cases fail; the layout
+check fails only on trunk shapes off Metal4 and Metal5 (12,245), and the
+clock report only on two clock leaf nets over 8 loads (18 and 9, antenna
+diodes counted), every SRAM leading its capture flops by 0.456 ns or more
+(slow) and 0.183 ns or more (fast).
+
+The eight clock pins, from sign-off's typical-corner register table: four
+flops of ``u_tracker.g_entry[10]`` (0.250 to 0.283 ns), ``u_parity.u_acc2.
+in_addr[7]`` (0.201 ns), two flops of ``u_tracker.g_entry[7]`` (0.181 ns) and
+``u_regs.g_cq[8].record[3]`` (0.161 ns). The first four share
+``clknet_2_0__leaf_u_tracker.g_entry[10].u_entry.misc_clk``, a leaf net
+without a non-default rule, driven by ``sg13g2_buf_16`` since the first
+round's clock session, whose guides run from its flops (y 410 to 558 um)
+down to the die's south edge: 2,052 um of wire (1,315 um of it Metal4) and
+0.39 pF for six flops within 446 by 148 um. ``detoured_nets`` takes signal
+nets only, so the stage left it. ``in_addr[7]`` hangs directly on a branch
+net of accumulator 2's gated tree (0.28 pF of wire, 635 um up to five leaf
+buffers), and ``u_regs.g_cq[8]``'s leaf net serves six flops over 726 um.
+Routing detoured clock nets directly and splitting such leaf nets are the
+next changes; neither has been made.

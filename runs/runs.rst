@@ -80,6 +80,8 @@ route_13_split_eco_sessions (run T)      global route      +0.560    0          
 route_13_split_eco_sessions (run T)      detail route      n/a       n/a        n/a     0         1        n/a
 route_13_split_eco_sessions (run T1)     sign-off run      -1.183    -12.08     +0.046  n/a       0        n/a
 route_14_detoured_eco_nets (run U)       sign-off run      +0.208    0          +0.089  n/a       0        n/a
+route_14_detoured_eco_nets (run V)       sign-off run      +0.162    0          +0.085  n/a       0        n/a
+route_14_detoured_eco_nets (run W)       sign-off run      +0.160    0          +0.086  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

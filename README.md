@@ -19,62 +19,60 @@ south, the bad-block map at the north end of the west corridor under the
 register port's pocket, the member table at the north end of the east
 corridor, and the logic in the band above the south pins and in the corridors
 below the two macros. [`doc/placed_paths.png`](doc/placed_paths.png) adds the
-five worst setup paths. [`doc/final.png`](doc/final.png) is run M's final
+five worst setup paths. [`doc/final.png`](doc/final.png) is run W's final
 database, the routed block that its sign-off run judged (`make
-final-picture`; `runs/route_11_eco_scope.rst`).
+final-picture`; `runs/route_14_detoured_eco_nets.rst`).
 
 ## Status
 
-The block is **not signed off**. Sign-off of the flow's final database (run M)
-fails on setup by 0.008 ns at 1 endpoint, on hold by 0.052 ns at 1 scan
-endpoint (fast corner), on 22 clock pins over 150 ps and on minimum area at
-the port pins (clean in run R1, route 12); it passes the electrical and antenna checks, which run L had
-failed. The figures below come from run M (run record "Route 11: an ECO stage
-that repairs what sign-off counts", `runs/route_11_eco_scope.rst`): the ECO
-stage of commit 68e7555 on run L's antenna-round database, every earlier stage
-being run L's (flow of commit 8aab6b3), and from its sign-off run (`signoff
-run --record`, figures in `runs/signoff.csv`). Later commits change the flow
-in ways that no sign-off run has judged yet (listed under Open).
+The block is **not signed off**. Sign-off of the flow's final database of run
+W (run record "Route 14: detoured ECO nets and the padding of new SRAM clock
+buffers", `runs/route_14_detoured_eco_nets.rst`; figures in `runs/signoff.csv`)
+fails on one item: 8 of 11,656 clock pins over 150 ps at the typical corner,
+up to 282.7 ps. Setup (+0.160 ns) and hold (+0.086 ns) are met at every
+corner, and slew, capacitance, antennas, DRC, LVS and the rest pass. That
+run's slack item failed only on the pending row kept for run M's misses,
+which no longer occur; this commit removes the row. Run W is run T's routed database (flow of
+e74c6d4, rebuilt from an empty folder; no stage up to the routed database has
+changed since), the first ECO round of run V (`make signoff` of 5d2967f) and
+the second ECO round, final stage and sign-off steps of commit 7c12f22. `make signoff` of this commit runs both rounds with 7c12f22's stage;
+that run has not been made.
 
-Route 12 (`runs/route_12_second_eco_round.rst`) ran the later ECO stages on
-run O's detailed route (commit cc8ec9e, port pins at 0.20 by 0.80 um); run
-R1's sign-off failed on detoured nets. Route 13
-(`runs/route_13_split_eco_sessions.rst`) found why the ECO stage's incremental
-global route did not end (the moved SRAMs' trunk nets routed with the repair's
-nets, and the clock layers held after a detailed route) and splits the round
-into three incremental routes ahead of one detailed route (e74c6d4). Run T,
-`make signoff` from an empty build folder, rebuilt run O's routed database
-pass for pass. Its first ECO round with e74c6d4 met hold at every corner
-(+0.046 ns) and left 4 clock pins over 150 ps (up to 167.6 ps), but sign-off
-of that round (run T1, timing, electrical, antenna, routing and LVS items
-only) reads setup -1.183 ns at 14 endpoints and 27 slew and 8 capacitance
-pins over, at hold buffers and a scan input; the second round stops in its
-antenna round with `DPL-0033` (two padding misses), so `make signoff` of this
-commit does not reach the final database. Run M stays the best full sign-off
-run, and the figures below are its.
+Route 14 found the causes of run T1's misses (route 13): the ECO round's
+incremental global route sent some of the nets that it rerouted hundreds of
+um round the crowding (hold buffers with 0.65 pF for loads 100 um away), and
+two SRAM clock buffers were legalized before their padding was set. The ECO
+stage now routes such detoured nets directly, pads and legalizes the clock
+buffers, runs its antenna rounds in a session of its own, and buffers nets
+whose driver has no stronger cell. Run U (run T's first round, second round
+of 5d2967f) met setup (+0.208 ns) and hold (+0.089 ns) at sign-off, with DRC
+and LVS clean, and failed on 15 slew pins and 5 clock pins; run V (both
+rounds of 5d2967f) met setup (+0.162 ns) and hold (+0.085 ns) and failed on
+14 slew pins (the four weak drivers) and 8 clock pins, up to 282.7 ps.
 
-What run M's sign-off passes: LVS, the router's rules, parasitics, slew,
-capacitance and fanout at every corner, antennas (0 nets over the ratio), hold
-at the slow corner, IR drop, power, grid, macros, placement, crossings,
-equivalence, structure, gate simulation, the bench, mutants and coverage,
-constraints and exceptions. What it fails:
+What run W's sign-off passes: setup and hold at every corner in both modes,
+electrical (slew, capacitance, fanout) at every corner, DRC, LVS, the router's
+rules, parasitics, corners, antennas, IR drop, power, grid, macros,
+placement, crossings, equivalence, structure, gate simulation, the bench,
+mutants and coverage, constraints and exceptions. Its `make signoff` steps:
+scan shift and the four-state reset run pass on its netlist, current density
+and the views' checks pass; the layout check fails on trunk shapes off Metal4
+and Metal5, and the clock report on two clock leaf nets over 8 loads (see
+Open). What it fails:
 
-- setup -0.008 ns at the slow corner, 1 endpoint, the register read-back path
-  of run L (`u_regs.cq_read[2]` to `u_regs.c_rdata[3]`), now without the
-  fanout buffer that cost run L 0.85 ns;
-- hold -0.052 ns at the fast corner in both modes, 1 endpoint, a scan path
-  into `u_parity.pass_last[7]`: the ECO stage repaired it to +0.05 ns on
-  its parasitics, and the antenna round and the trunk nets' fresh routes
-  after the repair moved it;
-- 22 of 11,656 clock pins over 150 ps at the typical corner (up to 275.9 ps):
-  all behind the clock buffers that the ECO stage swapped for
-  `sg13g2_buf_16`, whose nets its incremental global route sent mostly onto
-  Metal2 and Metal3 because it did not hold clock nets to their layers;
-- DRC M2.d at the port pins' Metal2 shapes (0.12 um2 against 0.144 um2).
+- 8 of 11,656 clock pins over 150 ps at the typical corner. Four are the
+  flops of `clknet_2_0__leaf_u_tracker.g_entry[10].u_entry.misc_clk`, a leaf
+  net that the ECO stage's clock session rerouted after swapping its driver
+  for `sg13g2_buf_16`; its guides run down to the die's south edge, 2.05 mm
+  of wire (0.39 pF) for six flops within 446 by 148 um. The stage routes
+  detoured signal nets directly, but not yet clock nets. The other four sit
+  on a branch net and two leaf nets, one of them (`u_regs.g_cq[8]`) with six
+  flops spread over 726 um behind the strongest buffer.
 
 The ECO stage no longer repairs fanout, which sign-off does not count: each
 net over the slew or capacitance limit gets a stronger driver of the same
-family on its extracted parasitics, and antenna rounds follow its route. That
+family on its extracted parasitics, or a buffer at its driver where the
+family has none (7c12f22), and antenna rounds follow its route. That
 took run L's 147 slew and 3 capacitance pins, its 29 antenna nets and its
 0.854 ns setup miss to none, none and 0.008 ns.
 
@@ -89,20 +87,20 @@ RTL, bench and checks are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | -0.008 ns, 1 endpoint (sign-off of run M's final database; run L -0.854 ns); +0.859 ns at global route | `runs/route_11_eco_scope.rst`, `runs/signoff.csv` |
-| hold, every corner | no violation | -0.052 ns at the fast corner in both modes, 1 scan endpoint; met at the slow and typical corners (run M sign-off; run L met it, +0.033 ns) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.160 ns, met (sign-off of run W's final database; run M -0.008 ns); +0.560 ns at global route (run T) | `runs/route_14_detoured_eco_nets.rst`, `runs/signoff.csv` |
+| hold, every corner | no violation | met, +0.086 ns (run W sign-off; run M -0.052 ns at the fast corner) | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | 0 after pass 45 (runs J and K); run M's ECO route 0 after 9 passes and its antenna round 0 after 24 | `runs/route_11_eco_scope.rst` |
-| LVS, router rules, parasitics | clean | clean (run M sign-off) | same |
-| antenna | no net over the ratio | 0 nets (run M sign-off; run L 29) | same |
-| DRC | clean | clean in run R1's sign-off, with the port pins at 0.20 by 0.80 um (run M: M2.d 81 at the port pins) | `runs/route_12_second_eco_round.rst` |
-| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run M sign-off) | same |
-| electrical | no violation | none at any corner (run M sign-off; run L 147 slew and 3 capacitance pins) | same |
-| clock pins | at most 150 ps slew at the typical corner | 22 of 11,656 over, up to 275.9 ps, all behind the ECO stage's swapped clock buffers (run M sign-off); path skew 1.666 ns slow, accumulator 0's SRAMs lead their capture flops by -0.085 and +0.028 ns (slow) against 0.1 ns (`make clock-report`) | same |
-| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 11,996 trunk shapes off Metal4 and Metal5 (run M, `make check-layout`) | same |
-| scan shift, four-state reset run | pass on the final netlist | both pass on run M's final netlist | `make scan-sim`, `make xsim` |
-| hand-off views | every view built and held to the layout and the RTL's ports | built from run M's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
+| detailed route | no violation | 0 after pass 54 (run T's routed database, 1 before its antenna stage); run V's first ECO round 0 after 28 passes and its antenna rounds 0 after 18, run W's second round 0 after 7 and its antenna round 0 after 8 | `runs/route_13_split_eco_sessions.rst`, `runs/route_14_detoured_eco_nets.rst` |
+| LVS, router rules, parasitics | clean | clean (run W sign-off) | `runs/route_14_detoured_eco_nets.rst` |
+| antenna | no net over the ratio | 0 nets (run W sign-off) | same |
+| DRC | clean | clean (run W sign-off; runs U and V too) | same |
+| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run W sign-off) | same |
+| electrical | no violation | none at any corner (run W sign-off; run U 15 slew pins, run V 14) | same |
+| clock pins | at most 150 ps slew at the typical corner | 8 of 11,656 over, up to 282.7 ps (run W sign-off; run M 22, up to 275.9 ps); path skew 2.034 ns slow; every SRAM leads its capture flops by 0.456 ns or more (slow) and 0.183 ns or more (fast) against 0.1 ns (`make clock-report`) | same |
+| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 12,245 trunk shapes off Metal4 and Metal5 (run W, `make check-layout`) | same |
+| scan shift, four-state reset run | pass on the final netlist | both pass on run W's final netlist | `make scan-sim`, `make xsim` |
+| hand-off views | every view built and held to the layout and the RTL's ports | built from run W's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
@@ -121,64 +119,43 @@ constraints of both modes. The flow builds the current floorplan from RTL to
 GDS with `make signoff` and no manual switch: zero overflow at global route
 with TopMetal1 at its real pitch, a detailed route that converges and repeats
 exactly at a pinned thread count, antenna rounds and an ECO stage that keep
-every net whole, and a final database that is clean for LVS, the router's
-rules, parasitics, slew, capacitance and antennas, and passes IR drop and the
-scan and reset simulations. The flow's timing of a routed database agrees with
+every net whole, and a final database that meets setup and hold at every
+corner, is clean for DRC, LVS, the router's rules, parasitics, slew,
+capacitance and antennas, keeps every SRAM's clock ahead of its capture flops
+by more than 0.1 ns, and passes IR drop and the scan and reset simulations
+(run W). The flow's timing of a routed database agrees with
 sign-off's. The die is the 1.6:1 rectangle of the frozen area around the same
 core. The hand-off views are built from the final database and pass their
-checks, and the integration notes carry that database's figures.
+checks, and the integration notes carry run M's final database's figures (run W's are not yet copied in).
 
 ### Open
 
-Each open item has its cause in `runs/route_11_eco_scope.rst`,
-`runs/route_12_second_eco_round.rst` and `signoff/pending`. Commits after
-68e7555 carry fixes that no sound sign-off run has judged yet.
+Each open item has its cause in `runs/route_14_detoured_eco_nets.rst`, the
+earlier route records and `signoff/pending`.
 
-- `make signoff` of e74c6d4 stops in the second ECO round: its first antenna
-  round's diode legalization fails the padding check (`DPL-0033`, two misses;
-  run T, route 13).
-- Run T1 (route 13), the first ECO round of e74c6d4: setup -1.183 ns at 14
-  endpoints, 27 slew and 8 capacitance pins over at the slow corner (hold
-  buffers driving up to 678 fF), and accumulator 0's low word's `B_DIN[26]`
-  and `B_DIN[27]` over the slew limit at all three corners. The worst setup
-  path and the worst capacitance pins sit on hold buffers
-  (`sg13g2_dlygate4sd3_1`) that drive up to 678 fF of wire, which the ECO
-  stage's check on placement parasitics did not see; why is not yet read.
-- Setup (-0.008 ns) and hold (-0.052 ns, fast) at one endpoint each (run M). The ECO
-  stage repairs on the extracted parasitics, where a split net keeps its old
-  wire on the driver's side and the new net has none, and the antenna round
-  and the trunk nets' fresh routes then move the arrivals. Commit ede5f96
-  repairs to 0.10 ns of setup and hold; run N, with that margin, still ended
-  with 0.038 ns of scan-path hold misses. Commit 94c3380 adds a second repair
-  round on the first round's own extraction; no run has yet reached it from a
-  sound first round.
-- 22 clock pins over 150 ps behind the ECO stage's swapped clock drivers
-  (run M); 4, up to 167.6 ps, in run T1, whose swap has an incremental route
-  of its own with the clock layers held.
-  Two fixes failed in route 12: the clock layers in the ECO stage's
-  incremental global route (run P: the route did not end) and the same with
-  congestion allowed (run R1: detoured nets). The ECO stage routes as run M's
-  again (a7caceb); the antenna stage keeps the clock layers, which changed
-  nothing in run O's database.
-- SRAM clock order (own clock report): accumulator 0's two SRAMs lead their
-  capture flops by -0.085 and +0.028 ns at the slow corner, against 0.1 ns.
-  The ECO stage moves such an SRAM to an earlier net (5530761); run N moved
-  both but joined the high word to a loaded trunk net directly, whose 0.547 ns
-  of clock slew raised the SRAM's hold time and failed hold at its inputs by
-  0.314 ns, so commit 85d689a gives a moved SRAM a buffer of its own.
-- Clock fanout (own clock report): two leaf nets carry 21 and 4 antenna
-  diodes beside their flops, from the same reroute as the clock pins.
-- Clock tree: path skew 1.666 ns at the slow corner (the worst pair is the
-  member table's early clock against a relocation flop that feeds it), and
-  11,996 trunk shapes off Metal4 and Metal5 where only the via stacks at the
-  nets' pins may leave them.
+- 8 clock pins over 150 ps at the typical corner (run W), above. Two fixes
+  are not yet made: routing detoured clock nets without a non-default rule
+  directly, as the stage does for signal nets, and splitting a leaf net whose
+  driver is already `sg13g2_buf_16`.
+- `make signoff` of this commit (both ECO rounds with 7c12f22's stage) has not
+  been run; run W took its first ECO round from run V (5d2967f), whose stage
+  lacked the buffer at weak drivers and counted detours by cell outlines.
+- Clock fanout (own clock report): two leaf nets drive 18 and 9 loads, antenna
+  diodes counted (`clknet_2_0__leaf_u_tracker.g_entry[7].u_entry.misc_clk`
+  and `clknet_1_1__leaf_u_regs.g_cq[4].gclk`, run W).
+- Clock tree: path skew 2.034 ns at the slow corner (run W; run M 1.666 ns),
+  and 12,245 trunk shapes off Metal4 and Metal5 where only the via stacks at
+  the nets' pins may leave them; the detailed router has no per-net layer
+  range.
 - The clock gates sit near their enable logic, each above its own subtree,
-  and see the clock up to 1.302 ns before the free-running flops' mean arrival
-  (run M's final report), with at least 1.666 ns of setup slack on their
+  and see the clock up to 1.319 ns before the free-running flops' mean arrival
+  (run W's final report), with at least 1.407 ns of setup slack on their
   enables.
 - Release 1.0 waits for the closure to end. A full build from an empty
-  folder takes about 3 h 15 min to the routed database (run T) and about
-  2 h 10 min for each ECO round, then the final stage and the sign-off steps.
+  folder takes about 3 h 15 min to the routed database (run T), then about
+  70 min for the first ECO round with its antenna rounds (run V), 37 min for
+  the second (run W), a minute for the final stage, and about an hour for the
+  sign-off steps, 43 min of it the sign-off run's DRC.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
