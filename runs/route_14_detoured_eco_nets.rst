@@ -282,8 +282,13 @@ without a non-default rule, driven by ``sg13g2_buf_16`` since the first
 round's clock session, whose guides run from its flops (y 410 to 558 um)
 down to the die's south edge: 2,052 um of wire (1,315 um of it Metal4) and
 0.39 pF for six flops within 446 by 148 um. ``detoured_nets`` takes signal
-nets only, so the stage left it. ``in_addr[7]`` hangs directly on a branch
+nets only, and would not have named it either: its guides span 1,008 um
+against about 590 um of pins (half perimeters), under twice; with the clock nets
+without a non-default rule (2,232) counted as signal nets, it names none of
+them in run W's final database (probe). The net's length, 2,052 um of wire
+against those 590 um, shows the detour; the guides' bounding box does not. ``in_addr[7]`` hangs directly on a branch
 net of accumulator 2's gated tree (0.28 pF of wire, 635 um up to five leaf
 buffers), and ``u_regs.g_cq[8]``'s leaf net serves six flops over 726 um.
-Routing detoured clock nets directly and splitting such leaf nets are the
-next changes; neither has been made.
+A detour check on the guides' length rather than their span, over clock
+nets too, and splitting such leaf nets are the next changes; neither has
+been made.

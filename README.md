@@ -65,7 +65,8 @@ Open). What it fails:
   net that the ECO stage's clock session rerouted after swapping its driver
   for `sg13g2_buf_16`; its guides run down to the die's south edge, 2.05 mm
   of wire (0.39 pF) for six flops within 446 by 148 um. The stage routes
-  detoured signal nets directly, but not yet clock nets. The other four sit
+  detoured signal nets directly, but its check takes signal nets only and
+  measures the guides' span, which for this net is under its limit. The other four sit
   on a branch net and two leaf nets, one of them (`u_regs.g_cq[8]`) with six
   flops spread over 726 um behind the strongest buffer.
 
@@ -134,9 +135,9 @@ Each open item has its cause in `runs/route_14_detoured_eco_nets.rst`, the
 earlier route records and `signoff/pending`.
 
 - 8 clock pins over 150 ps at the typical corner (run W), above. Two fixes
-  are not yet made: routing detoured clock nets without a non-default rule
-  directly, as the stage does for signal nets, and splitting a leaf net whose
-  driver is already `sg13g2_buf_16`.
+  are not yet made: a detour check on the guides' length over clock nets
+  without a non-default rule too, with the direct route that signal nets get,
+  and splitting a leaf net whose driver is already `sg13g2_buf_16`.
 - `make signoff` of this commit (both ECO rounds with 7c12f22's stage) has not
   been run; run W took its first ECO round from run V (5d2967f), whose stage
   lacked the buffer at weak drivers and counted detours by cell outlines.
