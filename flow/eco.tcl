@@ -44,7 +44,7 @@ foreach corner {slow fast} {
 set detours {}
 foreach row [detoured_nets] {
   lappend detours [lindex $row 0]
-  puts [format "detoured net %s: pins %.0f um, guides %.0f um (half perimeters)" {*}$row]
+  puts [format "detoured net %s: pins %.0f um (half perimeter), guides %.0f um long" {*}$row]
 }
 puts "detoured nets: [llength $detours]"
 set setup [sta::worst_slack -max]
@@ -111,9 +111,16 @@ if {[llength $slow_sinks] > 0} {
     -clock $::env(CLOCK_LAYERS)
   set clock_start [snapshot_cells]
   global_route -start_incremental
+  # Nets whose driver is already the strongest buffer are split first, so that the swap
+  # below leaves their drivers as they are.
+  set split [split_clock_nets $slow_sinks $::env(CLOCK_STRONG_BUF) $eco]
   upsize_clock_drivers $slow_sinks $::env(CLOCK_STRONG_BUF)
+  pad_clock_cells
   legalize_changed $clock_start ${eco}_clock_placement.txt
   set touched [changed_nets $clock_start]
+  foreach net $split {
+    dict set touched [$net getName] $net
+  }
   destroy_wires [dict values $touched]
   puts "clock session nets rerouted: [dict size $touched]"
   global_route -end_incremental
@@ -188,9 +195,13 @@ if {$repair} {
   }
   puts "detoured nets routed directly: [llength $detours]"
   if {[llength $detours]} {
+    # Clock nets among them keep to CLOCK_LAYERS, as in the clock session.
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(CLOCK_LAYERS)
     route_directly $detours
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     foreach row [detoured_nets] {
-      puts [format "still detoured: %s: pins %.0f um, guides %.0f um" {*}$row]
+      puts [format "still detoured: %s: pins %.0f um, guides %.0f um long" {*}$row]
     }
   }
 }
