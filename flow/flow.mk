@@ -131,8 +131,13 @@ $(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.sha
 	$(call run_stage,route_antenna)
 
-# Two ECO rounds, each reading its database's parasitics from a session of its own: the
-# first on the routed database, the second on the first's result.
+# Three ECO rounds, each reading its database's parasitics from a session of its own: the
+# first on the routed database, each later one on the one before's result. A round that
+# finds nothing to repair writes its database unchanged. The third round repairs what the
+# second round's clock changes move once their new wires are extracted: in run X the
+# second round split a clock net, and the final database missed hold by 0.012 ns (fast)
+# on a flop whose clock the split had made 0.24 ns later, through wires that the
+# round's repair could not see.
 $(FLOW_BUILD)/5_2_route_slow.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
 	$(call run_stage_as,eco_extract,eco_extract,ECO_SOURCE=5_2_route ECO_NAME=eco)
 
@@ -151,7 +156,16 @@ $(FLOW_BUILD)/5_4_eco2_route.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_ec
 $(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/5_4_eco2_route.odb $(STAMPS)/eco_antenna.sha
 	$(call run_stage_as,eco2_antenna,eco_antenna,ECO_ROUTED=5_4_eco2_route ECO_RESULT=5_4_eco2 ECO_NAME=eco2)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco2.odb $(STAMPS)/final.sha
+$(FLOW_BUILD)/5_4_eco2_slow.spef: $(FLOW_BUILD)/5_4_eco2.odb $(STAMPS)/eco_extract.sha
+	$(call run_stage_as,eco3_extract,eco_extract,ECO_SOURCE=5_4_eco2 ECO_NAME=eco3)
+
+$(FLOW_BUILD)/5_5_eco3_route.odb: $(FLOW_BUILD)/5_4_eco2.odb $(FLOW_BUILD)/5_4_eco2_slow.spef $(STAMPS)/eco.sha
+	$(call run_stage_as,eco3,eco,ECO_SOURCE=5_4_eco2 ECO_ROUTED=5_5_eco3_route ECO_NAME=eco3)
+
+$(FLOW_BUILD)/5_5_eco3.odb: $(FLOW_BUILD)/5_5_eco3_route.odb $(STAMPS)/eco_antenna.sha
+	$(call run_stage_as,eco3_antenna,eco_antenna,ECO_ROUTED=5_5_eco3_route ECO_RESULT=5_5_eco3 ECO_NAME=eco3)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco3.odb $(STAMPS)/final.sha
 	$(call run_stage,final)
 	$(call run_stage,final_report)
 
