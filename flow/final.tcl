@@ -1,6 +1,6 @@
 # Final database, DEF and netlist; the routing obstructions come out first
 source flow/common.tcl
-load_stage 5_5_eco3.odb 1
+load_stage 5_6_eco4.odb 1
 
 release_tracks
 set metal4 [[ord::get_db_tech] findLayer Metal4]

@@ -131,13 +131,17 @@ $(FLOW_BUILD)/5_2_drt.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/detail_route.sha
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.sha
 	$(call run_stage,route_antenna)
 
-# Three ECO rounds, each reading its database's parasitics from a session of its own: the
+# Four ECO rounds, each reading its database's parasitics from a session of its own: the
 # first on the routed database, each later one on the one before's result. A round that
-# finds nothing to repair writes its database unchanged. The third round repairs what the
-# second round's clock changes move once their new wires are extracted: in run X the
-# second round split a clock net, and the final database missed hold by 0.012 ns (fast)
-# on a flop whose clock the split had made 0.24 ns later, through wires that the
-# round's repair could not see.
+# finds nothing to repair writes its database unchanged. A round's repair cannot see the
+# wires of the clock nets that its own clock session changes: in run X the second round
+# split a clock net, and the final database missed hold by 0.012 ns (fast) on a flop
+# whose clock the split had made 0.24 ns later. So each round repairs what the round
+# before changed once it is extracted, and the last round changes no clock net: its
+# clock-sink limit lies above any slew (CLOCK_SINK_SLEW_SLOW=100 ns), so it swaps and
+# splits nothing, and only the timing and electrical repair and the direct route of
+# detoured nets remain. Run Y's third round still split two clock nets (slow sinks up to
+# 0.192 ns), which is why a fourth round follows it.
 $(FLOW_BUILD)/5_2_route_slow.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
 	$(call run_stage_as,eco_extract,eco_extract,ECO_SOURCE=5_2_route ECO_NAME=eco)
 
@@ -165,7 +169,16 @@ $(FLOW_BUILD)/5_5_eco3_route.odb: $(FLOW_BUILD)/5_4_eco2.odb $(FLOW_BUILD)/5_4_e
 $(FLOW_BUILD)/5_5_eco3.odb: $(FLOW_BUILD)/5_5_eco3_route.odb $(STAMPS)/eco_antenna.sha
 	$(call run_stage_as,eco3_antenna,eco_antenna,ECO_ROUTED=5_5_eco3_route ECO_RESULT=5_5_eco3 ECO_NAME=eco3)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco3.odb $(STAMPS)/final.sha
+$(FLOW_BUILD)/5_5_eco3_slow.spef: $(FLOW_BUILD)/5_5_eco3.odb $(STAMPS)/eco_extract.sha
+	$(call run_stage_as,eco4_extract,eco_extract,ECO_SOURCE=5_5_eco3 ECO_NAME=eco4)
+
+$(FLOW_BUILD)/5_6_eco4_route.odb: $(FLOW_BUILD)/5_5_eco3.odb $(FLOW_BUILD)/5_5_eco3_slow.spef $(STAMPS)/eco.sha
+	$(call run_stage_as,eco4,eco,ECO_SOURCE=5_5_eco3 ECO_ROUTED=5_6_eco4_route ECO_NAME=eco4 CLOCK_SINK_SLEW_SLOW=100)
+
+$(FLOW_BUILD)/5_6_eco4.odb: $(FLOW_BUILD)/5_6_eco4_route.odb $(STAMPS)/eco_antenna.sha
+	$(call run_stage_as,eco4_antenna,eco_antenna,ECO_ROUTED=5_6_eco4_route ECO_RESULT=5_6_eco4 ECO_NAME=eco4)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco4.odb $(STAMPS)/final.sha
 	$(call run_stage,final)
 	$(call run_stage,final_report)
 
