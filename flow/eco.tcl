@@ -1,9 +1,10 @@
 # ECO on the routed database: one repair round on extracted parasitics, with incremental
-# routing, where setup, hold, slew, capacitance or clock-pin slew still fail. The flow runs it twice: on the routed database (ECO_NAME eco) and again on that
-# round's result with its own extraction (eco2), since the first round repairs on the old
-# nets' parasitics and its routing moves clock arrivals afterwards. ECO_SOURCE names the
-# database read, ECO_ROUTED the one written after the detailed route, ECO_NAME the
-# reports; the antenna rounds are flow/eco_antenna.tcl.
+# routing, where setup, hold, slew, capacitance or clock-pin slew still fail. The flow runs
+# it four times (ECO_NAME eco, eco2, eco3, eco4), each round on the one before's result with
+# its own extraction, since a round repairs on the old nets' parasitics and its routing
+# and clock changes move clock arrivals afterwards; the last round changes no clock net
+# (flow/flow.mk). ECO_SOURCE names the database read, ECO_ROUTED the one written after the
+# detailed route, ECO_NAME the reports; the antenna rounds are flow/eco_antenna.tcl.
 source flow/common.tcl
 source flow/route_rounds.tcl
 source flow/eco_steps.tcl

@@ -142,41 +142,22 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_drt.odb $(STAMPS)/route_antenna.s
 # splits nothing, and only the timing and electrical repair and the direct route of
 # detoured nets remain. Run Y's third round still split two clock nets (slow sinks up to
 # 0.192 ns), which is why a fourth round follows it.
-$(FLOW_BUILD)/5_2_route_slow.spef: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/eco_extract.sha
-	$(call run_stage_as,eco_extract,eco_extract,ECO_SOURCE=5_2_route ECO_NAME=eco)
+# One round: SOURCE database, RESULT database (the detailed route's is RESULT_route), the
+# round's NAME for logs and reports, and variables set for that round alone.
+define eco_round
+$(FLOW_BUILD)/$(1)_slow.spef: $(FLOW_BUILD)/$(1).odb $(STAMPS)/eco_extract.sha
+	$$(call run_stage_as,$(3)_extract,eco_extract,ECO_SOURCE=$(1) ECO_NAME=$(3))
 
-$(FLOW_BUILD)/5_3_eco_route.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco,eco,ECO_SOURCE=5_2_route ECO_ROUTED=5_3_eco_route ECO_NAME=eco)
+$(FLOW_BUILD)/$(2)_route.odb: $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/$(1)_slow.spef $(STAMPS)/eco.sha
+	$$(call run_stage_as,$(3),eco,ECO_SOURCE=$(1) ECO_ROUTED=$(2)_route ECO_NAME=$(3)$(4))
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_route.odb $(STAMPS)/eco_antenna.sha
-	$(call run_stage_as,eco_antenna,eco_antenna,ECO_ROUTED=5_3_eco_route ECO_RESULT=5_3_eco ECO_NAME=eco)
-
-$(FLOW_BUILD)/5_3_eco_slow.spef: $(FLOW_BUILD)/5_3_eco.odb $(STAMPS)/eco_extract.sha
-	$(call run_stage_as,eco2_extract,eco_extract,ECO_SOURCE=5_3_eco ECO_NAME=eco2)
-
-$(FLOW_BUILD)/5_4_eco2_route.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco2,eco,ECO_SOURCE=5_3_eco ECO_ROUTED=5_4_eco2_route ECO_NAME=eco2)
-
-$(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/5_4_eco2_route.odb $(STAMPS)/eco_antenna.sha
-	$(call run_stage_as,eco2_antenna,eco_antenna,ECO_ROUTED=5_4_eco2_route ECO_RESULT=5_4_eco2 ECO_NAME=eco2)
-
-$(FLOW_BUILD)/5_4_eco2_slow.spef: $(FLOW_BUILD)/5_4_eco2.odb $(STAMPS)/eco_extract.sha
-	$(call run_stage_as,eco3_extract,eco_extract,ECO_SOURCE=5_4_eco2 ECO_NAME=eco3)
-
-$(FLOW_BUILD)/5_5_eco3_route.odb: $(FLOW_BUILD)/5_4_eco2.odb $(FLOW_BUILD)/5_4_eco2_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco3,eco,ECO_SOURCE=5_4_eco2 ECO_ROUTED=5_5_eco3_route ECO_NAME=eco3)
-
-$(FLOW_BUILD)/5_5_eco3.odb: $(FLOW_BUILD)/5_5_eco3_route.odb $(STAMPS)/eco_antenna.sha
-	$(call run_stage_as,eco3_antenna,eco_antenna,ECO_ROUTED=5_5_eco3_route ECO_RESULT=5_5_eco3 ECO_NAME=eco3)
-
-$(FLOW_BUILD)/5_5_eco3_slow.spef: $(FLOW_BUILD)/5_5_eco3.odb $(STAMPS)/eco_extract.sha
-	$(call run_stage_as,eco4_extract,eco_extract,ECO_SOURCE=5_5_eco3 ECO_NAME=eco4)
-
-$(FLOW_BUILD)/5_6_eco4_route.odb: $(FLOW_BUILD)/5_5_eco3.odb $(FLOW_BUILD)/5_5_eco3_slow.spef $(STAMPS)/eco.sha
-	$(call run_stage_as,eco4,eco,ECO_SOURCE=5_5_eco3 ECO_ROUTED=5_6_eco4_route ECO_NAME=eco4 CLOCK_SINK_SLEW_SLOW=100)
-
-$(FLOW_BUILD)/5_6_eco4.odb: $(FLOW_BUILD)/5_6_eco4_route.odb $(STAMPS)/eco_antenna.sha
-	$(call run_stage_as,eco4_antenna,eco_antenna,ECO_ROUTED=5_6_eco4_route ECO_RESULT=5_6_eco4 ECO_NAME=eco4)
+$(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2)_route.odb $(STAMPS)/eco_antenna.sha
+	$$(call run_stage_as,$(3)_antenna,eco_antenna,ECO_ROUTED=$(2)_route ECO_RESULT=$(2) ECO_NAME=$(3))
+endef
+$(eval $(call eco_round,5_2_route,5_3_eco,eco,))
+$(eval $(call eco_round,5_3_eco,5_4_eco2,eco2,))
+$(eval $(call eco_round,5_4_eco2,5_5_eco3,eco3,))
+$(eval $(call eco_round,5_5_eco3,5_6_eco4,eco4, CLOCK_SINK_SLEW_SLOW=100))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco4.odb $(STAMPS)/final.sha
 	$(call run_stage,final)
