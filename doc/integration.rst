@@ -10,10 +10,10 @@ the interface specification.
 
 The tables whose caption names a database are printed by ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which reads the
-final database by default. The ones here come from run M's final database
-(the ECO stage of commit 68e7555 over run L's route, run record "Route 11: an
-ECO stage that repairs what sign-off counts"); the next full build's final
-database will replace them.
+final database by default. The ones here come from run Y4's final database,
+the one that sign-off passed (``make signoff`` of commit 0040417, run record
+"Route 15: clock nets split, detours measured by length, and a last ECO round
+that leaves the clock alone").
 
 Pins
 ----
@@ -24,12 +24,11 @@ port and then its status port, followed by the host write stream, the parity
 output, the AXI4 read address and read data channels, the read-back stream,
 and channels 4 to 7. Within a group the ports follow the order in the table
 and buses run lowest bit first. Every signal pin is 0.20 by 0.80 um (0.16 um2,
-over the kit's Metal2 minimum area; run M's database, built before that
-change, has 0.20 by 0.60 um pins, which fail it) and sits on the die's edge,
+over the kit's Metal2 minimum area) and sits on the die's edge,
 and neighbouring pins are 2.40 um (five Metal2 tracks) apart, also from one
 group to the next.
 
-.. table:: South edge pins, west to east (run M's final database, flow of commit 68e7555)
+.. table:: South edge pins, west to east (run Y4's final database, flow of commit 0040417)
 
    =====  ==================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                               Pins  Layer   x from (um)  x to (um)
@@ -67,7 +66,7 @@ nearly every flop and clock gate. The two clock pins
 are on Metal4, so the chip can bring its clocks in on the trunk layers, and
 every other pin is on Metal2.
 
-.. table:: North edge pins, west to east (run M's final database, flow of commit 68e7555)
+.. table:: North edge pins, west to east (run Y4's final database, flow of commit 0040417)
 
    =====  ====================================================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                                                                 Pins  Layer   x from (um)  x to (um)
@@ -94,20 +93,20 @@ derates, at each corner. The SRAMs take their clock from nets of the
 read data, so their arrivals lie below the flops'. The ``hclk`` tree is small
 and shallow because its 100 flops sit under its pin.
 
-.. table:: Clock insertion delays from the clock pin, extracted parasitics, no OCV derates (run M's final database, flow of commit 68e7555)
+.. table:: Clock insertion delays from the clock pin, extracted parasitics, no OCV derates (run Y4's final database, flow of commit 0040417)
 
    ========  ==================  ======  ========  =========  ========
    Clock     Sinks               Corner  Min (ns)  Mean (ns)  Max (ns)
    ========  ==================  ======  ========  =========  ========
-   clk_core  11556 flops         slow    2.137     2.575      3.018
-   clk_core  11556 flops         typ     1.307     1.562      1.810
-   clk_core  11556 flops         fast    0.921     1.080      1.281
-   clk_core  14 SRAM clock pins  slow    1.154     1.887      2.346
-   clk_core  14 SRAM clock pins  typ     0.680     1.132      1.392
-   clk_core  14 SRAM clock pins  fast    0.455     0.779      0.939
-   hclk      100 flops           slow    0.474     0.483      0.498
-   hclk      100 flops           typ     0.294     0.300      0.309
-   hclk      100 flops           fast    0.198     0.203      0.210
+   clk_core  11556 flops         slow    2.191     2.590      3.132
+   clk_core  11556 flops         typ     1.316     1.567      1.921
+   clk_core  11556 flops         fast    0.899     1.075      1.369
+   clk_core  14 SRAM clock pins  slow    0.780     1.578      1.953
+   clk_core  14 SRAM clock pins  typ     0.458     0.943      1.174
+   clk_core  14 SRAM clock pins  fast    0.304     0.644      0.807
+   hclk      100 flops           slow    0.474     0.487      0.499
+   hclk      100 flops           typ     0.294     0.302      0.310
+   hclk      100 flops           fast    0.198     0.205      0.211
    ========  ==================  ======  ========  =========  ========
 
 The delays come from the routed wires, extracted per corner with the
@@ -223,7 +222,7 @@ and the ``VDD`` strap 37.8 um east of its ``VSS`` strap. Below them the grid
 has Metal1 rails on every row and Metal5 straps of 0.84 um that alternate
 every 15.12 um.
 
-.. table:: TopMetal1 supply straps, centres and the height that every strap covers (run M's final database, flow of commit 68e7555)
+.. table:: TopMetal1 supply straps, centres and the height that every strap covers (run Y4's final database, flow of commit 0040417)
 
    ===  ======  ==========  ==========  ============  ===========  ===========  =========
    Net  Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y from (um)  y to (um)
@@ -291,7 +290,7 @@ check-layout``: no shape on a reserved track and none closer than the kit's
 spacing); the routed database of the first full pass had 913 signal wires
 there.
 
-.. table:: Reserved tracks (run M's final database, flow of commit 68e7555)
+.. table:: Reserved tracks (run Y4's final database, flow of commit 0040417)
 
    ======  ==========  =====  ============  ===========  ======  ==============  ===============
    Layer   Pitch (um)  Every  First y (um)  Last y (um)  Tracks  Index from die  Index from core
@@ -326,7 +325,7 @@ The block has full scan in eight chains, stitched by location after global
 placement, so their lengths and order follow the placement. Each chain stays
 in one clock domain. The scan-chain file of the hand-off gives every chain's
 flops in order. The lengths below are from the scan stitch stage of the build
-that made run M's final database.
+that made run Y4's final database, whose scan shift run saw the same lengths.
 
 =====  ============  ===============  ================  =====
 Chain  Clock         Scan in          Scan out          Flops

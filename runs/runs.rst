@@ -82,6 +82,10 @@ route_13_split_eco_sessions (run T1)     sign-off run      -1.183    -12.08     
 route_14_detoured_eco_nets (run U)       sign-off run      +0.208    0          +0.089  n/a       0        n/a
 route_14_detoured_eco_nets (run V)       sign-off run      +0.162    0          +0.085  n/a       0        n/a
 route_14_detoured_eco_nets (run W)       sign-off run      +0.160    0          +0.086  n/a       0        n/a
+route_15_clock_net_split (run X)         sign-off run      +0.160    0          -0.020  n/a       0        n/a
+route_15_clock_net_split (run Y2)        final report      +0.165    0          -0.094  n/a       0        n/a
+route_15_clock_net_split (run Z)         sign-off run      +0.158    0          +0.088  n/a       0        n/a
+route_15_clock_net_split (run Y4)        sign-off run      +0.155    0          +0.085  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

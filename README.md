@@ -19,61 +19,49 @@ south, the bad-block map at the north end of the west corridor under the
 register port's pocket, the member table at the north end of the east
 corridor, and the logic in the band above the south pins and in the corridors
 below the two macros. [`doc/placed_paths.png`](doc/placed_paths.png) adds the
-five worst setup paths. [`doc/final.png`](doc/final.png) is run W's final
-database, the routed block that its sign-off run judged (`make
-final-picture`; `runs/route_14_detoured_eco_nets.rst`).
+five worst setup paths. [`doc/final.png`](doc/final.png) is run Y4's final
+database, the routed block that its sign-off run passed (`make
+final-picture`; `runs/route_15_clock_net_split.rst`).
 
 ## Status
 
-The block is **not signed off**. Sign-off of the flow's final database of run
-W (run record "Route 14: detoured ECO nets and the padding of new SRAM clock
-buffers", `runs/route_14_detoured_eco_nets.rst`; figures in `runs/signoff.csv`)
-fails on one item: 8 of 11,656 clock pins over 150 ps at the typical corner,
-up to 282.7 ps. Setup (+0.160 ns) and hold (+0.086 ns) are met at every
-corner, and slew, capacitance, antennas, DRC, LVS and the rest pass. That
-run's slack item failed only on the pending row kept for run M's misses,
-which no longer occur; this commit removes the row. Run W is run T's routed database (flow of
-e74c6d4, rebuilt from an empty folder; no stage up to the routed database has
-changed since), the first ECO round of run V (`make signoff` of 5d2967f) and
-the second ECO round, final stage and sign-off steps of commit 7c12f22. `make signoff` of this commit runs both rounds with 7c12f22's stage;
-that run has not been made.
+Sign-off of run Y4's final database gives **SIGNOFF PASS** in both modes
+(run record "Route 15: clock nets split, detours measured by length, and a
+last ECO round that leaves the clock alone",
+`runs/route_15_clock_net_split.rst`; figures in `runs/signoff.csv`). Run Y4
+is `make signoff` of commit 0040417 over a build folder whose stages up to
+the third ECO round's result were already current by their content stamps:
+the routed database of run T (flow of e74c6d4, built from an empty folder; no
+stage up to it has changed since), the first two ECO rounds of run Y (commit
+8caba97, whose ECO stage is 0040417's) and the third of run Y2 (commit
+59f53e2). The commit after 0040417 changes only the header comment of
+`flow/eco.tcl` and documents; since the stamps follow the scripts' content,
+that comment makes a build of this commit redo the four ECO rounds.
 
-Route 14 found the causes of run T1's misses (route 13): the ECO round's
-incremental global route sent some of the nets that it rerouted hundreds of
-um round the crowding (hold buffers with 0.65 pF for loads 100 um away), and
-two SRAM clock buffers were legalized before their padding was set. The ECO
-stage now routes such detoured nets directly, pads and legalizes the clock
-buffers, runs its antenna rounds in a session of its own, and buffers nets
-whose driver has no stronger cell. Run U (run T's first round, second round
-of 5d2967f) met setup (+0.208 ns) and hold (+0.089 ns) at sign-off, with DRC
-and LVS clean, and failed on 15 slew pins and 5 clock pins; run V (both
-rounds of 5d2967f) met setup (+0.162 ns) and hold (+0.085 ns) and failed on
-14 slew pins (the four weak drivers) and 8 clock pins, up to 282.7 ps.
+The closure is **not complete**: one of the project's own checks of the final
+layout fails. 12,969 clock trunk shapes lie off Metal4 and Metal5 away from
+the nets' pins, which the specification's trunk rule forbids; the detailed
+router has no per-net layer range. The clock report also prints a path skew of
+2.090 ns at the slow corner against the specification's 0.3 ns budget for
+paths that the local clusters do not share.
 
-What run W's sign-off passes: setup and hold at every corner in both modes,
-electrical (slew, capacitance, fanout) at every corner, DRC, LVS, the router's
-rules, parasitics, corners, antennas, IR drop, power, grid, macros,
-placement, crossings, equivalence, structure, gate simulation, the bench,
-mutants and coverage, constraints and exceptions. Its `make signoff` steps:
-scan shift and the four-state reset run pass on its netlist, current density
-and the views' checks pass; the layout check fails on trunk shapes off Metal4
-and Metal5, and the clock report on two clock leaf nets over 8 loads (see
-Open). What it fails:
+Route 15 closed the clock pins. The eight clock pins over 150 ps of run W
+were on a clock leaf net that an ECO round's global route had detoured, which
+the detour check missed (it measured the guides' span and took signal nets
+only), and on nets whose driver was already the strongest buffer. The ECO
+stage now measures detours by the guides' length over clock nets too, routes
+them directly on the clock layers, and splits a clock net whose slow sinks
+the strongest buffer drives (a copy of the driver takes the far group; a
+branch net's slow flop gets a leaf buffer). A round's repair cannot see the
+wires of its own clock changes (run X: hold -0.020 ns at sign-off, on a flop
+whose clock a split made 0.24 ns later), so the flow runs four ECO rounds,
+the last of which changes no clock net.
 
-- 8 of 11,656 clock pins over 150 ps at the typical corner. Four are the
-  flops of `clknet_2_0__leaf_u_tracker.g_entry[10].u_entry.misc_clk`, a leaf
-  net that the ECO stage's clock session rerouted after swapping its driver
-  for `sg13g2_buf_16`; its guides run down to the die's south edge, 2.05 mm
-  of wire (0.39 pF) for six flops within 446 by 148 um. The stage routes
-  detoured signal nets directly, but its check takes signal nets only and
-  measures the guides' span, which for this net is under its limit. The other four sit
-  on a branch net and two leaf nets, one of them (`u_regs.g_cq[8]`) with six
-  flops spread over 726 um behind the strongest buffer.
-
-The ECO stage no longer repairs fanout, which sign-off does not count: each
+The ECO stage no longer repairs fanout (sign-off's fanout items pass in run
+Y4 without it): each
 net over the slew or capacitance limit gets a stronger driver of the same
 family on its extracted parasitics, or a buffer at its driver where the
-family has none (7c12f22), and antenna rounds follow its route. That
+family has none (7c12f22), and antenna rounds follow each round's route. That
 took run L's 147 slew and 3 capacitance pins, its 29 antenna nets and its
 0.854 ns setup miss to none, none and 0.008 ns.
 
@@ -88,20 +76,20 @@ RTL, bench and checks are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.160 ns, met (sign-off of run W's final database; run M -0.008 ns); +0.560 ns at global route (run T) | `runs/route_14_detoured_eco_nets.rst`, `runs/signoff.csv` |
-| hold, every corner | no violation | met, +0.086 ns (run W sign-off; run M -0.052 ns at the fast corner) | same |
+| clk_core setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | +0.155 ns, met (sign-off of run Y4's final database; run W +0.160 ns); +0.560 ns at global route (run T) | `runs/route_15_clock_net_split.rst`, `runs/signoff.csv` |
+| hold, every corner | no violation | met, +0.085 ns (run Y4 sign-off; run X -0.020 ns at the fast corner, before the third and fourth rounds) | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | 0 after pass 54 (run T's routed database, 1 before its antenna stage); run V's first ECO round 0 after 28 passes and its antenna rounds 0 after 18, run W's second round 0 after 7 and its antenna round 0 after 8 | `runs/route_13_split_eco_sessions.rst`, `runs/route_14_detoured_eco_nets.rst` |
-| LVS, router rules, parasitics | clean | clean (run W sign-off) | `runs/route_14_detoured_eco_nets.rst` |
-| antenna | no net over the ratio | 0 nets (run W sign-off) | same |
-| DRC | clean | clean (run W sign-off; runs U and V too) | same |
-| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run W sign-off) | same |
-| electrical | no violation | none at any corner (run W sign-off; run U 15 slew pins, run V 14) | same |
-| clock pins | at most 150 ps slew at the typical corner | 8 of 11,656 over, up to 282.7 ps (run W sign-off; run M 22, up to 275.9 ps); path skew 2.034 ns slow; every SRAM leads its capture flops by 0.456 ns or more (slow) and 0.183 ns or more (fast) against 0.1 ns (`make clock-report`) | same |
-| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 12,245 trunk shapes off Metal4 and Metal5 (run W, `make check-layout`) | same |
-| scan shift, four-state reset run | pass on the final netlist | both pass on run W's final netlist | `make scan-sim`, `make xsim` |
-| hand-off views | every view built and held to the layout and the RTL's ports | built from run W's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
+| detailed route | no violation | 0 after pass 54 (run T's routed database, 1 before its antenna stage); each ECO round of run Y's build and its antenna rounds end at 0 | `runs/route_13_split_eco_sessions.rst`, `runs/route_15_clock_net_split.rst` |
+| LVS, router rules, parasitics | clean | clean (run Y4 sign-off) | `runs/route_15_clock_net_split.rst` |
+| antenna | no net over the ratio | 0 nets (run Y4 sign-off) | same |
+| DRC | clean | clean (run Y4 sign-off; runs W, X and Z too) | same |
+| IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run Y4 sign-off; static drop 0.10%) | same |
+| electrical | no violation | none at any corner (run Y4 sign-off) | same |
+| clock pins | at most 150 ps slew at the typical corner | none over, worst 149.96 ps (run Y4 sign-off; run W 8 over, up to 282.7 ps); every SRAM leads its capture flops by 0.445 ns or more (slow) and 0.180 ns or more (fast) against 0.1 ns; no clock net over 8 loads; path skew 2.090 ns slow against 0.3 ns, not met (`make clock-report`) | same |
+| reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 12,969 trunk shapes off Metal4 and Metal5, not met (run Y4, `make check-layout`) | same |
+| scan shift, four-state reset run | pass on the final netlist | both pass on run Y4's final netlist | `make scan-sim`, `make xsim` |
+| hand-off views | every view built and held to the layout and the RTL's ports | built from run Y4's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
 | cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
 | outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
@@ -123,40 +111,37 @@ exactly at a pinned thread count, antenna rounds and an ECO stage that keep
 every net whole, and a final database that meets setup and hold at every
 corner, is clean for DRC, LVS, the router's rules, parasitics, slew,
 capacitance and antennas, keeps every SRAM's clock ahead of its capture flops
-by more than 0.1 ns, and passes IR drop and the scan and reset simulations
-(run W). The flow's timing of a routed database agrees with
-sign-off's. The die is the 1.6:1 rectangle of the frozen area around the same
-core. The hand-off views are built from the final database and pass their
-checks, and the integration notes carry run M's final database's figures (run W's are not yet copied in).
+by more than 0.1 ns, keeps every clock pin within 150 ps, and passes IR drop
+and the scan and reset simulations: sign-off passes it (run Y4, SIGNOFF
+PASS). The flow's timing of a routed database agrees with sign-off's. The die
+is the 1.6:1 rectangle of the frozen area around the same core. The hand-off
+views are built from the final database and pass their checks, and the
+integration notes carry run Y4's final database's figures.
 
 ### Open
 
-Each open item has its cause in `runs/route_14_detoured_eco_nets.rst`, the
-earlier route records and `signoff/pending`.
+Each open item has its cause in `runs/route_15_clock_net_split.rst`, the
+earlier route records and `signoff/pending` (empty: sign-off has no open
+item).
 
-- 8 clock pins over 150 ps at the typical corner (run W), above. Two fixes
-  are not yet made: a detour check on the guides' length over clock nets
-  without a non-default rule too, with the direct route that signal nets get,
-  and splitting a leaf net whose driver is already `sg13g2_buf_16`.
-- `make signoff` of this commit (both ECO rounds with 7c12f22's stage) has not
-  been run; run W took its first ECO round from run V (5d2967f), whose stage
-  lacked the buffer at weak drivers and counted detours by cell outlines.
-- Clock fanout (own clock report): two leaf nets drive 18 and 9 loads, antenna
-  diodes counted (`clknet_2_0__leaf_u_tracker.g_entry[7].u_entry.misc_clk`
-  and `clknet_1_1__leaf_u_regs.g_cq[4].gclk`, run W).
-- Clock tree: path skew 2.034 ns at the slow corner (run W; run M 1.666 ns),
-  and 12,245 trunk shapes off Metal4 and Metal5 where only the via stacks at
-  the nets' pins may leave them; the detailed router has no per-net layer
-  range.
-- The clock gates sit near their enable logic, each above its own subtree,
-  and see the clock up to 1.319 ns before the free-running flops' mean arrival
-  (run W's final report), with at least 1.407 ns of setup slack on their
-  enables.
+- Trunk rule (own layout check): 12,969 trunk shapes off Metal4 and Metal5
+  away from the nets' pins (run Y4). The global router holds clock nets to
+  Metal4 and Metal5, but the detailed router has no per-net layer range and
+  puts parts of the trunk nets on other layers.
+- Clock tree: path skew 2.090 ns at the slow corner (run Y4; run W 2.034 ns)
+  against the specification's 0.3 ns, with insertion from 0.741 to 3.288 ns.
+  The clock gates sit near their enable logic, each above its own subtree, and
+  see the clock up to 1.323 ns before the free-running flops' mean arrival
+  (run Y4's final report), with at least 1.343 ns of setup slack on their
+  enables. Timing is met at every corner with this skew.
+- Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
+  (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
+  lets sinks just under it stand.
 - Release 1.0 waits for the closure to end. A full build from an empty
-  folder takes about 3 h 15 min to the routed database (run T), then about
-  70 min for the first ECO round with its antenna rounds (run V), 37 min for
-  the second (run W), a minute for the final stage, and about an hour for the
-  sign-off steps, 43 min of it the sign-off run's DRC.
+  folder takes about 3 h 15 min to the routed database (run T), then the four
+  ECO rounds with their antenna rounds (about 2 h 50 min in run Y's build,
+  beside other runs), a minute for the final stage, and about an hour for the
+  sign-off steps, most of it the sign-off run's DRC.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
