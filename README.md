@@ -34,9 +34,11 @@ the third ECO round's result were already current by their content stamps:
 the routed database of run T (flow of e74c6d4, built from an empty folder; no
 stage up to it has changed since), the first two ECO rounds of run Y (commit
 8caba97, whose ECO stage is 0040417's) and the third of run Y2 (commit
-59f53e2). The commit after 0040417 changes only the header comment of
-`flow/eco.tcl` and documents; since the stamps follow the scripts' content,
-that comment makes a build of this commit redo the four ECO rounds.
+59f53e2). The commits after 0040417 change the header comment of
+`flow/eco.tcl`, write the four rounds' make rules as one rule set (`make -n`
+prints the same commands) and the documents; since the stamps follow the
+scripts' content, that comment makes a build of this commit redo the four
+ECO rounds.
 
 The closure is **not complete**: one of the project's own checks of the final
 layout fails. 12,969 clock trunk shapes lie off Metal4 and Metal5 away from
