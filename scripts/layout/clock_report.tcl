@@ -94,7 +94,8 @@ puts $report [format "Utilization is %.2f%%: %.0f um2 of cells and %.0f um2 of m
 
 # insertion delay and skew
 # Insertion delay is the rising clock's latency from the port to every register clock pin,
-# macros included. Path skew is the worst setup pair's, without the clock uncertainty.
+# macros included. Path skew here is the timer's worst setup pair over all sinks, SRAMs
+# included, without the clock uncertainty; the budget is judged below.
 puts $report [format "%-10s %-6s %12s %12s %12s %12s" clock corner "insert. min" "insert. max" spread "path skew"]
 foreach clock $clocks {
   foreach scene $scenes {
@@ -113,6 +114,73 @@ foreach clock $clocks {
   }
 }
 puts $report ""
+
+# path skew
+# The specification's skew budget allows 0.3 ns between the launching and the capturing
+# flop of an ordinary path. Each register endpoint's worst setup path and worst hold path
+# are read at each corner, and the timer's clock skew of each (launch clock latency less
+# capture clock latency, as the timer gives it for the path) is held to the budget: on a
+# setup path a later launch counts, on a hold path a later capture. Other paths into the
+# same endpoint are not read. Paths from or to an SRAM (whose clock has the lead rule below),
+# into a clock gate's enable (the gates sit above their subtrees on purpose) and from input
+# ports (the port budgets are sign-off's) are left out.
+set skew_budget 0.300
+proc is_macro_inst {inst} {
+  # The timer prints names without the database's escapes before brackets.
+  set name [get_full_name $inst]
+  set found [$::block findInst $name]
+  if {$found eq "NULL"} {
+    set found [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$found eq "NULL"} {
+    error "no database instance for [get_full_name $inst]"
+  }
+  return [[$found getMaster] isBlock]
+}
+proc launch_clock_pin {path_pins} {
+  foreach pin $path_pins {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+foreach scene $scenes {
+  foreach {check delay} {setup max hold min} {
+    set measured 0
+    set over {}
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1000000 \
+                        -endpoint_path_count 1] {
+      if {![$path_end is_check] || [$path_end is_gated_clock]} continue
+      set end_pin [$path_end pin]
+      set end_inst [sta::Pin_instance $end_pin]
+      if {[is_macro_inst $end_inst] || [string match sg13g2_*lgcp* [get_property $end_inst ref_name]]} continue
+      set launch [launch_clock_pin [[$path_end path] pins]]
+      if {$launch eq ""} continue
+      if {[is_macro_inst [sta::Pin_instance $launch]]} continue
+      set skew [expr {[$path_end clk_skew] * 1e9}]
+      if {$check eq "hold"} {
+        set skew [expr {-$skew}]
+      }
+      incr measured
+      if {$worst eq "" || $skew > $worst} {
+        set worst $skew
+        set worst_end [get_full_name $end_pin]
+      }
+      if {$skew > $skew_budget} {
+        lappend over [list $skew [get_full_name [sta::Pin_instance $launch]] [get_full_name $end_pin]]
+      }
+    }
+    if {!$measured} {
+      error "no register-to-register $check path at $scene"
+    }
+    set offenders [lmap item [lsort -real -decreasing -index 0 $over] {format "%s -> %s %.3f ns" {*}[lrange $item 1 2] [lindex $item 0]}]
+    verdict clock/skew_${scene}_$check [expr {![llength $over]}] \
+      [format "worst %.3f ns into %s against %.3f ns; %d of %d register endpoints' worst %s paths over" \
+        $worst $worst_end $skew_budget [llength $over] $measured $check] $offenders
+  }
+}
 
 # SRAM clock order
 # Each macro's clock pins must see the clock at least 0.1 ns before the earliest flop that
