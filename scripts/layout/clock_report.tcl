@@ -118,12 +118,16 @@ puts $report ""
 # path skew
 # The specification's skew budget allows 0.3 ns between the launching and the capturing
 # flop of an ordinary path. Each register endpoint's worst setup path and worst hold path
-# are read at each corner, and the timer's clock skew of each (launch clock latency less
-# capture clock latency, as the timer gives it for the path) is held to the budget: on a
-# setup path a later launch counts, on a hold path a later capture. Other paths into the
-# same endpoint are not read. Paths from or to an SRAM (whose clock has the lead rule below),
-# into a clock gate's enable (the gates sit above their subtrees on purpose) and from input
-# ports (the port budgets are sign-off's) are left out.
+# are read at each corner, and the clock arrivals at its launching and capturing flops are
+# compared like with like: on a setup path the launch's late arrival less the capture's
+# late arrival, on a hold path the capture's early arrival less the launch's early
+# arrival. The timer's own clock skew of a path sets the launch's late arrival against
+# the capture's early one, so that it also counts the 5% derates (on run Y4's final
+# database 1.248 ns against 0.745 ns of arrivals for the worst setup path), which the
+# timing targets hold apart. Other paths into the same endpoint are not read. Paths from
+# or to an SRAM (whose clock has the lead rule below), into a clock gate's enable (the
+# gates sit above their subtrees on purpose) and from input ports (the port budgets are
+# sign-off's) are left out.
 set skew_budget 0.300
 proc is_macro_inst {inst} {
   # The timer prints names without the database's escapes before brackets.
@@ -133,7 +137,7 @@ proc is_macro_inst {inst} {
     set found [$::block findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$found eq "NULL"} {
-    error "no database instance for [get_full_name $inst]"
+    error "no database instance for $name"
   }
   return [[$found getMaster] isBlock]
 }
@@ -145,11 +149,23 @@ proc launch_clock_pin {path_pins} {
   }
   return ""
 }
+# rising clock arrival at a register clock pin, {early late}, read once for each scene
+set arrivals [dict create]
+proc clock_arrival {name scene} {
+  if {![dict exists $::arrivals $scene $name]} {
+    tee -quiet -variable text [list report_arrival -scene $scene -digits 4 $name]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+      error "no rising clock arrival at $name in $scene: $text"
+    }
+    dict set ::arrivals $scene $name [list $early $late]
+  }
+  return [dict get $::arrivals $scene $name]
+}
+# The paths are read first and the arrivals after, since reading an arrival makes the
+# timer drop the paths that it found (a crash when the two were interleaved).
 foreach scene $scenes {
   foreach {check delay} {setup max hold min} {
-    set measured 0
-    set over {}
-    set worst ""
+    set pairs {}
     foreach path_end [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1000000 \
                         -endpoint_path_count 1] {
       if {![$path_end is_check] || [$path_end is_gated_clock]} continue
@@ -158,27 +174,41 @@ foreach scene $scenes {
       if {[is_macro_inst $end_inst] || [string match sg13g2_*lgcp* [get_property $end_inst ref_name]]} continue
       set launch [launch_clock_pin [[$path_end path] pins]]
       if {$launch eq ""} continue
-      if {[is_macro_inst [sta::Pin_instance $launch]]} continue
-      set skew [expr {[$path_end clk_skew] * 1e9}]
-      if {$check eq "hold"} {
-        set skew [expr {-$skew}]
+      set launch_inst [sta::Pin_instance $launch]
+      if {[is_macro_inst $launch_inst]} continue
+      set capture [$path_end target_clk_path]
+      if {$capture eq "NULL" || $capture eq ""} {
+        error "no capture clock path at [get_full_name $end_pin]"
       }
-      incr measured
+      lappend pairs [list [get_full_name $launch] [get_full_name [$capture pin]] \
+        [get_full_name $launch_inst] [get_full_name $end_pin]]
+    }
+    if {![llength $pairs]} {
+      error "no register-to-register $check path at $scene"
+    }
+    set over {}
+    set worst ""
+    foreach pair $pairs {
+      lassign $pair launch capture launch_name end_name
+      lassign [clock_arrival $launch $scene] launch_early launch_late
+      lassign [clock_arrival $capture $scene] capture_early capture_late
+      if {$check eq "setup"} {
+        set skew [expr {$launch_late - $capture_late}]
+      } else {
+        set skew [expr {$capture_early - $launch_early}]
+      }
       if {$worst eq "" || $skew > $worst} {
         set worst $skew
-        set worst_end [get_full_name $end_pin]
+        set worst_end $end_name
       }
       if {$skew > $skew_budget} {
-        lappend over [list $skew [get_full_name [sta::Pin_instance $launch]] [get_full_name $end_pin]]
+        lappend over [list $skew $launch_name $end_name]
       }
-    }
-    if {!$measured} {
-      error "no register-to-register $check path at $scene"
     }
     set offenders [lmap item [lsort -real -decreasing -index 0 $over] {format "%s -> %s %.3f ns" {*}[lrange $item 1 2] [lindex $item 0]}]
     verdict clock/skew_${scene}_$check [expr {![llength $over]}] \
       [format "worst %.3f ns into %s against %.3f ns; %d of %d register endpoints' worst %s paths over" \
-        $worst $worst_end $skew_budget [llength $over] $measured $check] $offenders
+        $worst $worst_end $skew_budget [llength $over] [llength $pairs] $check] $offenders
   }
 }
 

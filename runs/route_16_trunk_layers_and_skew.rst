@@ -1,0 +1,154 @@
+Route 16: the trunk nets' layers and the skew budget, judged and probed
+=======================================================================
+
+Route 15 closed sign-off (run Y4, SIGNOFF PASS) and left two of the
+specification's own targets open: clock trunk shapes off Metal4 and Metal5,
+and the skew budget, which the clock report printed without judging. This
+record makes the clock report judge the budget (a58b4d5), finds where the
+skew comes from, and probes the detailed router's layer range for the trunk
+nets three ways. Every probe reads run Y4's databases in a folder of its own
+and writes nothing back; none is a flow change.
+
+The skew budget, judged
+-----------------------
+
+The 2.090 ns that the clock report printed as path skew is the timer's worst
+setup pair over all sinks (``report_clock_skew``), and that pair is an SRAM
+address path: ``u_parity.u_acc2.in_addr[7]`` launches at 2.831 ns and the
+SRAM ``u_parity.u_acc2.u_lo.u_macro`` is clocked at 0.741 ns (slow). The
+SRAMs' clocks lead on purpose (the specification's SRAM clock rule), and
+their address paths have the slack for it.
+
+The specification allows 0.3 ns between the launching and the capturing flop
+of an ordinary path. The clock report now reads each register endpoint's
+worst setup path and worst hold path at both corners and compares the clock
+arrivals at its two flops like with like: on a setup path the launch's late
+arrival less the capture's late arrival, on a hold path the capture's early
+arrival less the launch's early arrival. Paths from or to an SRAM, into a
+clock gate's enable, and from input ports are left out; other paths into the
+same endpoint are not read. The first form of the check (a58b4d5) took the
+timer's clock skew of each path, which sets the launch's late arrival against
+the capture's early one and so also counts the 5% derates: for the worst setup
+path, from ``u_tracker.comp_mask[5]`` (late arrival 3.288 ns) to
+``u_regs.g_cq[4].record[10]`` (2.542 ns), it gave 1.248 ns for 0.745 ns of
+arrivals. The derates are part of the timing targets, not of the tree, so the
+check now compares like arrivals. On run Y4's final database (``make
+clock-report``, extracted parasitics):
+
+==========  =======  ==========  ============================================  ==============
+Corner      Check    Worst (ns)  Into                                          Endpoints over
+==========  =======  ==========  ============================================  ==============
+slow        setup    0.845       ``u_parity.u_acc2.wr_data[23]`` SCD           927 / 24,139
+slow        hold     0.794       ``u_tracker.comp_mask[5]`` SCD                412 / 23,985
+fast        setup    0.405       ``u_reloc.table_word[2]`` SCD                 18 / 23,983
+fast        hold     0.370       ``u_tracker.comp_mask[5]`` SCD                1 / 23,985
+==========  =======  ==========  ============================================  ==============
+
+So the tree misses the budget, by 0.545 ns at the slow corner, while setup
+(+0.155 ns) and hold (+0.085 ns) are met at sign-off. The worst paths are
+scan shift hops between distant flops of different subtrees. The check's bad
+case (``make clock-report-negative``) now also puts three delay cells in front
+of one register flop's clock pin (``u_regs.c_rdata[17]``, which no offender
+of the built tree names) and asks that the hold verdict at the slow corner
+name that flop as the worst; it does (1.634 ns).
+
+Where the spread is
+~~~~~~~~~~~~~~~~~~~
+
+A probe read the rising clock arrival (slow, extracted) at every register and
+clock-gate clock pin of run Y4's final database and counted the gates and
+buffers between each pin and its clock port:
+
+================================  ======  ================================================
+Sinks                             Count   Arrival, slow (min / p10 / median / p90 / max)
+================================  ======  ================================================
+``hclk`` flops                    100     0.498 / 0.501 / 0.512 / 0.521 / 0.524 ns
+``clk_core`` flops, no gate       2,224   2.573 / 2.712 / 2.787 / 2.847 / 3.288 ns
+flops behind one clock gate       9,332   2.300 / 2.493 / 2.682 / 2.936 / 3.273 ns
+clock gates                       318     1.377 / 1.927 / 2.181 / 2.360 / 2.688 ns
+================================  ======  ================================================
+
+The free-running flops lie within 0.14 ns of each other from p10 to p90. The
+gated flops spread over 0.44 ns from p10 to p90 and about 1 ns in all: the
+tree builder builds each of the 318 gated trees on its own below its gate,
+from 10 to 18 buffers deep from the port, and the gate's place in the
+register tree does not make up for its subtree's depth. Most of the paths
+over the budget run between a free-running flop and a gated one, or between
+two gated trees.
+
+Two changes of the tree stage were tried on run Y4's placed database, each
+measured by the same comparison right after the tree and the SRAM clock
+hook-up, before repair, on placement parasitics. The stage as it stands
+(probe C0) gives a worst of 0.643 ns (setup side) and 0.583 ns (hold side)
+at the slow corner, with 248 and 147 endpoints over the budget, and 0.470 and
+0.418 ns at the fast corner; routing and the ECO rounds take that to run Y4's
+figures above.
+
+* C1: ``clock_tree_synthesis -balance_levels`` added to the stage's
+  settings. It gave the same tree and the same figures: the option balances
+  the number of levels across the gates, not their latency.
+* G1 and G2: after the tree, each clock gate whose subtree's median flop
+  arrival lay more than 0.05 ns from the free-running flops' median (2.821 ns,
+  slow) was hooked to the free-running net whose arrival, plus 0.18 ns for
+  each buffer of a chain at most 150 um apart, came nearest to what the gate
+  needed, and the buffers that drove only its old connection were removed.
+  The subtrees' medians lay from -0.257 to +0.316 ns around the free-running
+  median before; the first pass moved 220 gates through 302 chain buffers and
+  left them from -0.461 to +0.574 ns, and the second pass moved 271 gates; the
+  third stopped on an arrival that the timer could not give (G2). The worst
+  skew after two passes (G1, measured as the first form of the check measured
+  it) was 1.465 ns against 1.144 ns for C0. The moves change the loads, and
+  so the arrivals, of the very nets that the pick relies on, and a pick made
+  for all gates at once does not converge.
+
+No third way has been tried. The gated trees' latencies would have to be
+balanced against the free-running tree one gate at a time, with the timing
+brought up to date after each move, or the tree built again below each gate
+with a target latency; and a change of the tree stage rebuilds every stage
+after it (about six hours from the tree to the final database in run Y's
+build).
+
+The trunk nets' layers
+----------------------
+
+``make check-layout`` counts 12,969 trunk shapes off Metal4 and Metal5 away
+from the nets' pins on run Y4's final database. The global router holds clock
+nets to Metal4 and Metal5 (since route 1), but the detailed router does not
+take that range. Three probes tried to make it, each on a copy of run Y4's
+fourth ECO round (``5_6_eco4.odb``) at 4 threads, beside the release build.
+On that database 1,303 of the 1,374 trunk nets have 10,167 wire segments off
+Metal4 and Metal5 (every wire segment, pin jogs included; vias not counted).
+
+* P2: those nets' wires removed and the clock layer range Metal4-Metal5 set
+  (``set_routing_layers -clock``), the signal range as in the flow. The
+  detailed route took 21 minutes and ended with 0 violations, with 10,177 wire
+  segments off Metal4 and Metal5 on the same 1,303 nets: the detailed router
+  does not read the clock range.
+* P1: the signal range Metal4-Metal5 for the whole run. It stopped at once::
+
+    [ERROR DRT-0155] Guide in net _00148_ uses layer TopMetal1 (12) that is outside the allowed routing range [Metal4 (8), Metal5 (10)] with via access on [Metal1 (2)].
+
+  The router checks every net's guides, routed or not.
+* P1b and P1c: as P1, with the other nets' guides cleared. DRT-0155 came again
+  on ``clk_core``, whose port guide is on TopMetal1. Keeping out every net
+  with a guide outside Metal1, Metal4 and Metal5 left 7 of the 1,303 nets
+  (P1c, stopped): the global router's via stacks at the pins put guides on
+  Metal2 and Metal3.
+* P1d: as P1b, with the trunk nets' Metal2 and Metal3 guides removed. It
+  stopped on ``[ERROR DRT-0218] Guide is not connected to design``.
+* P1e: as P1b, the 1,270 trunk nets without a TopMetal1 guide routed alone
+  with the range Metal4-Metal5 and via access up to Metal3
+  (``-via_access_layer Metal3``). The first pass left 34,068 violations, the
+  second 25,315 at 80% of its work; it was stopped after 65 minutes as not
+  converging. The router writes its violation report only at its end, so the
+  kinds of violation were not read; the likely cause is that the trunk nets'
+  via stacks down to their pins meet the other nets' wires on Metal2 and
+  Metal3, which cannot move out of the way within the range.
+
+So the three ways that the tools offer (the global router's clock range, the
+detailed router's clock range, the detailed router's layer range on the trunk
+nets alone) have been tried, and none gives a clean route of the trunk nets on
+Metal4 and Metal5. The miss stands in ``signoff/pending`` with run Y4's
+figure. A route of the trunk nets before the other nets, on their own layers,
+would need a router that takes a layer range per net, which this detailed
+router does not.

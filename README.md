@@ -40,12 +40,19 @@ prints the same commands) and the documents; since the stamps follow the
 scripts' content, that comment makes a build of this commit redo the four
 ECO rounds.
 
-The closure is **not complete**: one of the project's own checks of the final
-layout fails. 12,969 clock trunk shapes lie off Metal4 and Metal5 away from
-the nets' pins, which the specification's trunk rule forbids; the detailed
-router has no per-net layer range. The clock report also prints a path skew of
-2.090 ns at the slow corner against the specification's 0.3 ns budget for
-paths that the local clusters do not share.
+The closure is **not complete**: two of the project's own checks of the
+final layout fail, and both stand in `signoff/pending` with their figures and
+causes (run record "Route 16: the trunk nets' layers and the skew budget,
+judged and probed", `runs/route_16_trunk_layers_and_skew.rst`). 12,969 clock
+trunk shapes lie off Metal4 and Metal5 away from the nets' pins, which the
+specification's trunk rule forbids; the detailed router takes no layer range
+per net, and the three ways that the tools offer have been tried. The clock
+report now judges the specification's 0.3 ns skew budget: on run Y4's final
+database (the clock report of this commit) the worst register path sees
+0.845 ns at the slow corner (0.405 ns fast), since the tree builder
+builds the gated trees apart from the free-running tree; two changes of the
+tree stage have been tried without a gain. So the block is **not signed off
+against its own targets**, although the sign-off command passes it.
 
 Route 15 closed the clock pins. The eight clock pins over 150 ps of run W
 were on a clock leaf net that an ECO round's global route had detoured, which
@@ -88,7 +95,7 @@ RTL, bench and checks are those of this commit.
 | DRC | clean | clean (run Y4 sign-off; runs W, X and Z too) | same |
 | IR drop, power, grid, macros, equivalence, gate simulation | pass | pass (run Y4 sign-off; static drop 0.10%) | same |
 | electrical | no violation | none at any corner (run Y4 sign-off) | same |
-| clock pins | at most 150 ps slew at the typical corner | none over, worst 149.96 ps (run Y4 sign-off; run W 8 over, up to 282.7 ps); every SRAM leads its capture flops by 0.445 ns or more (slow) and 0.180 ns or more (fast) against 0.1 ns; no clock net over 8 loads; path skew 2.090 ns slow against 0.3 ns, not met (`make clock-report`) | same |
+| clock pins | at most 150 ps slew at the typical corner | none over, worst 149.96 ps (run Y4 sign-off; run W 8 over, up to 282.7 ps); every SRAM leads its capture flops by 0.445 ns or more (slow) and 0.180 ns or more (fast) against 0.1 ns; no clock net over 8 loads; path skew between register flops 0.845 ns slow and 0.405 ns fast against 0.3 ns, not met (`make clock-report`, route 16) | same |
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 12,969 trunk shapes off Metal4 and Metal5, not met (run Y4, `make check-layout`) | same |
 | scan shift, four-state reset run | pass on the final netlist | both pass on run Y4's final netlist | `make scan-sim`, `make xsim` |
 | hand-off views | every view built and held to the layout and the RTL's ports | built from run Y4's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
@@ -122,28 +129,37 @@ integration notes carry run Y4's final database's figures.
 
 ### Open
 
-Each open item has its cause in `runs/route_15_clock_net_split.rst`, the
-earlier route records and `signoff/pending` (empty: sign-off has no open
-item).
+Each open item has its cause in `runs/route_16_trunk_layers_and_skew.rst`,
+`runs/route_15_clock_net_split.rst` and the earlier route records.
+`signoff/pending` lists the two own checks that fail; the sign-off command
+itself has no open item.
 
 - Trunk rule (own layout check): 12,969 trunk shapes off Metal4 and Metal5
   away from the nets' pins (run Y4). The global router holds clock nets to
-  Metal4 and Metal5, but the detailed router has no per-net layer range and
-  puts parts of the trunk nets on other layers.
-- Clock tree: path skew 2.090 ns at the slow corner (run Y4; run W 2.034 ns)
-  against the specification's 0.3 ns, with insertion from 0.741 to 3.288 ns.
-  The clock gates sit near their enable logic, each above its own subtree, and
-  see the clock up to 1.323 ns before the free-running flops' mean arrival
-  (run Y4's final report), with at least 1.343 ns of setup slack on their
-  enables. Timing is met at every corner with this skew.
+  Metal4 and Metal5, but the detailed router has no per-net layer range: it
+  does not read the clock layer range, and a route of the trunk nets alone
+  within Metal4 and Metal5 did not converge (route 16). In
+  `signoff/pending`.
+- Clock tree skew (own clock report): 0.845 ns (setup side) and 0.794 ns
+  (hold side) at the slow corner, 0.405 and 0.370 ns at the fast one, on the
+  register endpoints' worst paths, against the specification's 0.3 ns (run
+  Y4). The gated trees' flops arrive from 2.30 to 3.27 ns at the slow corner
+  and the free-running flops from 2.57 to 3.29 ns. The tree builder's level
+  balancing changed nothing, and re-hooking every gate at once diverged
+  (route 16). Timing is met at every corner with this skew. In
+  `signoff/pending`.
 - Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
   (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
   lets sinks just under it stand.
-- Release 1.0 waits for the closure to end. A full build from an empty
-  folder takes about 3 h 15 min to the routed database (run T), then the four
-  ECO rounds with their antenna rounds (about 2 h 50 min in run Y's build,
-  beside other runs), a minute for the final stage, and about an hour for the
-  sign-off steps, most of it the sign-off run's DRC.
+- Release 1.0: a build of commit b689415 from an empty folder (`make
+  signoff`, then `make views`) is under way; its stages up to the final
+  database are those of this commit, whose changes since touch only the
+  clock report, the documents and `signoff/pending`. A full build from an
+  empty folder takes about 3 h 15 min to the routed database (run T), then
+  the four ECO rounds with their antenna rounds (about 2 h 50 min in run Y's
+  build, beside other runs), a minute for the final stage, and about an hour
+  for the sign-off steps, most of it the sign-off run's DRC. The release run
+  (`signoff run signoff/monohull_pvr.toml --release`) has not been made.
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
@@ -165,7 +181,7 @@ SG13G2 kit. `make model` needs the Debian package `rumur`, which it installs.
 | `make place`, `make cts`, `make route`, `make final` | the flow up to placement, the clock tree, detailed routing, and the final database and GDS |
 | `make routing-budget` | the nets that must cross each cut line of the floorplan, counted from the RTL, against the tracks there |
 | `make scan-sim`, `make xsim` | scan shift through every chain and the four-state reset run, on `build/flow/6_final.v` |
-| `make check-layout`, `make clock-report`, `make current-density` | reserved tracks, trunk rule, padding and TopMetal2; utilization, skew, insertion delay, SRAM clock order and clock fanout; current density against the kit's DC limits from the sign-off run's current files |
+| `make check-layout`, `make clock-report`, `make current-density` | reserved tracks, trunk rule, padding and TopMetal2; utilization and insertion delay (printed, not judged: the specification sets no limit on them), path skew against the budget, SRAM clock order and clock fanout; current density against the kit's DC limits from the sign-off run's current files |
 | `make integration-figures`, `make ir-estimate` | the figures of the integration notes from the final database, and our own estimate of the static drop under a partial TopMetal1 feed |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's cases |
 | `make picture`, `make final-picture` | the layout pictures, `doc/placed.png` and `doc/final.png` |
