@@ -4,10 +4,11 @@ Route 16: the trunk nets' layers and the skew budget, judged and probed
 Route 15 closed sign-off (run Y4, SIGNOFF PASS) and left two of the
 specification's own targets open: clock trunk shapes off Metal4 and Metal5,
 and the skew budget, which the clock report printed without judging. This
-record makes the clock report judge the budget (a58b4d5), finds where the
-skew comes from, and probes the detailed router's layer range for the trunk
-nets three ways. Every probe reads run Y4's databases in a folder of its own
-and writes nothing back; none is a flow change.
+record makes the clock report judge the budget (a58b4d5, 402bc49), finds
+where the skew comes from, tries three changes of the tree stage against it,
+and probes the detailed router's layer range for the trunk nets three ways.
+Every probe reads run Y4's databases in a folder of its own and writes
+nothing back; none is a flow change.
 
 The skew budget, judged
 -----------------------
@@ -76,7 +77,7 @@ register tree does not make up for its subtree's depth. Most of the paths
 over the budget run between a free-running flop and a gated one, or between
 two gated trees.
 
-Two changes of the tree stage were tried on run Y4's placed database, each
+Three changes of the tree stage were tried on run Y4's placed database, each
 measured by the same comparison right after the tree and the SRAM clock
 hook-up, before repair, on placement parasitics. The stage as it stands
 (probe C0) gives a worst of 0.643 ns (setup side) and 0.583 ns (hold side)
@@ -101,12 +102,24 @@ figures above.
   so the arrivals, of the very nets that the pick relies on, and a pick made
   for all gates at once does not converge.
 
-No third way has been tried. The gated trees' latencies would have to be
-balanced against the free-running tree one gate at a time, with the timing
-brought up to date after each move, or the tree built again below each gate
-with a target latency; and a change of the tree stage rebuilds every stage
-after it (about six hours from the tree to the final database in run Y's
-build).
+* G3: the same pick one gate at a time, the largest miss first, with the
+  parasitics estimated again and the arrivals read afresh after each move
+  (within 600 um of the gate, tolerance 0.08 ns). It moved 263 gates through
+  182 chain buffers, and after legalization the subtrees' medians lay from
+  -0.241 to +0.222 ns around the free-running median (p10 -0.056, p90
+  +0.123 ns). The endpoints over the budget at the slow corner fell from 248
+  to 171 (setup side) and from 147 to 39 (hold side), but the worst stayed
+  (0.645 and 0.592 ns), and at the fast corner the setup side rose from 52 to
+  72 endpoints. The free-running flops themselves spread from 2.646 to
+  3.282 ns (slow) after the tree, and the worst paths lie there and inside
+  single subtrees, which re-hooking the gates does not reach.
+
+So three changes of the tree stage have been tried, and none meets the
+budget. A tree that meets it would have to be built to a target latency for
+every sink, the free-running tree included, and a change of the tree stage
+rebuilds every stage after it (about six hours from the tree to the final
+database in run Y's build). The miss stands in ``signoff/pending`` with run
+Y4's figures.
 
 The trunk nets' layers
 ----------------------
