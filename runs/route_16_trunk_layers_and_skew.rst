@@ -165,3 +165,20 @@ Metal4 and Metal5. The miss stands in ``signoff/pending`` with run Y4's
 figure. A route of the trunk nets before the other nets, on their own layers,
 would need a router that takes a layer range per net, which this detailed
 router does not.
+
+The release bars on run Y4's final database
+-------------------------------------------
+
+To learn what the release run asks beyond a full sign-off run before the
+release build reaches it, ``signoff run signoff/monohull_pvr.toml --release``
+(4 jobs, its own output folder) was run on a copy of run Y4's build folder
+with the files of commit 593d0d6, whose ``signoff/pending`` lists the two own
+checks above. It took 21 minutes and gave ``SIGNOFF PASS monohull_pvr: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, with setup
++0.155 ns and hold +0.085 ns as in run Y4. The project's own rows in
+``signoff/pending`` do not hold it. At a release of over 10,000 cells the DRC
+check leaves out the kit's extra rules (its note: "the kit's extra rules were
+not run: this is a release of over 10,000 cells", and "density was not
+checked"); run Y4's full sign-off run ran the extra rules, clean, and did
+not check density either. The release itself is still to be run on the
+build of the release commit from an empty folder.

@@ -160,7 +160,9 @@ itself has no open item.
   the four ECO rounds with their antenna rounds (about 2 h 50 min in run Y's
   build, beside other runs), a minute for the final stage, and about an hour
   for the sign-off steps, most of it the sign-off run's DRC. The release run
-  (`signoff run signoff/monohull_pvr.toml --release`) has not been made.
+  (`signoff run signoff/monohull_pvr.toml --release`) has not been made on
+  that build; tried on run Y4's final database with commit 593d0d6's files,
+  it passed (route 16).
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
