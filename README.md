@@ -36,7 +36,8 @@ stage up to it has changed since), the first two ECO rounds of run Y (commit
 8caba97, whose ECO stage is 0040417's) and the third of run Y2 (commit
 59f53e2). The commits after 0040417 change the header comment of
 `flow/eco.tcl`, write the four rounds' make rules as one rule set (`make -n`
-prints the same commands) and the documents; since the stamps follow the
+prints the same commands), make the clock report judge the skew budget, and
+change `signoff/pending` and the documents; since the stamps follow the
 scripts' content, that comment makes a build of this commit redo the four
 ECO rounds.
 
