@@ -5,7 +5,7 @@ Route 15 closed sign-off (run Y4, SIGNOFF PASS) and left two of the
 specification's own targets open: clock trunk shapes off Metal4 and Metal5,
 and the skew budget, which the clock report printed without judging. This
 record makes the clock report judge the budget (a58b4d5, 402bc49), finds
-where the skew comes from, tries three changes of the tree stage against it,
+where the skew comes from, tries four changes of the tree stage against it,
 and probes the detailed router's layer range for the trunk nets three ways.
 Every probe reads run Y4's databases in a folder of its own and writes
 nothing back; none is a flow change.
@@ -77,7 +77,7 @@ register tree does not make up for its subtree's depth. Most of the paths
 over the budget run between a free-running flop and a gated one, or between
 two gated trees.
 
-Three changes of the tree stage were tried on run Y4's placed database, each
+Four changes of the tree stage were tried on run Y4's placed database, each
 measured by the same comparison right after the tree and the SRAM clock
 hook-up, before repair, on placement parasitics. The stage as it stands
 (probe C0) gives a worst of 0.643 ns (setup side) and 0.583 ns (hold side)
@@ -114,8 +114,16 @@ figures above.
   3.282 ns (slow) after the tree, and the worst paths lie there and inside
   single subtrees, which re-hooking the gates does not reach.
 
-So three changes of the tree stage have been tried, and none meets the
-budget. A tree that meets it would have to be built to a target latency for
+* G4: as G3, with the free-running leaf buffers re-hooked by the same rule
+  as the gates (555 clusters, 281 moved through 245 chain buffers). After
+  legalization the clusters' medians lay from -0.241 to +0.248 ns around the
+  free-running median (p10 -0.055, p90 +0.112 ns). At the slow corner the
+  worst fell to 0.574 ns (setup side, 40 endpoints over) and 0.460 ns (hold
+  side, 16 over); at the fast corner it stayed at 0.481 and 0.436 ns (17 and
+  31 over). The worst paths that remain are scan shift hops.
+
+So four changes of the tree stage have been tried, and none meets the
+budget; G4 comes closest. A tree that meets it would have to be built to a target latency for
 every sink, the free-running tree included, and a change of the tree stage
 rebuilds every stage after it (about six hours from the tree to the final
 database in run Y's build). The miss stands in ``signoff/pending`` with run
@@ -182,3 +190,17 @@ not run: this is a release of over 10,000 cells", and "density was not
 checked"); run Y4's full sign-off run ran the extra rules, clean, and did
 not check density either. The release itself is still to be run on the
 build of the release commit from an empty folder.
+
+The release build so far
+------------------------
+
+``make signoff`` of commit b689415 began in a checkout of its own with an
+empty build folder, router at 12 threads, beside the probes above.
+Its stages took 470 s from synthesis to global route (stage times summed), 5,575 s for
+the detailed route and 4,422 s for the antenna stage, and repeated run T's
+counts at every detailed-route pass (74,630 violations in the first pass to
+1 in the last) and in the antenna stage (100 nets, 163 diodes, 6 nets, 9
+diodes, 0). The DEF of its routed database (``5_2_route.odb``) equals that of
+run Y4's folder except in the names of 12 nets, which Yosys builds from the
+source file's absolute path (``u_tracker.lowest32$func$/work/rel/rtl/...``
+here), so those names follow the checkout's folder.

@@ -51,7 +51,7 @@ per net, and the three ways that the tools offer have been tried. The clock
 report now judges the specification's 0.3 ns skew budget: on run Y4's final
 database (the clock report of this commit) the worst register path sees
 0.845 ns at the slow corner (0.405 ns fast), since the tree builder
-builds the gated trees apart from the free-running tree; three changes of
+builds the gated trees apart from the free-running tree; four changes of
 the tree stage have been tried, and none meets the budget. So the block is **not signed off
 against its own targets**, although the sign-off command passes it.
 
@@ -147,8 +147,9 @@ itself has no open item.
   Y4). The gated trees' flops arrive from 2.30 to 3.27 ns at the slow corner
   and the free-running flops from 2.57 to 3.29 ns. The tree builder's level
   balancing changed nothing, re-hooking every gate at once diverged, and
-  re-hooking the gates one at a time cut the endpoints over the budget but
-  not the worst path (route 16). Timing is met at every corner with this skew. In
+  re-hooking the gates and the free-running leaf buffers one at a time
+  brought the worst after the tree from 0.643 to 0.574 ns at the slow
+  corner but not the fast corner's 0.48 ns (route 16). Timing is met at every corner with this skew. In
   `signoff/pending`.
 - Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
   (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
