@@ -165,6 +165,11 @@ itself has no open item.
   (`signoff run signoff/monohull_pvr.toml --release`) has not been made on
   that build; tried on run Y4's final database with commit 593d0d6's files,
   it passed (route 16).
+- Twelve net names of the netlist carry the absolute path of the checkout's
+  RTL (`u_tracker.lowest32$func$/work/.../pvr_page_tracker.v:712$636...`):
+  the flow gives Yosys the RTL files by absolute path, and Yosys names a
+  function's result after its source file. A build in another folder
+  therefore differs from run Y4's in those names alone (route 16).
 - Static IR drop is judged with a source at every TopMetal1 supply pin. The
   integration notes ask the chip to connect every strap and give our own
   estimate of the drop with fewer feeds.
