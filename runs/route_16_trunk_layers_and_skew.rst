@@ -202,5 +202,5 @@ counts at every detailed-route pass (74,630 violations in the first pass to
 1 in the last) and in the antenna stage (100 nets, 163 diodes, 6 nets, 9
 diodes, 0). The DEF of its routed database (``5_2_route.odb``) equals that of
 run Y4's folder except in the names of 12 nets, which Yosys builds from the
-source file's absolute path (``u_tracker.lowest32$func$/work/rel/rtl/...``
+source file's absolute path (``u_tracker.lowest32$func$<checkout>/rtl/...``
 here), so those names follow the checkout's folder.

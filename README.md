@@ -166,7 +166,7 @@ itself has no open item.
   that build; tried on run Y4's final database with commit 593d0d6's files,
   it passed (route 16).
 - Twelve net names of the netlist carry the absolute path of the checkout's
-  RTL (`u_tracker.lowest32$func$/work/.../pvr_page_tracker.v:712$636...`):
+  RTL (`u_tracker.lowest32$func$<checkout>/rtl/pvr_page_tracker.v:712$636...`):
   the flow gives Yosys the RTL files by absolute path, and Yosys names a
   function's result after its source file. A build in another folder
   therefore differs from run Y4's in those names alone (route 16).
