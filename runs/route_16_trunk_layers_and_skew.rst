@@ -196,7 +196,8 @@ The release build so far
 
 ``make signoff`` of commit b689415 began in a checkout of its own with an
 empty build folder, router at 12 threads, beside the probes above.
-Its stages took 470 s from synthesis to global route (stage times summed), 5,575 s for
+Its stages took 470 s from synthesis to global route (stage times summed;
+no overflow, 7,717,190 um of wire, as run T), 5,575 s for
 the detailed route and 4,422 s for the antenna stage, and repeated run T's
 counts at every detailed-route pass (74,630 violations in the first pass to
 1 in the last) and in the antenna stage (100 nets, 163 diodes, 6 nets, 9

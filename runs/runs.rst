@@ -86,6 +86,8 @@ route_15_clock_net_split (run X)         sign-off run      +0.160    0          
 route_15_clock_net_split (run Y2)        final report      +0.165    0          -0.094  n/a       0        n/a
 route_15_clock_net_split (run Z)         sign-off run      +0.158    0          +0.088  n/a       0        n/a
 route_15_clock_net_split (run Y4)        sign-off run      +0.155    0          +0.085  n/a       0        n/a
+route_16_trunk_layers_and_skew (rel.)    detail route      n/a       n/a        n/a     0         1        n/a
+route_16_trunk_layers_and_skew (Y4 rel)  sign-off run      +0.155    0          +0.085  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and
