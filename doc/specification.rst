@@ -463,7 +463,12 @@ An SRAM's clock must lead its capture flops by at least 0.1 ns, because the
 read alone takes about 7.0 ns of the 8.695 ns period once derated. Between the
 launching and capturing flops of an ordinary path, skew comes off the path's
 slack, and with 0.26 ns of uncertainty already set aside we allow 0.3 ns on
-any path that the tree's local clusters do not share. The clock pins must see
+any path that the tree's local clusters do not share. The clock report
+measures it on each register endpoint's worst setup and hold path at both
+corners, comparing like arrivals (the late ones on a setup path, the early
+ones on a hold path), so that the 5% derates, which the timing targets carry,
+do not count twice; paths from or to an SRAM and into a clock gate's enable
+have their own rules here. The clock pins must see
 at most 150 ps of slew at the typical corner, which the leaf clusters of eight
 sinks within 100 um are sized for, and sign-off measures it on the final
 layout. The tree
