@@ -467,8 +467,9 @@ any path that the tree's local clusters do not share. The clock report
 measures it on each register endpoint's worst setup and hold path at both
 corners, comparing like arrivals (the late ones on a setup path, the early
 ones on a hold path), so that the 5% derates, which the timing targets carry,
-do not count twice; paths from or to an SRAM and into a clock gate's enable
-have their own rules here. The clock pins must see
+do not count twice. Paths from or to an SRAM follow the SRAM clock rule
+above instead, and the paths into a clock gate's enable are left to their
+setup slack (the gates sit above their subtrees, below). The clock pins must see
 at most 150 ps of slew at the typical corner, which the leaf clusters of eight
 sinks within 100 um are sized for, and sign-off measures it on the final
 layout. The tree
