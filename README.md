@@ -187,6 +187,7 @@ SG13G2 kit. `make model` needs the Debian package `rumur`, which it installs.
 | `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement with the floorplan check, the routing budget and the scan hop check, each with its bad case, and the early sign-off run |
 | `make signoff` | the whole flow to GDS, the project's own checks of the final netlist and layout with their bad cases, the full sign-off run in both modes (which records its figures in `runs/signoff.csv`), and the hand-off views with their checks |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty at slow, typical and fast, netlists with and without supply pins, the scan-chain file, SPEF per corner, and the `func` and `shift` SDCs; `make views-check` holds them to the layout, the pin order and the RTL's ports |
+| `signoff run signoff/monohull_pvr.toml --release` | the release bars, after `make signoff` and `make views` of the release commit in one build folder that started empty |
 | `make bench` | the bench on the RTL |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to placement, the clock tree, detailed routing, and the final database and GDS |
 | `make routing-budget` | the nets that must cross each cut line of the floorplan, counted from the RTL, against the tracks there |
