@@ -166,13 +166,29 @@ Metal4 and Metal5 (every wire segment, pin jogs included; vias not counted).
   via stacks down to their pins meet the other nets' wires on Metal2 and
   Metal3, which cannot move out of the way within the range.
 
-So the three ways that the tools offer (the global router's clock range, the
-detailed router's clock range, the detailed router's layer range on the trunk
-nets alone) have been tried, and none gives a clean route of the trunk nets on
-Metal4 and Metal5. The miss stands in ``signoff/pending`` with run Y4's
-figure. A route of the trunk nets before the other nets, on their own layers,
-would need a router that takes a layer range per net, which this detailed
-router does not.
+So the three ways that the tools offer on a routed database (the global
+router's clock range, the detailed router's clock range, the detailed
+router's layer range on the trunk nets alone) have been tried, and none gives
+a clean route of the trunk nets on Metal4 and Metal5. The miss stands in
+``signoff/pending`` with run Y4's figure.
+
+One more probe (TF) routed the trunk nets first, before any other net: on run
+Y4's global-routed database (``5_1_grt.odb``), with the detailed-route stage's
+trunk rule, reserved tracks and SRAM obstructions set as the stage sets them,
+every other net's guides cleared, and the 1,345 trunk nets without a
+TopMetal1 guide routed with the range Metal4-Metal5 and via access up to
+Metal3 (4 threads, 20 passes). It took 636 s and left 50 violations (40
+shorts, 10 spacing), all on the four nets that feed SRAM clock pins, where
+the doubled width meets the macros' Metal4 pins, the Metal4 obstruction over
+the macros and the supply beside them; its trunk wires lie on Metal4 and
+Metal5 alone (17,112 segments, none off them). So a route that puts the trunk
+nets down first, on their layers, and the other nets after them is within
+reach, but it is not a flow yet: the SRAM clock pins need their own access,
+the 29 trunk nets with a TopMetal1 guide (``clk_core`` and some of its upper
+nets) need another way, the other nets' route after the trunk nets has not
+been run, and the antenna and ECO rounds, which route every trunk net afresh
+with the full range (route 10), would have to keep the trunk nets' wires or
+route them the same way.
 
 The release bars on run Y4's final database
 -------------------------------------------

@@ -139,8 +139,10 @@ itself has no open item.
   away from the nets' pins (run Y4). The global router holds clock nets to
   Metal4 and Metal5, but the detailed router has no per-net layer range: it
   does not read the clock layer range, and a route of the trunk nets alone
-  within Metal4 and Metal5 did not converge (route 16). In
-  `signoff/pending`.
+  within Metal4 and Metal5 among the other nets' wires did not converge. A
+  probe that routed the trunk nets first, before any other net, within
+  Metal4 and Metal5 came within 50 violations, all at SRAM clock pins; the
+  flow does not route that way yet (route 16). In `signoff/pending`.
 - Clock tree skew (own clock report): 0.845 ns (setup side) and 0.794 ns
   (hold side) at the slow corner, 0.405 and 0.370 ns at the fast one, on the
   register endpoints' worst paths, against the specification's 0.3 ns (run
