@@ -137,8 +137,10 @@ from the nets' pins on run Y4's final database. The global router holds clock
 nets to Metal4 and Metal5 (since route 1), but the detailed router does not
 take that range. Three probes tried to make it, each on a copy of run Y4's
 fourth ECO round (``5_6_eco4.odb``) at 4 threads, beside the release build.
-On that database 1,303 of the 1,374 trunk nets have 10,167 wire segments off
-Metal4 and Metal5 (every wire segment, pin jogs included; vias not counted).
+On that database 1,303 of the 1,374 nets that carry the trunk rule have
+10,167 wire segments off Metal4 and Metal5 (every wire segment, pin jogs
+included; vias not counted; the layout check counts 1,359 trunk nets, those
+of the clock network that drive a buffer or a gate).
 
 * P2: those nets' wires removed and the clock layer range Metal4-Metal5 set
   (``set_routing_layers -clock``), the signal range as in the flow. The
