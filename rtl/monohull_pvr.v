@@ -434,7 +434,12 @@ module monohull_pvr #(
   // read check
   wire [4:0]  lk_tag;
   wire        lk_ok;
+  wire        lk_wait;
   wire [15:0] lk_handle;
+  wire [4:0]  fb_tag;
+  wire        fb_check;
+  wire        fb_wait;
+  wire        res_busy;
   wire        res_valid;
   wire [4:0]  res_tag;
   wire        res_fail;
@@ -453,7 +458,11 @@ module monohull_pvr #(
     .pass_hold    (pass_hold),
     .lk_tag       (lk_tag),
     .lk_ok        (lk_ok),
+    .lk_wait      (lk_wait),
     .lk_handle    (lk_handle),
+    .fb_tag       (fb_tag),
+    .fb_check     (fb_check),
+    .fb_wait      (fb_wait),
     .rc_ar_valid  (rc_ar_valid),
     .rc_ar_addr   (rc_ar_addr),
     .rc_ar_ready  (rc_ar_ready),
@@ -465,6 +474,7 @@ module monohull_pvr #(
     .res_tag      (res_tag),
     .res_fail     (res_fail),
     .res_ready    (res_ready),
+    .res_busy     (res_busy),
     .err_valid    (rck_err_valid),
     .err_code     (rck_err_code),
     .err_tag      (rck_err_tag),
@@ -586,6 +596,8 @@ module monohull_pvr #(
   wire [39:0]  st_tag;
   wire [7:0]   st_fail;
   wire [7:0]   st_grant;
+  wire [7:0]   st_took;
+  wire [39:0]  st_took_tag;
   wire [7:0]   nc_write;
   wire [47:0]  nc_data;
   wire [7:0]   nc_empty;
@@ -638,6 +650,8 @@ module monohull_pvr #(
         .st_tag       (st_tag[5*ch +: 5]),
         .st_fail      (st_fail[ch]),
         .st_grant     (st_grant[ch]),
+        .st_took      (st_took[ch]),
+        .st_took_tag  (st_took_tag[5*ch +: 5]),
         .nc_write     (nc_write[ch]),
         .nc_data      (nc_data),
         .nc_empty     (nc_empty[ch]),
@@ -685,6 +699,8 @@ module monohull_pvr #(
     .st_tag              (st_tag),
     .st_fail             (st_fail),
     .st_grant            (st_grant),
+    .st_took             (st_took),
+    .st_took_tag         (st_took_tag),
     .nc_write            (nc_write),
     .nc_data             (nc_data),
     .nc_empty            (nc_empty),
@@ -726,11 +742,16 @@ module monohull_pvr #(
     .clear_done          (clear_done),
     .lk_tag              (lk_tag),
     .lk_ok               (lk_ok),
+    .lk_wait             (lk_wait),
     .lk_handle           (lk_handle),
+    .fb_tag              (fb_tag),
+    .fb_check            (fb_check),
+    .fb_wait             (fb_wait),
     .res_valid           (res_valid),
     .res_tag             (res_tag),
     .res_fail            (res_fail),
     .res_ready           (res_ready),
+    .res_busy            (res_busy),
     .ph_valid            (ph_valid),
     .ph_handle           (ph_handle),
     .ph_pop              (ph_pop),

@@ -19,6 +19,8 @@ module pvr_channel_seq #(
   output wire [4:0]  st_tag,
   output wire        st_fail,
   input  wire        st_grant,
+  output reg         st_took,
+  output reg  [4:0]  st_took_tag,
   input  wire        nc_write,
   input  wire [47:0] nc_data,
   output wire        nc_empty,
@@ -68,6 +70,18 @@ module pvr_channel_seq #(
   end
 
   wire [5:0] status_head = status_read_ptr ? status_word1 : status_word0;
+
+  // pass status taken, for the read check's claim
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_took <= 1'b0;
+      st_took_tag <= 5'd0;
+    end else begin
+      st_took <= status_take & ~sts_data[5];
+      if (status_take)
+        st_took_tag <= sts_data[4:0];
+    end
+  end
 
   assign sts_ready = status_ready;
   assign st_valid = (status_count != 2'd0);

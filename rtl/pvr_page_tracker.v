@@ -39,6 +39,8 @@ module pvr_page_tracker #(
   input  wire [39:0] st_tag,
   input  wire [7:0]  st_fail,
   output reg  [7:0]  st_grant,
+  input  wire [7:0]  st_took,
+  input  wire [39:0] st_took_tag,
   output reg  [7:0]  nc_write,
   output wire [47:0] nc_data,
   input  wire [7:0]  nc_empty,
@@ -80,11 +82,16 @@ module pvr_page_tracker #(
   input  wire [2:0]  clear_done,
   input  wire [4:0]  lk_tag,
   output wire        lk_ok,
+  output wire        lk_wait,
   output wire [15:0] lk_handle,
+  input  wire [4:0]  fb_tag,
+  output wire        fb_check,
+  output wire        fb_wait,
   input  wire        res_valid,
   input  wire [4:0]  res_tag,
   input  wire        res_fail,
   output reg         res_ready,
+  output wire        res_busy,
   input  wire        ph_valid,
   input  wire [15:0] ph_handle,
   output reg         ph_pop,
@@ -444,6 +451,8 @@ module pvr_page_tracker #(
   wire [31:0] open_member_vec;
   wire [31:0] comp_member_vec;
   wire [31:0] slot_hit_vec;
+  wire [31:0] check_vec;
+  wire [31:0] wait_vec;
 
   reg  [7:0]  room_q;
   reg  [7:0]  room_two_q;
@@ -461,6 +470,15 @@ module pvr_page_tracker #(
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_issue_decode
       assign issue_decode[32*i +: 32] = {32{iss_valid[i]}} & (32'd1 << iss_tag[5*i +: 5]);
+    end
+  endgenerate
+
+  // pass statuses taken at the ports, decoded once a channel
+  wire [255:0] took_decode;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_took_decode
+      assign took_decode[32*i +: 32] = {32{st_took[i]}} & (32'd1 << st_took_tag[5*i +: 5]);
     end
   endgenerate
 
@@ -545,6 +563,22 @@ module pvr_page_tracker #(
       assign open_member_vec[i] = member & (acc == open_acc) & (state != S_REMOVE);
       assign comp_member_vec[i] = ~kind & (state != S_FREE) & (seq == comp_seq);
       assign slot_hit_vec[i] = (slot == comp_slot);
+
+      // Pass status waiting. It is set when a pass status for this entry is
+      // taken on the channel of its command, which may still be on its way
+      // to ISSUED, and it lasts until the status has moved the entry on.
+      reg  pass_waiting;
+      wire took = took_decode[32*channel + i] & ((state == S_ISSUED) | ((state == S_QUEUED) & (|issue_match)));
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          pass_waiting <= 1'b0;
+        else
+          pass_waiting <= wait_vec[i];
+      end
+
+      assign check_vec[i] = (state == S_CHECK);
+      assign wait_vec[i] = took | (pass_waiting & (state == S_ISSUED));
     end
   endgenerate
 
@@ -841,6 +875,7 @@ module pvr_page_tracker #(
   // so the two events behind them always find room in the error buffer.
   reg  [1:0]  err_count;
   reg  [9:0]  rr_mask;
+  reg  [3:0]  result_flight;
   wire        report_ahead = s3_unexpected | s3_gone | s3_lost | s3_axi;
   wire        pipe_open = (err_count == 2'd0) & ~report & ~report_ahead & mt_ready_q;
   wire [9:0]  request = {local_valid, res_valid & ~res_ready, st_valid & ~st_grant} & {10{pipe_open}};
@@ -882,12 +917,14 @@ module pvr_page_tracker #(
       rr_mask <= 10'd0;
       st_grant <= 8'd0;
       res_ready <= 1'b0;
+      result_flight <= 4'd0;
       s2_valid <= 1'b0;
     end else begin
       if (|grant)
         rr_mask <= ~((grant << 1) - 10'd1);
       st_grant <= grant[7:0];
       res_ready <= grant[8];
+      result_flight <= {result_flight[2:0], grant[8]};
       s2_valid <= |grant;
     end
   end
@@ -1694,8 +1731,14 @@ module pvr_page_tracker #(
       drain_start <= parity_issued;
   end
 
-  // read-check lookup
-  assign lk_ok = (state_bus[4*lk_tag +: 4] == S_CHECK);
+  // read-check lookups
+  assign lk_ok = check_vec[lk_tag];
+  assign lk_wait = wait_vec[lk_tag];
   assign lk_handle = handle_bus[16*lk_tag +: 16];
+  assign fb_check = check_vec[fb_tag];
+  assign fb_wait = wait_vec[fb_tag];
+
+  // a read-check result from its grant until its entry write
+  assign res_busy = |result_flight;
 
 endmodule

@@ -16,7 +16,11 @@ module pvr_read_check (
   input  wire        pass_hold,
   output reg  [4:0]  lk_tag,
   input  wire        lk_ok,
+  input  wire        lk_wait,
   input  wire [15:0] lk_handle,
+  output wire [4:0]  fb_tag,
+  input  wire        fb_check,
+  input  wire        fb_wait,
   output reg         rc_ar_valid,
   output wire [31:0] rc_ar_addr,
   input  wire        rc_ar_ready,
@@ -30,6 +34,7 @@ module pvr_read_check (
   output wire [4:0]  res_tag,
   output reg         res_fail,
   input  wire        res_ready,
+  input  wire        res_busy,
   output reg         err_valid,
   output reg  [3:0]  err_code,
   output wire [4:0]  err_tag,
@@ -65,8 +70,9 @@ module pvr_read_check (
   // page control
   reg  [1:0]  state;
   reg  [1:0]  state_next;
-  reg  [6:0]  look_count;
+  reg         look_ready;
   reg         lk_ok_q;
+  reg         lk_wait_q;
   reg  [15:0] handle;
   wire        handle_clk;
   reg  [8:0]  beat;
@@ -79,6 +85,18 @@ module pvr_read_check (
   wire        lookup_pass;
   wire        lookup_fail;
   wire        ready_next;
+
+  // claim of a read-back by its tag
+  reg         seen;
+  reg         claim_seen;
+  reg         claim;
+  reg         live;
+  reg  [4:0]  live_tag;
+  reg         res_sent;
+  wire        live_now;
+  wire        first_now;
+  wire        claim_now;
+  wire        claim_start;
 
   // beat compare
   wire        compare;
@@ -175,28 +193,68 @@ module pvr_read_check (
   assign start_ok = ~res_valid & ~judging & ~err_valid & ~axi_pending & ~unexpected_pending & ~frame_pending & (inflight == 6'd0);
   assign start_lookup = (state == IDLE) & start_ok & (held_full | in_valid);
 
+  // Read-back claim
+  // A page's first beat reaches the port registers in the cycle after it is
+  // presented, and the claim is decided then, whenever the lookup starts. The
+  // page is the tag's own if its entry is in CHECK with no result of ours for
+  // it still on the way into the entry, or if a pass status for it was taken
+  // by then and the tracker has not handled it yet. Anything else is reported
+  // as unexpected without waiting, since its own status would come later.
+  assign first_now = (state == IDLE) & (held_full | in_valid);
+  assign fb_tag = in_tag;
+  assign live_now = live & ~(res_sent & ~res_busy);
+  assign claim_now = (fb_check & ~(live_now & (live_tag == in_tag))) | fb_wait;
+  assign claim_start = seen ? claim_seen : claim_now;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen <= 1'b0;
+      claim_seen <= 1'b0;
+      claim <= 1'b0;
+      live <= 1'b0;
+      live_tag <= 5'd0;
+      res_sent <= 1'b0;
+    end else begin
+      seen <= first_now & ~start_lookup;
+      if (first_now & ~seen) begin
+        claim_seen <= claim_now;
+      end
+      if (start_lookup) begin
+        claim <= claim_start;
+      end
+
+      // our result, from the lookup until the tracker has written it
+      if (lookup_pass) begin
+        live <= 1'b1;
+        live_tag <= lk_tag;
+        res_sent <= 1'b0;
+      end else begin
+        live <= live_now;
+        if (res_valid & res_ready) begin
+          res_sent <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Tag lookup
-  // The read-back can overtake its own pass status in the tracker's event
-  // pipeline, so a tag that is not in CHECK is asked again for 127 cycles
-  // before the page is reported as unexpected.
-  assign lookup_pass = (state == LOOKUP) & (look_count != 7'd0) & lk_ok_q;
-  assign lookup_fail = (state == LOOKUP) & (look_count == 7'd127) & ~lk_ok_q;
+  // A claimed page waits here while its pass status goes through the tracker.
+  assign lookup_pass = (state == LOOKUP) & look_ready & claim & lk_ok_q;
+  assign lookup_fail = (state == LOOKUP) & look_ready & (~claim | (~lk_ok_q & ~lk_wait_q));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_tag <= 5'd0;
       lk_ok_q <= 1'b0;
-      look_count <= 7'd0;
+      lk_wait_q <= 1'b0;
+      look_ready <= 1'b0;
     end else begin
       lk_ok_q <= lk_ok;
+      lk_wait_q <= lk_wait;
       if (start_lookup) begin
         lk_tag <= in_tag;
       end
-      if (state == LOOKUP) begin
-        look_count <= look_count + 7'd1;
-      end else begin
-        look_count <= 7'd0;
-      end
+      look_ready <= (state == LOOKUP);
     end
   end
 
