@@ -70,7 +70,7 @@ $(eval $(call content_stamp,final,flow/final.tcl flow/final_report.tcl flow/stre
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place place-timing cts route final ci-flow check-floorplan check-floorplan-negative scan-hops-negative clean-flow
+.PHONY: synth floorplan place place-timing place-timing-negative cts route final ci-flow check-floorplan check-floorplan-negative scan-hops-negative clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -199,7 +199,24 @@ scan-hops-negative: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/scan_hops.tcl tests/c
 	grep '^hop across a macro on a net that reaches a macro pin: ' $(FLOW_BUILD)/tests/scan_hop_macro.txt
 	grep 'scan hops across a macro start on nets that reach a macro pin' $(FLOW_BUILD)/tests/scan_hop_macro.log
 
-ci-flow: check-floorplan check-floorplan-negative routing-budget routing-budget-negative scan-hops-negative place-timing
+# Placed setup and hold in each sign-off mode, read through the strict constraint reader
+place-timing: $(FLOW_BUILD)/3_3_place.odb flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	PVR_MODE=func MODE_SDC=constraints/func.sdc $(OPENROAD) -log $(FLOW_BUILD)/logs/report_timing_func.log flow/report_timing.tcl
+	PVR_MODE=shift MODE_SDC=constraints/shift.sdc $(OPENROAD) -log $(FLOW_BUILD)/logs/report_timing_shift.log flow/report_timing.tcl
+	@cat $(FLOW_BUILD)/reports/place_timing_func.txt $(FLOW_BUILD)/reports/place_timing_shift.txt
+
+# The reader must stop on a mode file that names a port the design does not have.
+place-timing-negative: $(FLOW_BUILD)/3_3_place.odb flow/report_timing.tcl tests/cases/mode_missing_port.sdc
+	@mkdir -p $(FLOW_BUILD)/tests
+	if PVR_MODE=func MODE_SDC=tests/cases/mode_missing_port.sdc $(OPENROAD) flow/report_timing.tcl \
+	  > $(FLOW_BUILD)/tests/mode_missing_port.log 2>&1; then \
+	  echo "placed timing read a mode file that names a missing port"; exit 1; fi
+	grep 'mode_missing_port.sdc names objects that do not exist' $(FLOW_BUILD)/tests/mode_missing_port.log
+	grep "port 'scan_enable' not found" $(FLOW_BUILD)/tests/mode_missing_port.log
+
+ci-flow: check-floorplan check-floorplan-negative routing-budget routing-budget-negative scan-hops-negative \
+         place-timing place-timing-negative
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -186,7 +186,7 @@ SG13G2 kit. `make model` needs the Debian package `rumur`, which it installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement with the floorplan check, the routing budget and the scan hop check, each with its bad case, and the early sign-off run |
+| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement with the floorplan check, the routing budget, the scan hop check and the placed setup and hold of both sign-off modes, each with its bad case, and the early sign-off run |
 | `make signoff` | the whole flow to GDS, the project's own checks of the final netlist and layout with their bad cases, the full sign-off run in both modes (which records its figures in `runs/signoff.csv`), and the hand-off views with their checks |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty at slow, typical and fast, netlists with and without supply pins, the scan-chain file, SPEF per corner, and the `func` and `shift` SDCs; `make views-check` holds them to the layout, the pin order and the RTL's ports |
 | `signoff run signoff/monohull_pvr.toml --release` | the release bars, after `make signoff` and `make views` of the release commit in one build folder that started empty |
