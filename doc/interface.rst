@@ -222,14 +222,22 @@ Read check
    After a pass status, the channel data-path block returns the page on the
    read-back stream: 512 beats with the page's tag on every beat and ``rb_last``
    on beat 511. Pages follow one another and do not interleave. A read-back
-   may start before the block has handled its pass status, and ``rb_ready``
-   then stays low on its first beat until it has. The block reads
-   the page's buffer data over AXI4 with ID 0 in 16-beat bursts, XORs each
-   read-back beat with its buffer beat and counts the bits that differ. A count
-   at or below ``READ_THRESHOLD`` marks the page verified. A higher count starts
-   a relocation. Read-back for a tag that is not waiting for read-back is
-   reported as ``UNEXPECTED_READBACK``, and its beats are taken and dropped up
-   to ``rb_last``. An ``rb_last`` before beat 511 ends the page, which then
+   is the page's own when the page's pass status has been taken on the
+   channel of its command no later than the cycle in which the read-back's
+   first beat is presented, and no earlier read-back of the page has been
+   taken since. After a read-back that ended on its first beat, the next
+   read-back's first beat counts as presented once the block has checked that
+   beat. A read-back may start before the block has handled its pass status,
+   and ``rb_ready`` then stays low on its first beat until it has. The block
+   reads the page's buffer data over AXI4 with ID 0 in 16-beat bursts, XORs
+   each read-back beat with its buffer beat and counts the bits that differ. A
+   page is judged against the ``READ_THRESHOLD`` that holds when its last beat
+   has been counted. A count at or below it marks the page verified. A higher
+   count starts a relocation. Every other read-back, such as one that starts
+   before its page's pass status or a second read-back of a page, is for a tag
+   that is not waiting for read-back. It is reported as
+   ``UNEXPECTED_READBACK`` at once, and its beats are taken and dropped up to
+   ``rb_last`` with no AXI4 read and no change to the page. An ``rb_last`` before beat 511 ends the page, which then
    counts as failed, and is reported as ``READBACK_FRAME``. A page with no
    ``rb_last`` on beat 511 is checked on its 512 beats, reported as
    ``READBACK_FRAME``, and the stream is dropped up to the next ``rb_last``.

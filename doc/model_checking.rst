@@ -229,13 +229,17 @@ proposals for the interface specification.
    an all-zero parity page and completes with mask 0. A flush does not count
    a page that waits for its removal pass, nor a slot that such a page has
    left, so it leaves an open stripe with no live member open.
-5. A read-back that reaches the block before its own pass status has been
-   handled must wait for that status. It must not be reported as
-   ``UNEXPECTED_READBACK``, because the page would then never be verified.
-   The unit specification holds a failed lookup for 127 cycles. We propose
-   that the interface specification, section Page life at the ports, state
-   that ``rb_ready`` can be low while a pass status for the same tag is still
-   waiting.
+5. A read-back that reaches the block after its own pass status has been
+   taken, but before the block has handled it, must wait for that status. It
+   must not be reported as ``UNEXPECTED_READBACK``, because the page would
+   then never be verified. The read check decides in the cycle after the
+   read-back's first beat is presented. It claims the read-back for its tag if
+   the entry waits for read-back with no result of its own for that tag still
+   on the way into the entry, or if a pass status for the tag, taken on the
+   channel of the page's command, has not yet been handled. It then holds
+   ``rb_ready`` low on the first beat until the status has been handled. Any
+   other read-back is reported as unexpected at once. The interface
+   specification, section Page life at the ports, states the rule.
 6. The handle of a page removed at the retry limit or after an early
    ``wr_last`` is reported only after its removal pass has read the buffer,
    because firmware may reuse it at once.

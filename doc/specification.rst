@@ -112,13 +112,21 @@ unit is out of reset, and in the cycle after each R handshake ``rc_r_valid`` or
 Read check
 ~~~~~~~~~~
 
-A read-back page starts with its first beat. The unit holds ``rb_ready`` low on
-the first beat until it has registered the tag, put it on ``lk_tag`` and
-registered ``lk_ok`` and ``lk_handle`` from the tracker. A read-back can
-reach the block a few cycles before the tracker has handled its pass status,
-so a failed lookup is retried for 127 cycles before the page is reported as
-``UNEXPECTED_READBACK`` and its beats are taken and dropped
-up to ``rb_last``. Otherwise the unit issues 16-beat reads (ID 0) of the handle's
+A read-back page starts with its first beat, which reaches the port registers
+in the cycle after it is presented. After a page that ended on its first beat,
+the next page's first beat reaches them only once that beat has been compared.
+In that cycle the unit decides whether the page is its tag's own, from the
+tracker's ``fb_check`` and ``fb_wait`` for ``fb_tag``. The page is claimed if
+the entry is in CHECK and no result of ours for that tag is still on its way
+into the entry (from the lookup through ``res_busy``), or if a pass status for
+the tag has been taken and not yet handled (``fb_wait``). A read-back can reach
+the block a few cycles before the tracker has handled its pass status, and the
+second case covers it. The unit holds ``rb_ready`` low on the first beat until
+it has registered the tag, put it on ``lk_tag`` and registered ``lk_ok``,
+``lk_wait`` and ``lk_handle``. A claimed page waits while ``lk_wait`` is high
+and goes on when ``lk_ok`` is. A page that is not claimed, or whose entry
+leaves both states, is reported as ``UNEXPECTED_READBACK`` at once, and its
+beats are taken and dropped up to ``rb_last``. Otherwise the unit issues 16-beat reads (ID 0) of the handle's
 512 beats in order, each only when the 32-word reference FIFO has room for the
 whole burst, counting beats already requested, and only while ``pass_hold`` is
 low. ``rb_ready`` is high while the FIFO holds a word for the next beat. Each
@@ -182,7 +190,8 @@ Channel retry sequencer
 
 Status. A two-entry status buffer takes ``sts_*``, with ``sts_ready`` high while
 it has room. Its head is offered on ``st_valid``, ``st_tag`` and ``st_fail``,
-and leaves on ``st_grant``.
+and leaves on ``st_grant``. ``st_took`` pulses with ``st_took_tag`` in the cycle
+after each pass status is taken.
 
 Commands. The command output register drives ``cmd_data`` and ``cmd_valid``.
 When it is empty or its command is being taken, it loads the head of the
@@ -242,7 +251,12 @@ QUEUED (command in the channel, not yet issued), ISSUED, CHECK (waiting for
 read-back), VERIFIED, PARKED (relocation pending), PASS (relocated, waiting for
 its pass), REMOVE (waiting for a removal pass, then freed) and LOST (parity
 page at the limit on every channel). ``lk_ok`` is high when entry ``lk_tag`` is
-in CHECK, with its handle on ``lk_handle``.
+in CHECK, with its handle on ``lk_handle``. Each entry also has a pass-waiting
+bit, set by an ``st_took`` for it from the channel of its command while it is
+ISSUED or being issued, and cleared when it leaves ISSUED. ``lk_wait`` is that
+bit for ``lk_tag``, and ``fb_check`` and ``fb_wait`` give the two for
+``fb_tag``. ``res_busy`` is high for the four cycles from a result's
+``res_ready`` to its entry write.
 
 Accumulators and stripes. Each accumulator is CLEARING, FREE, OPEN, CLOSED or
 DRAINING, with its stripe's sequence number and next slot, and a count of the
