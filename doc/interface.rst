@@ -46,8 +46,10 @@ Core reset alone
    Every page, stripe, queue, counter and register of the core is lost, and the
    registers return to their reset values. While ``rst_core_n`` is low and for
    two ``clk_core`` cycles after it rises (the cycle in which it rises counts
-   as the first), every south-edge output valid and ready is low. The blocks on the other side of the south ports (the channel
-   data-path block, the host write source and the AXI4 buffer) share
+   as the first), every south-edge output valid and ready is low.
+   ``axi_rready`` rises at the third rising ``clk_core`` edge after
+   ``rst_core_n`` rises. The blocks on the other side of the south ports (the
+   channel data-path block, the host write source and the AXI4 buffer) share
    ``rst_core_n``, so no status, read-back beat, host beat or R beat of a
    transfer started before the reset arrives after it. After the reset the
    block clears the three accumulators, which takes 512 cycles, before the first
@@ -198,9 +200,11 @@ Page life at the ports
 Admission
    The host write source sends a descriptor beat followed by exactly 512 data
    beats, with ``wr_last`` on the last data beat. The descriptor is taken when
-   ``CONTROL.ENABLE`` is 1. The data beats are taken once the page has been
-   admitted, which needs a free tracker entry, an open stripe, an empty
-   new-command slot on the page's channel and no page pass waiting or running.
+   ``CONTROL.ENABLE`` is 1, and the beat right after a page's last data beat is
+   taken whatever it is. A page is admitted only while ``ENABLE`` is 1. The
+   data beats are taken once the page has been admitted, which needs a free
+   tracker entry, an open stripe, an empty new-command slot on the page's
+   channel and no page pass waiting or running.
    Once the first data beat is taken, ``wr_ready`` stays high for all 512 data
    beats. The page's tracker index becomes its tag, and the page takes the next
    slot of the open stripe. Its data is XORed into that stripe's parity.
@@ -209,7 +213,8 @@ Program command
    After the last data beat, the page's data command (kind 0) is placed in its
    channel's new-command slot. A channel presents the head of its reissue queue
    first, if that entry is ready to issue, and otherwise its new-command slot.
-   Commands on one channel are issued one at a time.
+   Commands on one channel are issued one at a time through its port, without
+   waiting for the statuses of earlier ones.
 
 Program status
    ``sts<c>_ready`` is high except while the channel's two-entry status buffer
@@ -278,7 +283,9 @@ Stripes
    either can come last. Until both have happened no stripe opens with that
    number, and admission waits. The open stripe closes when it holds seven
    slots (pages admitted plus slots reserved by passes), or on a write to
-   ``FLUSH``. A flush when the open stripe has no member does nothing.
+   ``FLUSH``. A flush when the open stripe has no member does nothing. For one
+   cycle after the open stripe closes no stripe is open, so a relocation in
+   that cycle keeps its slot.
 
 Parity page
    A closed stripe produces its parity page once every data member is verified,
@@ -384,6 +391,8 @@ Where requests meet
    * - Reading ``COMPLETION``, ``RELEASE`` or ``ERROR`` when empty
      - ``COMPLETION`` and ``RELEASE`` read with bit 31 low, ``ERROR`` reads 0.
        Nothing changes.
+   * - ``COMPLETION_ACK`` written when the completion queue is empty
+     - Nothing changes.
    * - An error while the error queue is full
      - The error is dropped, and the next entry taken has its overflow bit set.
    * - AHB-Lite access while the core is in reset
@@ -396,7 +405,8 @@ The register port takes 32-bit accesses (``ahb_hsize`` 2) at word addresses. Any
 other size or an unaligned address gets an ERROR response. Every access to a
 register takes a few ``hclk`` cycles, with ``ahb_hreadyout`` low, because it
 crosses to ``clk_core``. An ERROR response is the usual two cycles. Addresses
-not listed read as 0 and ignore writes. WO registers read as 0.
+not listed read as 0 and ignore writes. Bits outside the listed fields read as
+0, and writes ignore them. WO registers read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +508,8 @@ not listed read as 0 and ignore writes. WO registers read as 0.
      - ``RELOCATIONS``
      - RO
      - 0
-     - relocations made
+     - relocations made, a parity page's move to the next channel and each
+       restart included
    * - 0x048
      - ``READ_FAILS``
      - RO
@@ -523,7 +534,9 @@ not listed read as 0 and ignore writes. WO registers read as 0.
 
 The member table row of a slot is written when the page takes the slot and
 again at each relocation, so after completion it holds each member's last
-location. Its rows stay valid until the stripe's completion is acknowledged.
+location. A slot whose page moved to another stripe or was removed has its bit
+clear in the member mask. Such a slot keeps the row it last had, with bit 31
+set. A stripe's rows stay valid until its completion is acknowledged.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, a few
 ``hclk`` cycles after the queue changes.

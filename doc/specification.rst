@@ -264,7 +264,8 @@ the lowest free index as tag, state WRITING, the open stripe and its next slot.
 The member table row {sequence, slot} gets {1, 4'b0, channel, row}.
 ``page_done`` places the data command in the channel's new-command slot and
 moves the entry to QUEUED. ``page_early`` queues a removal pass of
-``page_early_beats`` beats (entry REMOVE) and frees the slot's reservation.
+``page_early_beats`` beats (entry REMOVE) and frees its channel's new-command
+slot. Its stripe slot stays empty and counts toward the seven.
 
 Event pipeline. The events are channel statuses (``st_valid``), the read-check
 result (``res_valid``), and the tracker's own work: admission, page done, early
