@@ -54,6 +54,12 @@ Runs
      - a page on tag 22 failing ten times at a retry limit of 9, three rounds
        of parked relocations behind a held command port (tags 2 to 29), and
        35 passes in five batches, so that every word of the pass queue is used
+   * - ``readback_owner``
+     - read-backs that are not a waiting page's own: a copy of a verified or a
+       failed page 0 to 12 cycles after its read-back, and a read-back 3 to
+       120 cycles ahead of its page's pass status. The sign-off bench takes at
+       most twelve runs, so these cases also run at the end of ``firmware``,
+       and only there in sign-off.
 
 In the sign-off bench check of 2026-12-26 (``signoff run
 signoff/monohull_pvr.toml --only design,bench -j 4``) the twelve runs took

@@ -223,6 +223,7 @@ module monohull_pvr_tb;
       "sequence": seed = 101;
       "firmware": seed = 113;
       "limits": seed = 127;
+      "readback_owner": seed = 131;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -275,6 +276,7 @@ module monohull_pvr_tb;
       "sequence": test_sequence();
       "firmware": test_firmware();
       "limits": test_limits();
+      "readback_owner": test_readback_owner();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

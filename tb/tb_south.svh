@@ -91,15 +91,22 @@
   int program_min_cycles = 20;
   int program_max_cycles = 80;
 
-  // read-back stream; handle -1 for a stream whose tag waits for no read-back
+  // Read-back stream; handle -1 for a stream whose tag waits for no read-back. The beats carry the buffer data
+  // of data_handle, or random words for -1. A page with follow_cycles 0 or more starts that many cycles after
+  // the page ahead of it ends, in place of its start_cycle.
   typedef struct {
     int     tag;
     int     handle;
+    int     data_handle;
     int     flips;
     int     channel;
     int     final_beat;
     bit     frame_fault;
+    int     follow_cycles;
     longint start_cycle;
+    longint first_valid_cycle;
+    longint first_taken_cycle;
+    longint end_cycle;
   } readback_t;
 
   // framing faults by handle: rb_last on an early beat, or rb_last missing on beat 511 with extra beats after it
@@ -118,6 +125,10 @@
   int readback_flip_max = 3;
   longint readback_beats_in_parity_stall = 0;
   longint readback_handshakes = 0;
+  readback_t readback_finished [$];
+
+  // read check bursts (ID 0) by handle
+  int read_check_ars [int];
 
   // parity stream
   typedef struct {
@@ -223,6 +234,9 @@
                  (pages[burst.handle].readback_done_cycle > 0 &&
                   cycle - pages[burst.handle].readback_done_cycle < 200)))
         mismatch($sformatf("read check AR for %s, which waits for no read check", page_name(burst.handle)));
+      if (!read_check_ars.exists(burst.handle))
+        read_check_ars[burst.handle] = 0;
+      read_check_ars[burst.handle]++;
       read_check_bursts++;
     end else begin
       if (read_check_bursts > 0)
@@ -353,6 +367,8 @@
         readback_t request;
         request.tag = int'(status.data[4:0]);
         request.handle = status.handle;
+        request.data_handle = status.handle;
+        request.follow_cycles = -1;
         request.channel = channel;
         request.flips = random_range(0, readback_flip_max);
         if (readback_flip_force.exists(status.handle)) begin
@@ -370,6 +386,9 @@
           readback_extra_beats.delete(status.handle);
         end
         request.start_cycle = cycle + longint'(random_range(readback_delay_min, readback_delay_max));
+        request.first_valid_cycle = -1;
+        request.first_taken_cycle = -1;
+        request.end_cycle = -1;
         readback_queue.push_back(request);
       end
     end
@@ -465,12 +484,18 @@
       readback_handshakes++;
       if (par_valid && !par_ready)
         readback_beats_in_parity_stall++;
+      if (readback_beat == 0)
+        readback_current.first_taken_cycle = cycle;
       if (readback_beat == 511 && readback_current.final_beat > 511)
         readback_judged();
       if (readback_beat == readback_current.final_beat) begin
         readback_active = 1'b0;
         if (readback_current.final_beat <= 511)
           readback_judged();
+        readback_current.end_cycle = cycle;
+        readback_finished.push_back(readback_current);
+        if (readback_queue.size() > 0 && readback_queue[0].follow_cycles >= 0)
+          readback_queue[0].start_cycle = cycle + 1 + longint'(readback_queue[0].follow_cycles);
       end
       readback_beat++;
     end
@@ -501,8 +526,10 @@
       logic [63:0] mask;
       mask = readback_masks.exists(readback_beat) ? readback_masks[readback_beat] : 64'h0;
       rb_valid <= 1'b1;
-      if (readback_current.handle >= 0 && readback_beat <= 511)
-        rb_data <= buffer_read(readback_current.handle, readback_beat) ^ mask;
+      if (readback_beat == 0 && readback_current.first_valid_cycle < 0)
+        readback_current.first_valid_cycle = cycle + 1;
+      if (readback_current.data_handle >= 0 && readback_beat <= 511)
+        rb_data <= buffer_read(readback_current.data_handle, readback_beat) ^ mask;
       else
         rb_data <= {random_word(), random_word()};
       rb_tag <= 5'(readback_current.tag);
@@ -525,16 +552,24 @@
     expect_error(ERROR_UNEXPECTED_STATUS, channel, -1, tag);
   endfunction
 
-  // A read-back page for a tag that waits for no read-back
-  function automatic void inject_readback(int tag);
+  // A read-back page for a tag that waits for no read-back, with random data or a page's data and flipped bits
+  function automatic void inject_readback(int tag, int data_handle = -1, int flips = 0, longint start_cycle = -1,
+                                          int follow_cycles = -1);
     readback_t request;
     request.tag = tag;
     request.handle = -1;
-    request.flips = 0;
+    request.data_handle = data_handle;
+    request.flips = flips;
     request.channel = 0;
     request.final_beat = 511;
     request.frame_fault = 1'b0;
-    request.start_cycle = cycle;
+    request.follow_cycles = follow_cycles;
+    request.start_cycle = start_cycle < 0 ? cycle : start_cycle;
+    if (follow_cycles >= 0)
+      request.start_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    request.first_valid_cycle = -1;
+    request.first_taken_cycle = -1;
+    request.end_cycle = -1;
     readback_queue.push_back(request);
   endfunction
 

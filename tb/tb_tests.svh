@@ -1989,6 +1989,277 @@
     case_end("counters", ok && counters_ok,
              $sformatf("PAGES_VERIFIED %0d, RELOCATIONS %0d, READ_FAILS %0d, STRIPES_COMPLETED %0d", tally_verified,
                        tally_relocations, tally_read_fails, tally_completed));
+
+    readback_owner_cases();
+  endtask
+
+  // Read-backs that belong to no waiting page
+
+  function automatic void forget_expected_error(int code, int tag);
+    for (int index = expected_errors.size() - 1; index >= 0; index--)
+      if (expected_errors[index].code == code && expected_errors[index].tag == tag)
+        expected_errors.delete(index);
+  endfunction
+
+  function automatic int bursts_read_checked(int handle);
+    return read_check_ars.exists(handle) ? read_check_ars[handle] : 0;
+  endfunction
+
+  // A page whose status has been taken, with its own read-back the only one queued and the stream idle
+  task automatic wait_readback_alone(int page, string label, output bit ok);
+    longint start;
+    start = cycle;
+    while (!pages[page].awaiting_readback && cycle - start < 3000)
+      @(posedge clk_core);
+    ok = pages[page].awaiting_readback && !readback_active && readback_queue.size() == 1 &&
+         readback_queue[0].handle == page;
+    if (!ok)
+      mismatch($sformatf("%s: %s has no read-back of its own queued on an idle stream", label, page_name(page)));
+  endtask
+
+  // Each round's page closes a stripe of its own, which must complete
+  task automatic finish_round(int page, string label);
+    firmware_flush();
+    wait_state(page, PAGE_RELEASED, 6000, label);
+    wait_core_cycles(50);
+  endtask
+
+  // The page on channel 0 gets its own read-back with 0 or 500 flipped bits, and then a copy with its tag, its
+  // data and as many flipped bits. With rb_last taken in cycle t, the copy's first beat is presented in cycle
+  // t + 1 + offset. The copy is unexpected, so the page is verified once, or relocated once and then verified.
+  task automatic readback_copy_round(bit failing, int offset, output bit ok);
+    int page;
+    int tag;
+    int first;
+    int own;
+    int copy;
+    int commands;
+    int errors_before;
+    int relocated_block;
+    int original_block;
+    logic [31:0] word;
+    longint start;
+    string label;
+
+    label = $sformatf("verified page, copy %0d cycles after rb_last", offset);
+    if (failing)
+      label = $sformatf("failed page, copy %0d cycles after rb_last", offset);
+    errors_before = error_count;
+    commands = failing ? 2 : 1;
+    relocated_block = -1;
+    first = readback_finished.size();
+    page = make_page(0);
+    readback_flip_force[page] = failing ? 500 : 0;
+    host_queue.push_back(page);
+    wait_readback_alone(page, label, ok);
+    if (!ok)
+      return;
+    tag = pages[page].tag;
+    inject_readback(tag, page, failing ? 500 : 0, -1, offset);
+
+    start = cycle;
+    while (!(pages[page].verified && pages[page].commands == commands && readback_finished.size() - first > commands &&
+             errors_settled()) && cycle - start < 2500) begin
+      @(posedge clk_core);
+      if (pages[page].commands == 2 && relocated_block < 0)
+        relocated_block = int'(pages[page].command_row[16:6]);
+    end
+    wait_core_cycles(100);
+
+    own = -1;
+    copy = -1;
+    for (int index = first; index < readback_finished.size(); index++) begin
+      if (readback_finished[index].handle == page && own < 0)
+        own = index;
+      if (readback_finished[index].handle < 0 && readback_finished[index].data_handle == page)
+        copy = index;
+    end
+    if (own < 0 || copy != own + 1)
+      mismatch($sformatf("%s: the copy of tag %0d was not taken up to rb_last right after the page's read-back",
+                         label, tag));
+    else if (readback_finished[copy].first_valid_cycle != readback_finished[own].end_cycle + 1 + offset)
+      mismatch($sformatf("%s: copy presented %0d cycles after rb_last", label,
+                         readback_finished[copy].first_valid_cycle - readback_finished[own].end_cycle));
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: no UNEXPECTED_READBACK for tag %0d", label, tag));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
+    end
+    if (pages[page].commands != commands || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected %0d times and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified, commands));
+    if (bursts_read_checked(page) != 32 * commands)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected %0d", label, bursts_read_checked(page),
+                         page_name(page), 32 * commands));
+
+    // the failed block is marked bad, the block of the relocation is not
+    if (failing && relocated_block >= 0) begin
+      original_block = int'(pages[page].row[16:6]);
+      firmware_read(map_address(0, original_block / 32), word);
+      if (!word[original_block % 32])
+        mismatch($sformatf("%s: block %0d of the failed program is not marked bad", label, original_block));
+      firmware_read(map_address(0, relocated_block / 32), word);
+      if (word[relocated_block % 32])
+        mismatch($sformatf("%s: block %0d of the relocated program is marked bad", label, relocated_block));
+    end
+
+    finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
+  // The page on channel 0 has been issued and programmed, and its pass status waits. A read-back with its tag
+  // and wrong data starts, the status is taken lead cycles after its first beat is presented, and the page's
+  // own read-back follows. Only the second is the page's.
+  task automatic readback_before_status_round(int lead, output bit ok, output int first_beat_wait);
+    int page;
+    int tag;
+    int first;
+    int early;
+    int own;
+    int errors_before;
+    longint start;
+    longint early_start;
+    longint status_cycle;
+    string label;
+
+    label = $sformatf("read-back %0d cycles before the pass status", lead);
+    errors_before = error_count;
+    first_beat_wait = -1;
+    first = readback_finished.size();
+    page = make_page(0);
+    status_release_at[page] = 64'h7FFF_FFFF_FFFF_FFFF;
+    host_queue.push_back(page);
+    start = cycle;
+    while (!(channel_statuses[0].size() > 0 && channel_statuses[0][0].handle == page) && cycle - start < 3000)
+      @(posedge clk_core);
+    ok = channel_statuses[0].size() > 0 && !readback_active && readback_queue.size() == 0;
+    if (ok)
+      ok = channel_statuses[0][0].handle == page;
+    if (!ok) begin
+      mismatch($sformatf("%s: %s has no status waiting on an idle read-back stream", label, page_name(page)));
+      status_release_at[page] = 0;
+      return;
+    end
+    tag = pages[page].tag;
+    early_start = cycle + 4;
+    inject_readback(tag, -1, 0, early_start, -1);
+    status_release_at[page] = early_start + lead;
+
+    start = cycle;
+    status_cycle = -1;
+    while (!(pages[page].verified && readback_finished.size() - first >= 2 && errors_settled()) &&
+           cycle - start < 2500) begin
+      @(posedge clk_core);
+      if (status_cycle < 0 && !pages[page].awaiting_status)
+        status_cycle = last_status_cycle[0];
+    end
+    wait_core_cycles(100);
+
+    early = -1;
+    own = -1;
+    for (int index = first; index < readback_finished.size(); index++) begin
+      if (readback_finished[index].handle < 0 && readback_finished[index].tag == tag && early < 0)
+        early = index;
+      if (readback_finished[index].handle == page && own < 0)
+        own = index;
+    end
+    if (early < 0 || readback_finished[early].first_valid_cycle != early_start)
+      mismatch($sformatf("%s: the early read-back of tag %0d was not presented at cycle %0d and taken up to rb_last",
+                         label, tag, early_start));
+    else
+      first_beat_wait = int'(readback_finished[early].first_taken_cycle - readback_finished[early].first_valid_cycle);
+    if (status_cycle != early_start + lead)
+      mismatch($sformatf("%s: pass status taken at cycle %0d, %0d cycles after the read-back's first beat", label,
+                         status_cycle, status_cycle - early_start));
+    if (own < 0 || own < early)
+      mismatch($sformatf("%s: the page's own read-back did not follow the early one", label));
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: no UNEXPECTED_READBACK for tag %0d", label, tag));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
+    end
+    if (pages[page].commands != 1 || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected once and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified));
+    if (bursts_read_checked(page) != 32)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(page),
+                         page_name(page)));
+
+    finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
+  // One page at a time on channel 0, read-back pages without gaps. A round that leaves pages or errors open
+  // ends its case, because later rounds would start from an unknown state.
+  task automatic readback_owner_cases();
+    int leads [9] = '{3, 4, 5, 8, 10, 30, 60, 100, 120};
+    int rounds;
+    int first_beat_wait;
+    int longest_wait;
+    bit round_ok;
+    bit counters_ok;
+    string name;
+    string failed;
+
+    readback_gap_percent = 0;
+    readback_delay_min = 4;
+    readback_delay_max = 8;
+    program_min_cycles = 20;
+    program_max_cycles = 40;
+    drain("read-back owner", 20000, 1'b1);
+
+    for (int failing = 0; failing < 2; failing++) begin
+      name = "readback_copy_after_verified_page";
+      if (failing)
+        name = "readback_copy_after_failed_page";
+      case_begin(name);
+      failed = "";
+      rounds = 0;
+      for (int offset = 0; offset <= 12; offset++) begin
+        readback_copy_round(failing[0], offset, round_ok);
+        rounds++;
+        if (!round_ok)
+          failed = {failed, $sformatf(" %0d", offset)};
+        if (!pages_settled())
+          break;
+      end
+      check_counters(name, counters_ok);
+      if (failed == "")
+        failed = " none";
+      case_end(name, rounds == 13 && failed == " none" && counters_ok,
+               $sformatf("copies 0 to 12 cycles after rb_last, %0d rounds run, offsets with mismatches:%s", rounds,
+                         failed));
+    end
+
+    case_begin("readback_before_pass_status");
+    failed = "";
+    rounds = 0;
+    longest_wait = 0;
+    foreach (leads[index]) begin
+      readback_before_status_round(leads[index], round_ok, first_beat_wait);
+      rounds++;
+      if (!round_ok)
+        failed = {failed, $sformatf(" %0d", leads[index])};
+      if (first_beat_wait > longest_wait)
+        longest_wait = first_beat_wait;
+      if (!pages_settled())
+        break;
+    end
+    check_counters("readback_before_pass_status", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_before_pass_status", rounds == 9 && failed == " none" && counters_ok,
+             $sformatf("status 3 to 120 cycles after the first beat, %0d rounds run, leads with mismatches:%s, first beat taken after at most %0d cycles",
+                       rounds, failed, longest_wait));
+
+    readback_gap_percent = 2;
+    readback_delay_min = 4;
+    readback_delay_max = 30;
+    program_min_cycles = 20;
+    program_max_cycles = 80;
+  endtask
+
+  task automatic test_readback_owner();
+    start_block(CONTROL_ENABLE | (32'd7 << 4), 64, 3);
+    readback_owner_cases();
   endtask
 
   // Retry limit above eight on tag 22, parked relocations on low and high tags, passes past the queue wrap
