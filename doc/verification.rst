@@ -61,17 +61,19 @@ Runs
        most twelve runs, so these cases also run at the end of ``firmware``,
        and only there in sign-off.
 
-In the sign-off bench check of 2026-12-26 (``signoff run
-signoff/monohull_pvr.toml --only design,bench -j 4``) the twelve runs took
-25.9 s of simulation together. Each counterexample of the Murphi models is one
+In the sign-off bench check of 2026-12-30 (``signoff run
+signoff/monohull_pvr.toml --only design,bench -j 6``) the longest run was
+``firmware`` at 172,009 core cycles, against a watchdog of 2,000 us (about 230,000
+cycles). Each counterexample of the Murphi models is one
 of these cases.
 
 Results
 -------
 
 The figures of ``make ci`` on a clean checkout are in the README. The runs
-below were made on 2026-12-26 with ``signoff run signoff/monohull_pvr.toml -j
-4`` and the ``--only`` groups named.
+below were made on 2026-12-30 with ``signoff run signoff/monohull_pvr.toml``
+(``-j 6`` for the bench, ``-j 4`` for coverage and mutants) and the ``--only``
+groups named.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +86,7 @@ below were made on 2026-12-26 with ``signoff run signoff/monohull_pvr.toml -j
        ``fail_requeue_cycles`` 6, ``host_page_cycles`` 512
      - 540, 7 and 512
    * - ``coverage``
-     - 99.5% of lines, 99.0% of branches
+     - 99.5% of lines (1,721 of 1,730), 99.0% of branches (677 of 684)
      - 90% each
    * - ``mutants``
      - 26 of the 30 mutants drawn over all modules, 18 of the 20 in control
@@ -102,7 +104,7 @@ can show the change. Line numbers are those of the RTL in that run.
 
    * - Mutant
      - Reason
-   * - ``pvr_page_tracker.v`` line 1597, condition ``finish & run_remove``
+   * - ``pvr_page_tracker.v`` line 1634, condition ``finish & run_remove``
        inverted in the logic of ``gone_tag_q``, which then loads in every
        cycle but the last one of a pass
      - The register then copies ``run_tag``, which loads only when a pass
@@ -117,7 +119,7 @@ can show the change. Line numbers are those of the RTL in that run.
        cycles after its own grant, so the copies still hold the finished pass
        when they are read. ``RETRY_LIMIT`` and ``FRAME_EARLY`` carry the same
        tag, channel and handle either way.
-   * - ``pvr_channel_seq.v`` line 219, ``g_ch[7].u_seq.iss_valid_q`` not
+   * - ``pvr_channel_seq.v`` line 233, ``g_ch[7].u_seq.iss_valid_q`` not
        reset
      - Its input (``cmd_valid_q & cmd_ready``) is low while the core reset is
        applied, because ``cmd_valid_q`` is reset. The core reset is released
@@ -129,7 +131,7 @@ can show the change. Line numbers are those of the RTL in that run.
        1 after a reset that cut a ``cmd7`` handshake, but its only readers
        (the tracker's entry states, the accumulator states and
        ``drain_start``) are held by the same reset.
-   * - ``pvr_read_check.v`` line 465, ``u_rcheck.beat_valid`` not reset
+   * - ``pvr_read_check.v`` line 523, ``u_rcheck.beat_valid`` not reset
      - The same argument holds. Its input ``byte_valid`` is reset, and so are
        its readers ``judging``, ``res_valid``, ``res_fail`` and
        ``page_count``.
@@ -152,7 +154,7 @@ can show the change. Line numbers are those of the RTL in that run.
        and every gated register loads in every cycle, and the specification
        gives ``par_data`` no value in that state. No case written from the
        specification can tell the two apart.
-   * - ``pvr_page_tracker.v`` line 1674, ``~comp_release_request`` stuck at
+   * - ``pvr_page_tracker.v`` line 1711, ``~comp_release_request`` stuck at
        1, so ``comp_release_tag`` is loaded in every cycle of a release step
        and not only before its request
      - While a request waits, ``comp_slot`` and ``comp_seq`` hold, so the
@@ -264,6 +266,14 @@ What is not driven or checked
   writes do, so firmware writes the map with the free lists empty.
 * An AXI4 error on a reference word that arrives after an early ``rb_last``
   is dropped with the word.
+* The read-back claim is driven only in the cases of ``readback_owner``. A
+  read-back right after a page that ended on its first beat, and a pass
+  status taken in the very cycle in which a read-back's first beat is
+  presented, are not driven. How soon an unexpected read-back is taken is
+  printed but not judged (at most 4 cycles in the 2026-12-30 run), since the
+  interface specification gives no bound. The bench's own checks that the
+  copy and the status come in exactly the cycles asked for have not been seen
+  to fail.
 * ``test_mode`` has a zero input delay and no exception in the flow's own
   constraints. The sign-off modes hold it by case analysis. Nothing checks
   that a tester keeps it steady with the clocks running, which the integration
