@@ -47,6 +47,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # floorplan
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 1.6
+export CORE_WIDTH        = 2425.44
+export CORE_HEIGHT       = 1515.78
 export CORE_MARGIN_X     = 39.36
 export CORE_MARGIN_SOUTH = 30.24
 export CORE_MARGIN_NORTH = 18.90

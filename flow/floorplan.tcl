@@ -1,4 +1,4 @@
-# Outline from the synthesized area, rows and routing tracks
+# Outline, rows and routing tracks
 source flow/common.tcl
 
 read_lef $::env(TECH_LEF)
@@ -36,12 +36,14 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.48
-set row_height 3.78
-set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+
+# The core was fixed at RTL freeze, 401 rows by 5,053 sites, from the synthesized area then at
+# CORE_UTILIZATION and CORE_ASPECT_RATIO. A later RTL change keeps it, so the starting
+# utilization moves a little instead of the outline.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 # The margins make the die, not only the core, a 1.6:1 rectangle of the frozen area. East
 # and west they are a multiple of the upright layers' track pitch (0.48 um). North and south
