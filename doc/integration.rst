@@ -301,8 +301,10 @@ there.
 Channel data-path block
 -----------------------
 
-* It returns each status with the tag of its command, and a read-back page only
-  after the page's pass status.
+* It returns each status with the tag of its command, and one read-back page
+  for each pass status, whose first beat is presented no earlier than the
+  cycle in which the block takes that status. The block reports any other
+  read-back as ``UNEXPECTED_READBACK``.
 * It stores a parity stream in the buffer under the handle of the parity
   command that came before it, and starts programming the parity page only
   after it has stored the ``par_last`` beat.

@@ -502,11 +502,12 @@ paths into their enables can afford.
 Floorplan
 ---------
 
-Cells take about 0.88 mm2 after synthesis (33,150 cells without buffers, of
-which 11,659 are flops) and the eight macros 1.03 mm2. At 52% starting
-utilization and 1.6:1 that gives a core of 3.67 mm2. The floorplan stage
-derives it from the synthesized area and records it: a core of 2,425.44 by
-1,515.78 um (51.91%). The margins are 39.36 um east and west, 30.24 um south
+Cells take about 0.89 mm2 after synthesis (34,400 cells without buffers and
+tie cells, of which 11,744 are flops) and the eight macros 1.03 mm2. At 52%
+starting utilization and 1.6:1 the synthesized area at RTL freeze gave a core
+of 2,425.44 by 1,515.78 um (401 rows of 5,053 sites), and the floorplan stage
+keeps that core whatever the RTL synthesizes to since. With the current RTL
+the starting utilization is 52.30%. The margins are 39.36 um east and west, 30.24 um south
 and 18.90 um north, so the die is 2,504.16 by 1,564.92 um (3,918,811 um2), a
 1.6:1 rectangle of the area frozen at RTL freeze. East and west the margin is a
 multiple of the upright layers' track pitch (0.48 um), north and south of the
