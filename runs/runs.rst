@@ -88,6 +88,8 @@ route_15_clock_net_split (run Z)         sign-off run      +0.158    0          
 route_15_clock_net_split (run Y4)        sign-off run      +0.155    0          +0.085  n/a       0        n/a
 route_16_trunk_layers_and_skew (rel.)    detail route      n/a       n/a        n/a     0         1        n/a
 route_16_trunk_layers_and_skew (Y4 rel)  sign-off run      +0.155    0          +0.085  n/a       0        n/a
+route_17_readback_claim (f208fc8)        global route      +0.684    0          -0.168  0         n/a      2,375,009
+route_17_readback_claim (run AA)         global route      +0.908    0          -0.132  0         n/a      2,379,247
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

@@ -25,7 +25,31 @@ final-picture`; `runs/route_15_clock_net_split.rst`).
 
 ## Status
 
-Sign-off of run Y4's final database gives **SIGNOFF PASS** in both modes
+The RTL changed after its freeze a second time, at f208fc8, to mend the read
+check: a read-back is its page's own only if the page's pass status was taken
+on the channel of its command no later than the read-back's first beat, and
+no read-back of the page has come since. Any other read-back, such as a copy
+of a page's read-back a few cycles after it or one that comes before the
+page's pass status, is reported as `UNEXPECTED_READBACK` at once. Before, a
+failed lookup was retried for 127 cycles and a lookup could see an entry's
+stale CHECK state, so both were read-checked as the page's own. The bench's
+`firmware` run has the cases (`readback_owner`). CI's placed-timing step,
+which had no rule and so ran nothing, runs again in both modes with a bad
+case.
+
+**The layout of the current RTL is not complete, so the current RTL is not
+signed off.** Run AA is `make signoff` of commit 8c60333 from an empty build
+folder. It was in detailed routing when this README was written, after a global route with no overflow and +0.908 ns of setup slack. Its figures so far are in the run record "Route 17: the
+read-back claim laid out from an empty folder",
+`runs/route_17_readback_claim_layout.rst`. A first start at f208fc8 was
+stopped in detailed routing, because the floorplan stage sized the core from
+the larger synthesized area, one row taller, and the die (3,937,312 um2) left
+the frozen outline. The floorplan stage now keeps the frozen core. The
+layout rows of the table below are run Y4's, for the RTL before f208fc8,
+unless they name run AA.
+
+Sign-off of run Y4's final database (RTL before f208fc8) gives **SIGNOFF
+PASS** in both modes
 (run record "Route 15: clock nets split, detours measured by length, and a
 last ECO round that leaves the clock alone",
 `runs/route_15_clock_net_split.rst`; figures in `runs/signoff.csv`). Run Y4
@@ -75,14 +99,15 @@ family has none (7c12f22), and antenna rounds follow each round's route. That
 took run L's 147 slew and 3 capacitance pins, its 29 antenna nets and its
 0.854 ns setup miss to none, none and 0.008 ns.
 
-The RTL changed once after its freeze, at 6004835, to fix a fault in the
+The first change after the freeze, at 6004835, fixed a fault in the
 tracker's completion that a new bench case showed: firmware that acknowledged
 a completion record at once let the next stripe reopen its sequence number,
 and the completion then released a relocated page's handle in place of an old
-member's. The outline stays as frozen.
+member's. The outline stays as frozen through both changes.
 
-The bench figures are from `make ci` on a clean checkout of 0225a59, whose
-RTL, bench and checks are those of this commit.
+The bench figures are from `make ci` on a clean checkout of dea6583, whose
+RTL, bench and checks are those of this commit; its floorplan is the one
+before the frozen core was kept.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -100,8 +125,8 @@ RTL, bench and checks are those of this commit.
 | reserved Metal5 tracks, TopMetal2 empty, clock trunk rule, padding | clean on the final layout | reserved tracks, TopMetal2, padding and the trunk rule's width, spacing and tracks clean; 12,969 trunk shapes off Metal4 and Metal5, not met (run Y4, `make check-layout`) | same |
 | scan shift, four-state reset run | pass on the final netlist | both pass on run Y4's final netlist | `make scan-sim`, `make xsim` |
 | hand-off views | every view built and held to the layout and the RTL's ports | built from run Y4's final database; `make views-check` passes (LEF size, pins, order, reserved tracks, TopMetal2; Liberty and netlist ports) and its bad cases fail | `make views`, `make views-check` |
-| cells, buffers and ties aside | about 33,000 | 33,150 at `REISSUE_DEPTH` 2 | `runs/synth_01_reissue_depth.rst` |
-| outline | 1.6:1 at 52% starting utilization | core 2,425.44 x 1,515.78 um at 51.92%, die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report |
+| cells, buffers and ties aside | about 33,000 | 34,400 at `REISSUE_DEPTH` 2 with the read-back claim (run AA's floorplan database; 33,150 before it) | `runs/route_17_readback_claim_layout.rst`, `runs/synth_01_reissue_depth.rst` |
+| outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | core 2,425.44 x 1,515.78 um kept from the freeze, now at 52.30% (51.92% at the freeze), die 2,504.16 x 1,564.92 um (1.600:1, 3,918,810 um2) | floorplan report (run AA) |
 | page pass, first AR to last accumulator write | at most 540 cycles | 524 | bench `test=workload` |
 | fail status to relocated command | at most 7 cycles | 6 | bench `test=workload` |
 | host page, first to last data beat | at most 512 cycles | 512 | bench `test=workload` |
@@ -114,8 +139,8 @@ first and second reviews, and the reviews of each floorplan change; row O8 is
 closed with the detailed route's convergence), the Murphi models, the
 reference model, the RTL of every unit at full size with all eight macros, the
 self-checking bench with its figures, mutants and coverage in CI, and the
-constraints of both modes. The flow builds the current floorplan from RTL to
-GDS with `make signoff` and no manual switch: zero overflow at global route
+constraints of both modes. For the RTL before f208fc8 the flow built the
+current floorplan from RTL to GDS with `make signoff` and no manual switch: zero overflow at global route
 with TopMetal1 at its real pitch, a detailed route that converges and repeats
 exactly at a pinned thread count, antenna rounds and an ECO stage that keep
 every net whole, and a final database that meets setup and hold at every
@@ -123,14 +148,16 @@ corner, is clean for DRC, LVS, the router's rules, parasitics, slew,
 capacitance and antennas, keeps every SRAM's clock ahead of its capture flops
 by more than 0.1 ns, keeps every clock pin within 150 ps, and passes IR drop
 and the scan and reset simulations: sign-off passes it (run Y4, SIGNOFF
-PASS). The flow's timing of a routed database agrees with sign-off's. The die
+PASS). The same flow, with the frozen core kept, has taken the current RTL
+through global route with no overflow (run AA). The flow's timing of a routed database agrees with sign-off's. The die
 is the 1.6:1 rectangle of the frozen area around the same core. The hand-off
 views are built from the final database and pass their checks, and the
 integration notes carry run Y4's final database's figures.
 
 ### Open
 
-Each open item has its cause in `runs/route_16_trunk_layers_and_skew.rst`,
+Each open item has its cause in `runs/route_17_readback_claim_layout.rst`,
+`runs/route_16_trunk_layers_and_skew.rst`,
 `runs/route_15_clock_net_split.rst` and the earlier route records.
 `signoff/pending` lists the two own checks that fail; the sign-off command
 itself has no open item.
@@ -156,17 +183,19 @@ itself has no open item.
 - Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
   (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
   lets sinks just under it stand.
-- Release 1.0: a build of commit b689415 from an empty folder (`make
-  signoff`, then `make views`) is under way; its stages up to the final
-  database are those of this commit, whose changes since touch only the
-  clock report, the documents and `signoff/pending`. A full build from an
-  empty folder takes about 3 h 15 min to the routed database (run T), then
-  the four ECO rounds with their antenna rounds (about 2 h 50 min in run Y's
-  build, beside other runs), a minute for the final stage, and about an hour
-  for the sign-off steps, most of it the sign-off run's DRC. The release run
-  (`signoff run signoff/monohull_pvr.toml --release`) has not been made on
-  that build; tried on run Y4's final database with commit 593d0d6's files,
-  it passed (route 16).
+- Layout of the current RTL: run AA (above) has to go on through its ECO
+  rounds, the final stage and the sign-off steps, and then `make views`.
+  A full build from an empty folder took about 3 h 15 min to the routed
+  database in run T, then the four ECO rounds with their antenna rounds
+  (about 2 h 50 min in run Y's build, beside other runs), a minute for the
+  final stage, and about an hour for the sign-off steps, most of it the
+  sign-off run's DRC.
+- Release 1.0: not made. A build of commit b689415 from an empty folder
+  reproduced run T's routed database exactly, but stopped in its first ECO
+  round and was not kept. The release now waits for a build of the current
+  RTL that passes, and then the release run (`signoff run
+  signoff/monohull_pvr.toml --release`), which passed on run Y4's final
+  database with commit 593d0d6's files (route 16).
 - Twelve net names of the netlist carry the absolute path of the checkout's
   RTL (`u_tracker.lowest32$func$<checkout>/rtl/pvr_page_tracker.v:712$636...`):
   the flow gives Yosys the RTL files by absolute path, and Yosys names a
