@@ -57,13 +57,25 @@ design area         2,359,307 um2        2,379,247 um2
 The hold figures at global route are before the ECO rounds, which repair
 hold on extracted parasitics.
 
-Detailed routing started at 03:07.
+Detailed routing started at 03:07 and, at 05:59, was in its fifteenth pass.
+The violations after each pass fell much as in run T (whose pass 0 ended at
+74,630)::
+
+    pass   0      1      2      3      4      5      6    7    8    9   10  11  12  13
+         75,385 19,922 18,019 3,254  1,999  1,343  1,040 823  500  294  112 68  21  21
+
+By the times of the router's pass reports, a pass took between 2 and 25
+minutes, so the stage is slower than run T's, whose 54 passes took 93
+minutes. The run goes on in its build folder, whose stages are
+stamped by content, so a later ``make signoff`` of this RTL resumes from the
+last finished stage.
 
 What was not run
 ----------------
 
-Run AA had not reached its ECO rounds, its final database or its sign-off
-run when this record was written, so none of the sign-off figures, the clock
+Run AA had not finished detailed routing, and had not reached its antenna
+rounds, its ECO rounds, its final database or its sign-off run when this
+record was written, so none of the sign-off figures, the clock
 report, the layout checks or the hand-off views exist yet for the current
 RTL. The table's run T figures are copied from the run table. The first
 start's routed passes were not kept.

@@ -9,7 +9,8 @@ route_06 rows, the last pass before the run was stopped: pass 9 at 0.60 and
 pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of run D;
 for route_08, pass 10 of run H, which ended with its session, and pass 9 of
 run I, which was stopped in pass 10; for route_09, pass 45 of run J, whose stage then
-stopped in its antenna round; for route_11's run O and route_13's run T, pass 54, the router's last).
+stopped in its antenna round; for route_11's run O and route_13's run T, pass 54, the router's last; for
+route_17's run AA, pass 13, the last that had ended when it was recorded).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -90,6 +91,7 @@ route_16_trunk_layers_and_skew (rel.)    detail route      n/a       n/a        
 route_16_trunk_layers_and_skew (Y4 rel)  sign-off run      +0.155    0          +0.085  n/a       0        n/a
 route_17_readback_claim (f208fc8)        global route      +0.684    0          -0.168  0         n/a      2,375,009
 route_17_readback_claim (run AA)         global route      +0.908    0          -0.132  0         n/a      2,379,247
+route_17_readback_claim (run AA)         detail route      n/a       n/a        n/a     0         21       n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 Area is the design area that the placement stage reports (cells and

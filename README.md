@@ -39,7 +39,7 @@ case.
 
 **The layout of the current RTL is not complete, so the current RTL is not
 signed off.** Run AA is `make signoff` of commit 8c60333 from an empty build
-folder. It was in detailed routing when this README was written, after a global route with no overflow and +0.908 ns of setup slack. Its figures so far are in the run record "Route 17: the
+folder. After a global route with no overflow and +0.908 ns of setup slack, it was in the fifteenth pass of detailed routing, with 21 violations left after the fourteenth, when this README was written (05:59). Its figures so far are in the run record "Route 17: the
 read-back claim laid out from an empty folder",
 `runs/route_17_readback_claim_layout.rst`. A first start at f208fc8 was
 stopped in detailed routing, because the floorplan stage sized the core from
@@ -149,7 +149,7 @@ capacitance and antennas, keeps every SRAM's clock ahead of its capture flops
 by more than 0.1 ns, keeps every clock pin within 150 ps, and passes IR drop
 and the scan and reset simulations: sign-off passes it (run Y4, SIGNOFF
 PASS). The same flow, with the frozen core kept, has taken the current RTL
-through global route with no overflow (run AA). The flow's timing of a routed database agrees with sign-off's. The die
+through global route with no overflow and into detailed routing (run AA). The flow's timing of a routed database agrees with sign-off's. The die
 is the 1.6:1 rectangle of the frozen area around the same core. The hand-off
 views are built from the final database and pass their checks, and the
 integration notes carry run Y4's final database's figures.
@@ -183,8 +183,8 @@ itself has no open item.
 - Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
   (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
   lets sinks just under it stand.
-- Layout of the current RTL: run AA (above) has to go on through its ECO
-  rounds, the final stage and the sign-off steps, and then `make views`.
+- Layout of the current RTL: run AA (above) has to finish detailed routing
+  and go on through its antenna rounds, its ECO rounds, the final stage and the sign-off steps, and then `make views`.
   A full build from an empty folder took about 3 h 15 min to the routed
   database in run T, then the four ECO rounds with their antenna rounds
   (about 2 h 50 min in run Y's build, beside other runs), a minute for the
