@@ -105,9 +105,8 @@ a completion record at once let the next stripe reopen its sequence number,
 and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen through both changes.
 
-The bench figures are from `make ci` on a clean checkout of dea6583, whose
-RTL, bench and checks are those of this commit; its floorplan is the one
-before the frozen core was kept.
+The bench figures are from `make ci` on a clean checkout of 4ea85d9, whose
+RTL, bench, checks and flow are those of this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
