@@ -17,15 +17,15 @@ added 3.2% of cell area) and its routability rounds::
 
 The same RTL, constraints and later stages gave:
 
-========================  ===========  ============
-Figure                    ``-skip_io``  timing and routability
-========================  ===========  ============
-global placement time     14 s         109 s
-func setup WNS, slow      +0.062 ns    +1.152 ns
-func setup TNS, slow      0            0
-func hold WNS, fast       -0.268 ns    -0.266 ns
-placed utilization        60%          61%
-========================  ===========  ============
+========================  =============  ======================
+Figure                    ``-skip_io``   timing and routability
+========================  =============  ======================
+global placement time     14 s           109 s
+func setup WNS, slow      +0.062 ns      +1.152 ns
+func setup TNS, slow      0              0
+func hold WNS, fast       -0.268 ns      -0.266 ns
+placed utilization        60%            61%
+========================  =============  ======================
 
 Clocks are ideal in both columns. The tracker and the relocation unit now sit
 next to each other, so the paths of place_07 have over 1 ns to spare.
