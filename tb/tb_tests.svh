@@ -2005,6 +2005,20 @@
     return read_check_ars.exists(handle) ? read_check_ars[handle] : 0;
   endfunction
 
+  // One kind of stimulus (copy, readback or status) one cycle late, set by +late_stimulus=KIND. It serves only
+  // to see the checks on the stimulus cycles fail, and the run then ends in BENCH FAIL.
+  string late_stimulus = "";
+
+  function automatic int late_cycles(string kind);
+    return late_stimulus == kind ? 1 : 0;
+  endfunction
+
+  function automatic void drop_queued_readbacks(int handle);
+    for (int index = readback_queue.size() - 1; index >= 0; index--)
+      if (readback_queue[index].handle == handle)
+        readback_queue.delete(index);
+  endfunction
+
   // A page whose status has been taken, with its own read-back the only one queued and the stream idle
   task automatic wait_readback_alone(int page, string label, output bit ok);
     longint start;
@@ -2055,7 +2069,7 @@
     if (!ok)
       return;
     tag = pages[page].tag;
-    inject_readback(tag, page, failing ? 500 : 0, -1, offset);
+    inject_readback(tag, page, failing ? 500 : 0, -1, offset + late_cycles("copy"));
 
     start = cycle;
     while (!(pages[page].verified && pages[page].commands == commands && readback_finished.size() - first > commands &&
@@ -2107,21 +2121,29 @@
   endtask
 
   // The page on channel 0 has been issued and programmed, and its pass status waits. A read-back with its tag
-  // and wrong data starts, the status is taken lead cycles after its first beat is presented, and the page's
-  // own read-back follows. Only the second is the page's.
-  task automatic readback_before_status_round(int lead, output bit ok, output int first_beat_wait);
+  // starts, carrying random words or the page's data, and the status is taken lead cycles after its first beat
+  // is presented. At lead 0 that read-back is the page's own and verifies it, and the channel asks for no other.
+  // At a later lead it is unexpected, and only the page's own read-back that follows the status is the page's.
+  // A round without finish leaves the page in the open stripe for the next round.
+  task automatic readback_before_status_round(int lead, bit page_data, bit finish, output bit ok,
+                                              output int first_beat_wait);
     int page;
     int tag;
     int first;
     int early;
     int own;
+    int owns;
     int errors_before;
+    bit claimed;
     longint start;
     longint early_start;
     longint status_cycle;
     string label;
 
+    claimed = lead == 0;
     label = $sformatf("read-back %0d cycles before the pass status", lead);
+    if (claimed)
+      label = "read-back in the cycle of the pass status";
     errors_before = error_count;
     first_beat_wait = -1;
     first = readback_finished.size();
@@ -2141,37 +2163,56 @@
     end
     tag = pages[page].tag;
     early_start = cycle + 4;
-    inject_readback(tag, -1, 0, early_start, -1);
-    status_release_at[page] = early_start + lead;
+    inject_readback(tag, page_data ? page : -1, 0, early_start + late_cycles("readback"), -1);
+    if (claimed)
+      readback_queue[readback_queue.size() - 1].handle = page;
+    status_release_at[page] = early_start + lead + late_cycles("status");
 
     start = cycle;
     status_cycle = -1;
-    while (!(pages[page].verified && readback_finished.size() - first >= 2 && errors_settled()) &&
+    while (!(pages[page].verified && readback_finished.size() - first >= (claimed ? 1 : 2) && errors_settled()) &&
            cycle - start < 2500) begin
       @(posedge clk_core);
       if (status_cycle < 0 && !pages[page].awaiting_status)
         status_cycle = last_status_cycle[0];
+
+      // the read-back under way already serves the status
+      if (claimed && status_cycle >= 0)
+        drop_queued_readbacks(page);
     end
     wait_core_cycles(100);
 
     early = -1;
     own = -1;
+    owns = 0;
     for (int index = first; index < readback_finished.size(); index++) begin
       if (readback_finished[index].handle < 0 && readback_finished[index].tag == tag && early < 0)
         early = index;
-      if (readback_finished[index].handle == page && own < 0)
-        own = index;
+      if (readback_finished[index].handle == page) begin
+        if (own < 0)
+          own = index;
+        owns++;
+      end
     end
-    if (early < 0 || readback_finished[early].first_valid_cycle != early_start)
-      mismatch($sformatf("%s: the early read-back of tag %0d was not presented at cycle %0d and taken up to rb_last",
-                         label, tag, early_start));
-    else
-      first_beat_wait = int'(readback_finished[early].first_taken_cycle - readback_finished[early].first_valid_cycle);
+    if (claimed) begin
+      if (own < 0 || readback_finished[own].first_valid_cycle != early_start)
+        mismatch($sformatf("%s: the read-back of tag %0d was not presented at cycle %0d and taken up to rb_last",
+                           label, tag, early_start));
+      if (owns != 1 || early >= 0)
+        mismatch($sformatf("%s: %0d read-backs of %s and %0d unexpected ones, expected only the one with the status",
+                           label, owns, page_name(page), early >= 0));
+    end else begin
+      if (early < 0 || readback_finished[early].first_valid_cycle != early_start)
+        mismatch($sformatf("%s: the early read-back of tag %0d was not presented at cycle %0d and taken up to rb_last",
+                           label, tag, early_start));
+      else
+        first_beat_wait = int'(readback_finished[early].first_taken_cycle - readback_finished[early].first_valid_cycle);
+      if (own < 0 || own < early)
+        mismatch($sformatf("%s: the page's own read-back did not follow the early one", label));
+    end
     if (status_cycle != early_start + lead)
       mismatch($sformatf("%s: pass status taken at cycle %0d, %0d cycles after the read-back's first beat", label,
                          status_cycle, status_cycle - early_start));
-    if (own < 0 || own < early)
-      mismatch($sformatf("%s: the page's own read-back did not follow the early one", label));
     if (!errors_settled()) begin
       mismatch($sformatf("%s: no UNEXPECTED_READBACK for tag %0d", label, tag));
       forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
@@ -2183,6 +2224,144 @@
       mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(page),
                          page_name(page)));
 
+    if (finish)
+      finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
+  // The page on channel 0 gets read-backs that end on their first beat. Each fails the page, which is relocated in
+  // its own open stripe and programmed again. A copy with the page's tag and data follows each of these
+  // read-backs, presented offset cycles after its rb_last, and is unexpected. After one more such read-back the
+  // page on channel 1, whose status was held until then, has its own read-back presented in the cycle after that
+  // rb_last, and it is that page's. The next read-back of the first page is whole and verifies it.
+  task automatic one_beat_round(int offsets [$], output bit ok, output string failed);
+    int page;
+    int other;
+    int tag;
+    int first;
+    int count;
+    int errors_before;
+    int saved_limit;
+    int position;
+    int bursts;
+    longint start;
+    string label;
+
+    label = "read-back after a one-beat read-back";
+    errors_before = error_count;
+    failed = "";
+    count = offsets.size();
+    saved_limit = shadow_retry_limit;
+    firmware_write(REG_RETRY_LIMIT, 32'd15);
+    first = readback_finished.size();
+    page = make_page(0);
+    other = make_page(1);
+    status_release_at[other] = 64'h7FFF_FFFF_FFFF_FFFF;
+    host_queue.push_back(page);
+    host_queue.push_back(other);
+
+    for (int step = 0; step <= count; step++) begin
+      readback_early_beat[page] = 0;
+      start = cycle;
+      while (!(pages[page].commands == step + 1 && pages[page].awaiting_readback) && cycle - start < 3000)
+        @(posedge clk_core);
+      ok = pages[page].commands == step + 1 && pages[page].awaiting_readback && readback_queue.size() == 1;
+      if (ok)
+        ok = readback_queue[0].handle == page;
+      if (!ok) begin
+        mismatch($sformatf("%s: %s has no read-back of its own queued alone for its program %0d", label,
+                           page_name(page), step + 1));
+        readback_early_beat.delete(page);
+        status_release_at[other] = 0;
+        firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+        return;
+      end
+      tag = pages[page].tag;
+      if (step < count) begin
+        inject_readback(tag, page, 0, -1, offsets[step] + late_cycles("copy"));
+        continue;
+      end
+
+      // the status of the page on channel 1, then its read-back right behind the last one-beat read-back
+      status_release_at[other] = 0;
+      start = cycle;
+      while (readback_queue.size() < 2 && cycle - start < 200)
+        @(posedge clk_core);
+      ok = readback_queue.size() == 2;
+      if (ok)
+        ok = readback_queue[0].handle == page && readback_queue[1].handle == other;
+      if (!ok) begin
+        mismatch($sformatf("%s: the read-back of %s was not queued behind the last one-beat read-back", label,
+                           page_name(other)));
+        firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+        return;
+      end
+      readback_queue[1].follow_cycles = late_cycles("copy");
+    end
+
+    start = cycle;
+    while (!(pages[page].verified && pages[other].verified && readback_finished.size() - first >= 2 * count + 3 &&
+             errors_settled()) && cycle - start < 3000)
+      @(posedge clk_core);
+    wait_core_cycles(100);
+    firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+
+    // one-beat read-back and copy in turn, then one-beat, the other page and the whole read-back
+    for (int step = 0; step < count; step++) begin
+      position = first + 2 * step;
+      if (readback_finished.size() < position + 2) begin
+        mismatch($sformatf("%s: %0d read-backs ended, %0d one-beat read-backs and copies expected", label,
+                           readback_finished.size() - first, 2 * count));
+        failed = {failed, $sformatf(" %0d", offsets[step])};
+        break;
+      end
+      if (readback_finished[position].handle != page || readback_finished[position].final_beat != 0 ||
+          readback_finished[position + 1].handle >= 0 || readback_finished[position + 1].data_handle != page) begin
+        mismatch($sformatf("%s: read-back %0d is not the one-beat read-back of %s followed by its copy", label,
+                           2 * step, page_name(page)));
+        failed = {failed, $sformatf(" %0d", offsets[step])};
+      end else if (readback_finished[position + 1].first_valid_cycle !=
+                   readback_finished[position].end_cycle + 1 + offsets[step]) begin
+        mismatch($sformatf("%s: copy presented %0d cycles after rb_last, expected %0d", label,
+                           readback_finished[position + 1].first_valid_cycle - readback_finished[position].end_cycle,
+                           offsets[step] + 1));
+        failed = {failed, $sformatf(" %0d", offsets[step])};
+      end
+    end
+    position = first + 2 * count;
+    if (readback_finished.size() < position + 3)
+      mismatch($sformatf("%s: %0d read-backs ended, expected %0d", label, readback_finished.size() - first,
+                         2 * count + 3));
+    else if (readback_finished[position].handle != page || readback_finished[position].final_beat != 0 ||
+             readback_finished[position + 1].handle != other || readback_finished[position + 2].handle != page ||
+             readback_finished[position + 2].final_beat != 511)
+      mismatch($sformatf("%s: the last one-beat read-back of %s, the read-back of %s and a whole one did not follow in turn",
+                         label, page_name(page), page_name(other)));
+    else if (readback_finished[position + 1].first_valid_cycle != readback_finished[position].end_cycle + 1)
+      mismatch($sformatf("%s: read-back of %s presented %0d cycles after rb_last, expected 1", label, page_name(other),
+                         readback_finished[position + 1].first_valid_cycle - readback_finished[position].end_cycle));
+
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: UNEXPECTED_READBACK or READBACK_FRAME for tag %0d not reported", label, tag));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
+      forget_expected_error(ERROR_READBACK_FRAME, tag);
+    end
+    if (pages[page].commands != count + 2 || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected %0d times and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified, count + 2));
+    if (pages[other].commands != 1 || !pages[other].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected once and verified", label,
+                         page_name(other), pages[other].commands, pages[other].verified));
+
+    // A one-beat read-back fetches one or two bursts before its beat can be compared, and a copy fetches none.
+    bursts = bursts_read_checked(page);
+    if (bursts < 32 + count + 1 || bursts > 32 + 2 * (count + 1))
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected %0d to %0d", label, bursts, page_name(page),
+                         33 + count, 34 + 2 * count));
+    if (bursts_read_checked(other) != 32)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(other),
+                         page_name(other)));
+
     finish_round(page, label);
     ok = error_count == errors_before;
   endtask
@@ -2191,6 +2370,7 @@
   // ends its case, because later rounds would start from an unknown state.
   task automatic readback_owner_cases();
     int leads [9] = '{3, 4, 5, 8, 10, 30, 60, 100, 120};
+    int one_beat_offsets [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
     int rounds;
     int first_beat_wait;
     int longest_wait;
@@ -2199,6 +2379,9 @@
     string name;
     string failed;
 
+    void'($value$plusargs("late_stimulus=%s", late_stimulus));
+    if (late_stimulus != "")
+      note($sformatf("stimulus of kind %s one cycle late", late_stimulus));
     readback_gap_percent = 0;
     readback_delay_min = 4;
     readback_delay_max = 8;
@@ -2234,7 +2417,7 @@
     rounds = 0;
     longest_wait = 0;
     foreach (leads[index]) begin
-      readback_before_status_round(leads[index], round_ok, first_beat_wait);
+      readback_before_status_round(leads[index], 1'b0, 1'b1, round_ok, first_beat_wait);
       rounds++;
       if (!round_ok)
         failed = {failed, $sformatf(" %0d", leads[index])};
@@ -2249,6 +2432,37 @@
     case_end("readback_before_pass_status", rounds == 9 && failed == " none" && counters_ok,
              $sformatf("status 3 to 120 cycles after the first beat, %0d rounds run, leads with mismatches:%s, first beat taken after at most %0d cycles",
                        rounds, failed, longest_wait));
+
+    // the three pages share one stripe, which the last round flushes
+    case_begin("readback_with_pass_status");
+    failed = "";
+    rounds = 0;
+    longest_wait = 0;
+    for (int lead = 0; lead <= 2; lead++) begin
+      readback_before_status_round(lead, 1'b1, lead == 2, round_ok, first_beat_wait);
+      rounds++;
+      if (!round_ok) begin
+        failed = {failed, $sformatf(" %0d", lead)};
+        break;
+      end
+      if (first_beat_wait > longest_wait)
+        longest_wait = first_beat_wait;
+    end
+    check_counters("readback_with_pass_status", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_with_pass_status", rounds == 3 && failed == " none" && pages_settled() && counters_ok,
+             $sformatf("status 0, 1 and 2 cycles after the first beat, %0d rounds run, leads with mismatches:%s, unexpected first beat taken after at most %0d cycles",
+                       rounds, failed, longest_wait));
+
+    case_begin("readback_after_one_beat_readback");
+    one_beat_round(one_beat_offsets, round_ok, failed);
+    check_counters("readback_after_one_beat_readback", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_after_one_beat_readback", round_ok && pages_settled() && counters_ok,
+             $sformatf("copies 0 to 12 cycles after a one-beat rb_last, then another page's read-back 0 cycles after one, offsets with mismatches:%s",
+                       failed));
 
     readback_gap_percent = 2;
     readback_delay_min = 4;
