@@ -57,15 +57,20 @@ Runs
    * - ``readback_owner``
      - read-backs that are not a waiting page's own: a copy of a verified or a
        failed page 0 to 12 cycles after its read-back, and a read-back 3 to
-       120 cycles ahead of its page's pass status. The sign-off bench takes at
-       most twelve runs, so these cases also run at the end of ``firmware``,
-       and only there in sign-off.
+       120 cycles ahead of its page's pass status. A read-back whose pass
+       status is taken 0, 1 and 2 cycles after its first beat
+       (``readback_with_pass_status``), and copies 0 to 12 cycles after
+       one-beat read-backs, with another page's read-back in the cycle after
+       one more (``readback_after_one_beat_readback``). The sign-off bench
+       takes at most twelve runs, so these cases also run at the end of
+       ``firmware``, and only there in sign-off.
 
 In the sign-off bench check of 2026-12-30 (``signoff run
 signoff/monohull_pvr.toml --only design,bench -j 6``) the longest run was
 ``firmware`` at 172,009 core cycles, against a watchdog of 2,000 us (about 230,000
-cycles). Each counterexample of the Murphi models is one
-of these cases.
+cycles). The cases for leads 0 to 2 and for one-beat read-backs, added after
+that check, bring ``firmware`` to 188,676 cycles (1,641 us). Each
+counterexample of the Murphi models is one of these cases.
 
 Results
 -------
@@ -92,6 +97,11 @@ groups named.
      - 26 of the 30 mutants drawn over all modules, 18 of the 20 in control
        logic
      - 26 and 14
+   * - ``design,bench`` (``make bench JOBS=4``, 2026-12-30, commit
+       ``a2e936b``)
+     - all twelve runs pass, ``firmware`` 188,676 cycles, the same three
+       figures, 27.8 s of simulation in all
+     - 540, 7 and 512
 
 Surviving mutants
 -----------------
@@ -215,6 +225,60 @@ Two earlier survivors are now caught by the ``limits`` run:
        busy, so tags 10 to 29 park as well. Tag 26 then stays parked and its
        page is never reissued.
 
+Stimulus checks of the read-back claim cases
+--------------------------------------------
+
+The claim cases check their own stimulus as well as the block. Every copy, and
+the other page's read-back after a one-beat read-back, must be presented
+exactly the asked number of cycles after ``rb_last``. Every early read-back
+must be presented in the cycle asked for, and every pass status exactly lead
+cycles after that first beat. The plusarg ``+late_stimulus=`` with ``copy``,
+``readback`` or ``status`` makes that kind of stimulus one cycle late and is
+used for nothing else. We ran the sign-off build of the bench of commit
+``a2e936b`` on 2026-12-30 from the project's root, once for each kind:
+
+.. code-block:: sh
+
+   build/signoff/bench/bench/obj/bench +test=readback_owner +late_stimulus=copy +period_ns=8.695
+
+Each run ended in ``BENCH FAIL``, and each check failed in every round that it
+covers. A copy at offset k is due k + 1 cycles after the cycle in which
+``rb_last`` was taken. The first line from each check was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late
+     - Line printed
+   * - ``copy``
+     - ``verified page, copy 0 cycles after rb_last: copy presented 2 cycles
+       after rb_last`` (cycle 3204)
+   * - ``copy``
+     - ``read-back after a one-beat read-back: copy presented 2 cycles after
+       rb_last, expected 1`` (cycle 131090)
+   * - ``copy``
+     - ``read-back after a one-beat read-back: read-back of page handle 0x8364
+       tag 1 presented 2 cycles after rb_last, expected 1`` (cycle 131090)
+   * - ``readback``
+     - ``read-back 3 cycles before the pass status: the early read-back of tag
+       0 was not presented at cycle 88911 and taken up to rb_last`` (cycle
+       90056)
+   * - ``readback``
+     - ``read-back in the cycle of the pass status: the read-back of tag 0 was
+       not presented at cycle 116323 and taken up to rb_last`` (cycle 116955)
+   * - ``status``
+     - ``read-back 3 cycles before the pass status: pass status taken at cycle
+       88915, 4 cycles after the read-back's first beat`` (cycle 90055)
+   * - ``status``
+     - ``read-back in the cycle of the pass status: pass status taken at cycle
+       116399, 1 cycles after the read-back's first beat`` (cycle 117014)
+
+With the status one cycle late, the read-back meant for lead 0 became one of
+lead 1, and the block reported it as ``UNEXPECTED_READBACK`` (``unexpected
+ERROR entry 0x00000007: code 7 tag 0``), as the interface specification
+requires for that lead. Its page then never verified, so the one-beat case
+after it failed as well.
+
 Gate-level runs of the final netlist
 ------------------------------------
 
@@ -267,13 +331,17 @@ What is not driven or checked
 * An AXI4 error on a reference word that arrives after an early ``rb_last``
   is dropped with the word.
 * The read-back claim is driven only in the cases of ``readback_owner``. A
-  read-back right after a page that ended on its first beat, and a pass
-  status taken in the very cycle in which a read-back's first beat is
-  presented, are not driven. How soon an unexpected read-back is taken is
-  printed but not judged (at most 4 cycles in the 2026-12-30 run), since the
-  interface specification gives no bound. The bench's own checks that the
-  copy and the status come in exactly the cycles asked for have not been seen
-  to fail.
+  pass status in the cycle of a read-back's first beat, or 1 or 2 cycles
+  after it, is driven on an idle stream only, on the page's own channel and
+  with the page's data. A one-beat read-back is followed only by a copy of its
+  page or by the read-back of a page whose status was handled long before.
+  So a pass status taken after the first beat of a read-back that follows a
+  one-beat read-back, but before the block has checked that one beat, is not
+  driven, although the interface specification makes that read-back the
+  page's own. An early ``rb_last`` on beats 1 to 510 followed at once by
+  another read-back is not driven either. How soon an unexpected read-back is
+  taken is printed but not judged (at most 4 cycles in the 2026-12-30 runs),
+  since the interface specification gives no bound.
 * ``test_mode`` has a zero input delay and no exception in the flow's own
   constraints. The sign-off modes hold it by case analysis. Nothing checks
   that a tester keeps it steady with the clocks running, which the integration
