@@ -91,11 +91,28 @@ if {$repair} {
   # drop reran the maze routing of every dirty net. In run S (and run O) the incremental
   # route of 2,268 nets was still in the maze routing after an hour, while the SRAM nets
   # alone routed in 13 s and the repair's nets without them in 1 s (route 13 probes).
+  # The global router dropped the rule of one trunk net that a moved SRAM joins
+  # (GRT-0273) and then stopped on the other (GRT-0183, heap underflow in its 3D maze
+  # routing) in run AA's first round. So these nets are routed globally without their
+  # rule, as GRT-0273 would route them, and get it back for the detailed router.
+  set held_rules {}
   if {$moved > 0} {
     legalize_changed $before ${eco}_sram_placement.txt
-    destroy_wires [dict values [changed_nets $before]]
+    set sram_nets [dict values [changed_nets $before]]
+    destroy_wires $sram_nets
+    foreach net $sram_nets {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        lappend held_rules $net $rule
+        $net setNonDefaultRule NULL
+      }
+    }
+    puts "SRAM nets routed globally without their rule: [expr {[llength $held_rules] / 2}]"
   }
   global_route -end_incremental
+  foreach {net rule} $held_rules {
+    $net setNonDefaultRule $rule
+  }
 }
 # Clock session: the drivers of the slow clock sinks are swapped for the strongest buffer
 # in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
