@@ -100,19 +100,11 @@ if {$repair} {
     legalize_changed $before ${eco}_sram_placement.txt
     set sram_nets [dict values [changed_nets $before]]
     destroy_wires $sram_nets
-    foreach net $sram_nets {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
-        lappend held_rules $net $rule
-        $net setNonDefaultRule NULL
-      }
-    }
+    set held_rules [hold_net_rules $sram_nets]
     puts "SRAM nets routed globally without their rule: [expr {[llength $held_rules] / 2}]"
   }
   global_route -end_incremental
-  foreach {net rule} $held_rules {
-    $net setNonDefaultRule $rule
-  }
+  restore_net_rules $held_rules
 }
 # Clock session: the drivers of the slow clock sinks are swapped for the strongest buffer
 # in an incremental route of their own, with clock nets held to CLOCK_LAYERS as in the
@@ -141,7 +133,14 @@ if {[llength $slow_sinks] > 0} {
   }
   destroy_wires [dict values $touched]
   puts "clock session nets rerouted: [dict size $touched]"
+  # Every trunk net is routed globally without its rule here. In run AA's first round
+  # this route dropped the rule of 38 trunk nets one at a time (GRT-0273), each drop
+  # rerunning the maze routing, and had not ended after 25 minutes. The detailed router
+  # routes every trunk net afresh from its guides with the rule given back.
+  set held_rules [hold_net_rules [[ord::get_db_block] getNets]]
+  puts "trunk nets routed globally without their rule: [expr {[llength $held_rules] / 2}]"
   global_route -end_incremental
+  restore_net_rules $held_rules
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 if {$repair} {

@@ -13,6 +13,26 @@ proc destroy_wires {nets} {
   }
 }
 
+# The non-default rules of the named nets are taken off for a global route and given back
+# after it, as net and rule pairs.
+proc hold_net_rules {nets} {
+  set held {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend held $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $held
+}
+
+proc restore_net_rules {held} {
+  foreach {net rule} $held {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # Nets without a non-default rule, signal and clock, whose global-route guides are far
 # longer than their pins need: the global-route cells that the guides cover (on any
 # layer, each counted once) times the cell size exceed twice the pins' half perimeter by
