@@ -57,25 +57,81 @@ design area         2,359,307 um2        2,379,247 um2
 The hold figures at global route are before the ECO rounds, which repair
 hold on extracted parasitics.
 
-Detailed routing started at 03:07 and, at 05:59, was in its fifteenth pass.
-The violations after each pass fell much as in run T (whose pass 0 ended at
-74,630)::
+Detailed routing started at 03:07 and ended at 06:14 (11,401 s) with no
+violation after its 33rd pass. The violations after each pass fell much as
+in run T (whose pass 0 ended at 74,630)::
 
     pass   0      1      2      3      4      5      6    7    8    9   10  11  12  13
          75,385 19,922 18,019 3,254  1,999  1,343  1,040 823  500  294  112 68  21  21
+    pass  14  15  16  17  18  19  20  21  23  24  25  26  27  28  30  31  32
+          10   9   9   9   9   5   5   5   1   1   4   1   1   1   1   1   0
 
-By the times of the router's pass reports, a pass took between 2 and 25
-minutes, so the stage is slower than run T's, whose 54 passes took 93
-minutes. The run goes on in its build folder, whose stages are
-stamped by content, so a later ``make signoff`` of this RTL resumes from the
-last finished stage.
+Run T's 54 passes took 93 minutes. Here the later passes ran on one core for
+most of their time, each for 5 to 25 minutes, while a single window near
+x 1,440 to 1,590 um, y 386 to 415 um (Metal2 shorts between the logic's pins)
+or one on Metal5 at y 1,051 um was rerouted. The routed database has 6.49 m
+of wire and 519,059 vias.
+
+The antenna stage (started again from the routed database, since a stop
+had ended it in its first round) found 98 nets over the ratio.
+Its first round put in 128 diodes and left 5 nets, its second put in 9 and
+left none. It took 8,376 s against run T's 4,390 s, mostly in the detailed
+router's passes after each round (20,568 and 18,875 violations after their
+first passes).
+
+The first ECO round did not end twice
+-------------------------------------
+
+The ECO extraction took 114 s and the first round read setup +0.372 ns, hold
+-0.221 ns and one slew or capacitance pin on the extracted parasitics. The
+round moved the clocks of accumulator 0's two SRAMs to an earlier clock net,
+since they led their capture flops by only 0.106 and 0.136 ns (slow) and
+0.046 and 0.051 ns (fast)::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_1_clk_core_regs
+    [ERROR GRT-0183] Net clknet_1_0_0_clk_core_regs: heap underflow during 3D maze routing.
+
+The global route of the moved SRAMs' nets stopped there. The two trunk nets
+that the new SRAM clock buffers join carry the tree's non-default rule, and
+the router could fit neither of them with it. Commit 0944ebd takes the rule
+off the nets of that route and gives it back after it, which is how the router
+itself routes a net once it has dropped the rule (GRT-0273), and the detailed
+router then routes them with the rule. The route then ended at once.
+
+The clock session that follows (six clock drivers swapped to
+``sg13g2_buf_16``, 12 nets, the clock layers held) then dropped the rule of
+38 trunk nets one at a time, gated roots such as
+``clknet_0_u_tracker.g_entry[12].u_entry.misc_clk`` among them, and had not
+ended after 25 minutes. This is the slow route of route 13: with the clock
+layers held, every trunk net whose detailed wires leave Metal4 and Metal5 is
+routed again, and each drop reruns the maze routing. Commit 18d5b8b takes the
+rule off every trunk net (1,422) for that route and gives it back for the
+detailed router, which routes every trunk net afresh from its guides in any
+case. The clock session then ended within the minute, and the round went on
+to insert 1,104 hold buffers for 1,129 endpoints, route 27 detoured nets
+directly and start its detailed route.
+
+The round's detailed route reached no violation, and the round ended at
+11:32 (6,365 s). Its antenna round found 5 nets, put in 10 diodes and left
+none (2,294 s). The second round's extraction (102 s) read::
+
+    routed: setup 0.353 ns, hold -0.008 ns, 0 slew and capacitance violations
+
+It moved no SRAM, split three clock nets, swapped three clock drivers, and
+its clock session (9 nets, 1,422 trunk nets without their rule) ended. Its
+detailed route was running when this record was written (12:40).
+
 
 What was not run
 ----------------
 
-Run AA had not finished detailed routing, and had not reached its antenna
-rounds, its ECO rounds, its final database or its sign-off run when this
-record was written, so none of the sign-off figures, the clock
-report, the layout checks or the hand-off views exist yet for the current
-RTL. The table's run T figures are copied from the run table. The first
-start's routed passes were not kept.
+Run AA had not finished its second ECO round, and had not run the third and
+fourth, the final stage, the sign-off run, the clock report, the layout checks
+or the hand-off views when this record was written, so no sign-off figure
+exists yet for the current RTL. Its stages up to the first ECO round's
+antenna round (``5_3_eco.odb``) are kept in its build folder and stamped by
+content, so ``make signoff`` of commit 18d5b8b or later over that folder
+resumes at the second round. The ECO rounds run the ECO stage of 18d5b8b, the
+stages before them that of 8c60333. The table's run T
+figures are copied from the run table. The first start's routed passes were
+not kept.

@@ -10,7 +10,7 @@ pass 4 at 0.50; for route_07, pass 9 of run A, pass 7 of run C and pass 16 of ru
 for route_08, pass 10 of run H, which ended with its session, and pass 9 of
 run I, which was stopped in pass 10; for route_09, pass 45 of run J, whose stage then
 stopped in its antenna round; for route_11's run O and route_13's run T, pass 54, the router's last; for
-route_17's run AA, pass 13, the last that had ended when it was recorded).
+route_17's run AA, pass 32, its last).
 
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 Record                                   Stage reached     WNS (ns)  TNS (ns)   Hold    Overflow  DRC      Area (um2)
@@ -91,10 +91,12 @@ route_16_trunk_layers_and_skew (rel.)    detail route      n/a       n/a        
 route_16_trunk_layers_and_skew (Y4 rel)  sign-off run      +0.155    0          +0.085  n/a       0        n/a
 route_17_readback_claim (f208fc8)        global route      +0.684    0          -0.168  0         n/a      2,375,009
 route_17_readback_claim (run AA)         global route      +0.908    0          -0.132  0         n/a      2,379,247
-route_17_readback_claim (run AA)         detail route      n/a       n/a        n/a     0         21       n/a
+route_17_readback_claim (run AA)         detail route      n/a       n/a        n/a     0         0        n/a
+route_17_readback_claim (run AA)         ECO round 1       +0.353    0          -0.008  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
-Area is the design area that the placement stage reports (cells and
+The ECO round row is the next round's reading of that round's result on
+extracted parasitics, with hold the worst of both corners. Area is the design area that the placement stage reports (cells and
 macros), or for synthesis the chip area that Yosys reports. The sign-off row
 counts the markers of the sign-off run's own router check, and its hold is
 the worst over all corners. The tracker

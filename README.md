@@ -39,7 +39,16 @@ case.
 
 **The layout of the current RTL is not complete, so the current RTL is not
 signed off.** Run AA is `make signoff` of commit 8c60333 from an empty build
-folder. After a global route with no overflow and +0.908 ns of setup slack, it was in the fifteenth pass of detailed routing, with 21 violations left after the fourteenth, when this README was written (05:59). Its figures so far are in the run record "Route 17: the
+folder, with the ECO stage of 18d5b8b from its first ECO round on. Its global
+route had no overflow and +0.908 ns of setup slack, its detailed route ended
+with no violation after 33 passes, and its antenna stage left no net over
+the ratio. Its first ECO round ended with setup +0.353 ns, hold -0.008 ns and
+no slew or capacitance pin on extracted parasitics, and its second round was
+in its detailed route when this README was written (12:40). Two changes to
+the ECO stage came out of that round: the global routes of the moved SRAMs'
+nets and of the clock session now take the trunk nets' non-default rule off
+and give it back for the detailed router, since the first stopped with
+GRT-0183 and the second did not end (0944ebd, 18d5b8b). Its figures so far are in the run record "Route 17: the
 read-back claim laid out from an empty folder",
 `runs/route_17_readback_claim_layout.rst`. A first start at f208fc8 was
 stopped in detailed routing, because the floorplan stage sized the core from
@@ -105,8 +114,9 @@ a completion record at once let the next stripe reopen its sequence number,
 and the completion then released a relocated page's handle in place of an old
 member's. The outline stays as frozen through both changes.
 
-The bench figures are from `make ci` on a clean checkout of 4ea85d9, whose
-RTL, bench, checks and flow are those of this commit.
+The bench figures are from `make ci` on a clean checkout of 49ed159, whose
+RTL, bench and checks are those of this commit. The commits after it change
+the ECO stage and the documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -114,7 +124,7 @@ RTL, bench, checks and flow are those of this commit.
 | hold, every corner | no violation | met, +0.085 ns (run Y4 sign-off; run X -0.020 ns at the fast corner, before the third and fourth rounds) | same |
 | global route | no overflow, TopMetal1 at its real pitch | 0 on every layer, 7.68 m of wire (runs J and K) | `runs/route_09_open_corridors.rst` |
 | routing budget | every cut line within half its tracks | column gap 49.0%, map row 30.5%, band top edge 28.5%, row channels 34.0% | `make routing-budget` |
-| detailed route | no violation | 0 after pass 54 (run T's routed database, 1 before its antenna stage); each ECO round of run Y's build and its antenna rounds end at 0 | `runs/route_13_split_eco_sessions.rst`, `runs/route_15_clock_net_split.rst` |
+| detailed route | no violation | 0 after pass 32 (run AA's routed database of the current RTL) and after its first ECO round; 0 after pass 54 (run T's routed database, 1 before its antenna stage); each ECO round of run Y's build and its antenna rounds end at 0 | `runs/route_13_split_eco_sessions.rst`, `runs/route_15_clock_net_split.rst` |
 | LVS, router rules, parasitics | clean | clean (run Y4 sign-off) | `runs/route_15_clock_net_split.rst` |
 | antenna | no net over the ratio | 0 nets (run Y4 sign-off) | same |
 | DRC | clean | clean (run Y4 sign-off; runs W, X and Z too) | same |
@@ -148,7 +158,7 @@ capacitance and antennas, keeps every SRAM's clock ahead of its capture flops
 by more than 0.1 ns, keeps every clock pin within 150 ps, and passes IR drop
 and the scan and reset simulations: sign-off passes it (run Y4, SIGNOFF
 PASS). The same flow, with the frozen core kept, has taken the current RTL
-through global route with no overflow and into detailed routing (run AA). The flow's timing of a routed database agrees with sign-off's. The die
+through detailed routing, its antenna stage and its first ECO round with no router violation (run AA). The flow's timing of a routed database agrees with sign-off's. The die
 is the 1.6:1 rectangle of the frozen area around the same core. The hand-off
 views are built from the final database and pass their checks, and the
 integration notes carry run Y4's final database's figures.
@@ -182,8 +192,11 @@ itself has no open item.
 - Clock pins pass with no margin: the worst is 149.96 ps against 150 ps
   (run Y4). The ECO stage's clock-sink limit (0.18 ns at the slow corner)
   lets sinks just under it stand.
-- Layout of the current RTL: run AA (above) has to finish detailed routing
-  and go on through its antenna rounds, its ECO rounds, the final stage and the sign-off steps, and then `make views`.
+- Layout of the current RTL: run AA (above) has to finish its second ECO
+  round and go on through the third and fourth, the final stage and the
+  sign-off steps, and then `make views`. Its build folder resumes at the
+  second round. Its detailed route took 3 h 10 min, its antenna stage
+  2 h 20 min and its first ECO round 2 h 25 min, twice run T's pace.
   A full build from an empty folder took about 3 h 15 min to the routed
   database in run T, then the four ECO rounds with their antenna rounds
   (about 2 h 50 min in run Y's build, beside other runs), a minute for the
