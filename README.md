@@ -196,7 +196,8 @@ itself has no open item.
   round and go on through the third and fourth, the final stage and the
   sign-off steps, and then `make views`. Its build folder resumes at the
   second round. Its detailed route took 3 h 10 min, its antenna stage
-  2 h 20 min and its first ECO round 2 h 25 min, twice run T's pace.
+  2 h 20 min and its first ECO round with its antenna round 2 h 24 min,
+  about twice as long as in runs T and Y.
   A full build from an empty folder took about 3 h 15 min to the routed
   database in run T, then the four ECO rounds with their antenna rounds
   (about 2 h 50 min in run Y's build, beside other runs), a minute for the
