@@ -227,6 +227,7 @@ module monohull_pvr_tb;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mismatch_lines=%d", mismatch_lines));
     random_seed(seed);
 
     // hclk starts at a phase of its own in each run

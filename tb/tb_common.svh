@@ -92,14 +92,15 @@
     return random_range(1, 100) <= percent;
   endfunction
 
-  // mismatches
+  // mismatches, the first 40 printed unless +mismatch_lines= asks for more
   int error_count = 0;
+  int mismatch_lines = 40;
 
   function automatic void mismatch(string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= mismatch_lines)
       $display("MISMATCH %0.1f ns cycle %0d: %s", $realtime, cycle, message);
-    else if (error_count == 41)
+    else if (error_count == mismatch_lines + 1)
       $display("MISMATCH further mismatches are counted but not printed");
   endfunction
 

@@ -2366,14 +2366,567 @@
     ok = error_count == errors_before;
   endtask
 
+  // Position in readback_finished of the first read-back from index first on with this tag and handle
+  function automatic int finished_index(int first, int tag, int handle);
+    for (int index = first; index < readback_finished.size(); index++)
+      if (readback_finished[index].tag == tag && readback_finished[index].handle == handle)
+        return index;
+    return -1;
+  endfunction
+
+  // A page whose status waits at the head of its channel, held there by status_release_at
+  task automatic wait_status_held(int page, string label, output bit ok);
+    int channel;
+    longint start;
+    channel = int'(pages[page].channel);
+    start = cycle;
+    while (!(channel_statuses[channel].size() > 0 && channel_statuses[channel][0].handle == page) &&
+           cycle - start < 3000)
+      @(posedge clk_core);
+    ok = channel_statuses[channel].size() > 0;
+    if (ok)
+      ok = channel_statuses[channel][0].handle == page;
+    if (!ok)
+      mismatch($sformatf("%s: %s has no status waiting on channel %0d", label, page_name(page), channel));
+  endtask
+
+  // The page has been queued with its pass status held. A read-back with its tag and data is presented, on an
+  // idle stream or in the cycle after a 16-beat read-back of an unused tag ends, and a pass status with its tag
+  // is taken lead cycles after that first beat, on the channel of its command or on another one. Only the status
+  // on its own channel at lead 0 makes that read-back the page's own. A status on another channel is
+  // unexpected, and the page's own status is then taken once that read-back has ended.
+  task automatic readback_status_round(int page, int lead, bit busy, int status_channel, bit finish, output bit ok);
+    int channel;
+    int tag;
+    int busy_tag;
+    int first;
+    int early;
+    int own;
+    int owns;
+    int ahead;
+    int errors_before;
+    int handshakes;
+    int expected_count;
+    bit claimed;
+    bit foreign;
+    bit pushed;
+    longint start;
+    longint presented;
+    longint status_at;
+    longint status_cycle;
+    string label;
+
+    channel = int'(pages[page].channel);
+    foreign = status_channel != channel;
+    claimed = lead == 0 && !foreign;
+    label = $sformatf("pass status %0d cycles after the first beat", lead);
+    if (foreign)
+      label = $sformatf("pass status on another channel %0d cycles after the first beat", lead);
+    if (busy)
+      label = {label, " right behind rb_last"};
+    errors_before = error_count;
+    first = readback_finished.size();
+    wait_status_held(page, label, ok);
+    if (ok)
+      ok = !readback_active && readback_queue.size() == 0 &&
+           channel_statuses[status_channel].size() == (foreign ? 0 : 1);
+    if (!ok) begin
+      mismatch($sformatf("%s: %s has no status waiting on an idle read-back stream", label, page_name(page)));
+      status_release_at[page] = 0;
+      return;
+    end
+    tag = pages[page].tag;
+
+    // the read-back, right behind a short unexpected one or alone
+    busy_tag = -1;
+    presented = -1;
+    status_at = -1;
+    if (busy) begin
+      busy_tag = unused_tag();
+      inject_readback(busy_tag, -1, 0, cycle + 4, -1);
+      readback_queue[0].final_beat = 15;
+      inject_readback(tag, page, 0, -1, late_cycles("copy"));
+    end else begin
+      presented = cycle + 4;
+      status_at = presented + lead;
+      inject_readback(tag, page, 0, presented + late_cycles("readback"), -1);
+      if (!foreign)
+        status_release_at[page] = status_at + late_cycles("status");
+    end
+    if (claimed) begin
+      readback_queue[readback_queue.size() - 1].handle = page;
+      readback_queue[readback_queue.size() - 1].channel = channel;
+    end
+    expected_count = (busy ? 1 : 0) + (claimed ? 1 : 2);
+
+    // Statuses are placed at the falling edge, where the handshakes of the cycle under way can be seen.
+    start = cycle;
+    pushed = 1'b0;
+    status_cycle = -1;
+    handshakes = status_handshakes[status_channel];
+    while (!(pages[page].verified && readback_finished.size() - first >= expected_count && errors_settled()) &&
+           cycle - start < 3000) begin
+      @(negedge clk_core);
+      if (busy && status_at < 0 && readback_active && readback_current.tag == busy_tag &&
+          readback_current.handle < 0 && readback_beat == readback_current.final_beat && rb_valid && rb_ready) begin
+        presented = cycle + 1;
+        status_at = presented + lead;
+        if (!foreign)
+          status_release_at[page] = status_at + late_cycles("status");
+      end
+      if (foreign && !pushed && status_at >= 0 && cycle == status_at - 1 + late_cycles("status")) begin
+        inject_status(status_channel, tag, 1'b0);
+        pushed = 1'b1;
+      end
+      if (status_cycle < 0 && foreign && status_handshakes[status_channel] != handshakes)
+        status_cycle = last_status_cycle[status_channel];
+      if (status_cycle < 0 && !foreign && !pages[page].awaiting_status)
+        status_cycle = last_status_cycle[channel];
+
+      // the read-back under way already serves the status
+      if (claimed && status_cycle >= 0)
+        drop_queued_readbacks(page);
+
+      // the page's own status, once the read-back with its tag has ended
+      if (foreign && status_release_at[page] > cycle + 1 && finished_index(first, tag, -1) >= 0)
+        status_release_at[page] = cycle + 2;
+    end
+    wait_core_cycles(100);
+
+    ahead = busy ? finished_index(first, busy_tag, -1) : -1;
+    early = finished_index(first, tag, -1);
+    own = finished_index(first, tag, page);
+    owns = 0;
+    for (int index = first; index < readback_finished.size(); index++)
+      if (readback_finished[index].handle == page)
+        owns++;
+    if (claimed) begin
+      if (own < 0 || early >= 0 || owns != 1)
+        mismatch($sformatf("%s: %0d read-backs of %s and %0d unexpected ones, expected only the one with the status",
+                           label, owns, page_name(page), early >= 0));
+    end else begin
+      if (early < 0 || own < early)
+        mismatch($sformatf("%s: the read-back of tag %0d was not unexpected, followed by the page's own", label, tag));
+    end
+
+    // stimulus
+    if (!claimed)
+      own = early;
+    if (own >= 0 && busy) begin
+      if (ahead < 0 || own != ahead + 1)
+        mismatch($sformatf("%s: the read-back of tag %0d did not follow the read-back of tag %0d", label, tag,
+                           busy_tag));
+      else if (readback_finished[own].first_valid_cycle != readback_finished[ahead].end_cycle + 1)
+        mismatch($sformatf("%s: read-back of tag %0d presented %0d cycles after rb_last, expected 1", label, tag,
+                           readback_finished[own].first_valid_cycle - readback_finished[ahead].end_cycle));
+    end
+    if (own >= 0 && !busy && readback_finished[own].first_valid_cycle != presented)
+      mismatch($sformatf("%s: the read-back of tag %0d was not presented at cycle %0d", label, tag, presented));
+    if (status_cycle != status_at)
+      mismatch($sformatf("%s: status taken at cycle %0d, %0d cycles after the read-back's first beat", label,
+                         status_cycle, status_cycle - presented));
+
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: UNEXPECTED_READBACK or UNEXPECTED_STATUS not reported", label));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, busy_tag);
+      forget_expected_error(ERROR_UNEXPECTED_STATUS, tag);
+    end
+    if (pages[page].commands != 1 || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected once and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified));
+    if (bursts_read_checked(page) != 32)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(page),
+                         page_name(page)));
+
+    if (finish)
+      finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
+  // Both pages have been queued with their pass statuses held. The first page gets a read-back that ends on its first
+  // beat, presented in the cycle after a 16-beat read-back of an unused tag ends, so that the block can take that
+  // beat before its reference word is there. A read-back with the tag and data of the other page follows it at once,
+  // while that page's status is still held. The status is then taken one cycle after that read-back's first beat is
+  // presented (timing 0), in the cycle of the AXI4 handshake of the one beat's reference word (timing 1), or two
+  // cycles after the block has taken that read-back's first beat (timing 2). A read-back behind a one-beat read-back
+  // counts as presented only once that beat has been checked, which needs its reference word, so timings 0 and 1 make
+  // it the other page's own. By timing 2 the beat has been checked, and the read-back is unexpected. The first page
+  // is relocated in its open stripe and verified by its next read-back.
+  task automatic status_after_one_beat_round(int page, int other, int timing, bit finish, output bit ok);
+    int other_channel;
+    int tag;
+    int other_tag;
+    int busy_tag;
+    int first;
+    int ahead;
+    int one_beat;
+    int follower;
+    int own;
+    int owns;
+    int whole;
+    int bursts;
+    int errors_before;
+    int expected_count;
+    bit claimed;
+    longint start;
+    longint one_end;
+    longint word_cycle;
+    longint follower_taken;
+    longint status_at;
+    longint status_cycle;
+    string label;
+
+    claimed = timing < 2;
+    case (timing)
+      0: label = "status 1 cycle after the read-back behind a one-beat read-back";
+      1: label = "status with the reference word of a one-beat read-back";
+      default: label = "status 2 cycles after the block took the read-back behind a one-beat read-back";
+    endcase
+    errors_before = error_count;
+    first = readback_finished.size();
+    other_channel = int'(pages[other].channel);
+    readback_early_beat[page] = 0;
+    wait_status_held(page, label, ok);
+    if (ok)
+      wait_status_held(other, label, ok);
+    if (ok)
+      ok = !readback_active && readback_queue.size() == 0;
+    if (!ok) begin
+      mismatch($sformatf("%s: the statuses of %s and %s are not held on an idle read-back stream", label,
+                         page_name(page), page_name(other)));
+      readback_early_beat.delete(page);
+      status_release_at[page] = 0;
+      status_release_at[other] = 0;
+      return;
+    end
+    tag = pages[page].tag;
+    other_tag = pages[other].tag;
+
+    // the short read-back, then the one-beat read-back and the other page's read-back right behind it
+    busy_tag = unused_tag();
+    inject_readback(busy_tag, -1, 0, cycle + 12, -1);
+    readback_queue[0].final_beat = 15;
+    status_release_at[page] = 0;
+    start = cycle;
+    while (readback_queue.size() < 2 && cycle - start < 8)
+      @(posedge clk_core);
+    ok = readback_queue.size() == 2 && !readback_active;
+    if (ok)
+      ok = readback_queue[1].handle == page;
+    if (!ok) begin
+      mismatch($sformatf("%s: the one-beat read-back of %s was not queued behind the short read-back", label,
+                         page_name(page)));
+      status_release_at[other] = 0;
+      return;
+    end
+    readback_queue[1].follow_cycles = late_cycles("readback");
+    inject_readback(other_tag, other, 0, -1, late_cycles("copy"));
+    if (claimed) begin
+      readback_queue[2].handle = other;
+      readback_queue[2].channel = other_channel;
+    end
+    expected_count = claimed ? 4 : 5;
+
+    // the status is placed at the falling edge, where the handshakes of the cycle under way can be seen
+    start = cycle;
+    one_end = -1;
+    word_cycle = -1;
+    follower_taken = -1;
+    status_at = -1;
+    status_cycle = -1;
+    while (!(pages[page].verified && pages[other].verified && readback_finished.size() - first >= expected_count &&
+             errors_settled()) && cycle - start < 4000) begin
+      @(negedge clk_core);
+      if (one_end < 0 && readback_active && readback_current.handle == page && readback_current.final_beat == 0 &&
+          rb_valid && rb_ready) begin
+        one_end = cycle;
+        if (timing == 0)
+          status_at = one_end + 2;
+      end
+      if (word_cycle < 0 && axi_rvalid && axi_rready && !axi_rid && axi_bursts.size() > 0) begin
+        if (axi_bursts[0].handle == page && axi_bursts[0].beat + axi_beat == 0)
+          word_cycle = cycle;
+      end
+      if (timing == 1 && status_at < 0 && axi_bursts.size() > 0) begin
+        if (!axi_bursts[0].id && axi_bursts[0].handle == page && axi_bursts[0].beat == 0 && axi_beat == 0)
+          status_at = axi_bursts[0].first_cycle;
+      end
+      if (follower_taken < 0 && one_end >= 0 && readback_active && readback_current.tag == other_tag &&
+          readback_beat == 0 && rb_valid && rb_ready) begin
+        follower_taken = cycle;
+        if (timing == 2)
+          status_at = follower_taken + 2;
+      end
+
+      // Should the block never take that first beat, the status goes anyway, and the stimulus check fails.
+      if (timing == 2 && status_at < 0 && one_end >= 0 && cycle - one_end > 400)
+        status_at = cycle + 1;
+
+      if (status_at >= 0 && status_release_at[other] > cycle + 1000000)
+        status_release_at[other] = status_at + late_cycles("status");
+      if (status_cycle < 0 && !pages[other].awaiting_status)
+        status_cycle = last_status_cycle[other_channel];
+
+      // the read-back under way already serves the status
+      if (claimed && status_cycle >= 0)
+        drop_queued_readbacks(other);
+    end
+    wait_core_cycles(100);
+
+    // short read-back, one beat and the read-back behind it in turn
+    ahead = finished_index(first, busy_tag, -1);
+    one_beat = finished_index(first, tag, page);
+    follower = finished_index(first, other_tag, claimed ? other : -1);
+    own = finished_index(first, other_tag, other);
+    whole = -1;
+    owns = 0;
+    for (int index = first; index < readback_finished.size(); index++) begin
+      if (readback_finished[index].handle == other)
+        owns++;
+      if (readback_finished[index].handle == page && readback_finished[index].final_beat == 511)
+        whole = index;
+    end
+    if (ahead < 0 || one_beat != ahead + 1 || follower != one_beat + 1 || whole < 0)
+      mismatch($sformatf("%s: the short read-back, the one-beat read-back of %s, the read-back of tag %0d and a whole one of %s did not follow in turn",
+                         label, page_name(page), other_tag, page_name(page)));
+    else if (readback_finished[one_beat].final_beat != 0 ||
+             readback_finished[one_beat].first_valid_cycle != readback_finished[ahead].end_cycle + 1)
+      mismatch($sformatf("%s: one-beat read-back presented %0d cycles after rb_last, expected 1", label,
+                         readback_finished[one_beat].first_valid_cycle - readback_finished[ahead].end_cycle));
+    else if (readback_finished[follower].first_valid_cycle != readback_finished[one_beat].end_cycle + 1)
+      mismatch($sformatf("%s: read-back of tag %0d presented %0d cycles after the one-beat rb_last, expected 1",
+                         label, other_tag,
+                         readback_finished[follower].first_valid_cycle - readback_finished[one_beat].end_cycle));
+    if (claimed && (owns != 1 || finished_index(first, other_tag, -1) >= 0))
+      mismatch($sformatf("%s: %0d read-backs of %s and %0d unexpected ones, expected only the one behind the one-beat read-back",
+                         label, owns, page_name(other), finished_index(first, other_tag, -1) >= 0));
+    if (!claimed && (follower < 0 || own < follower))
+      mismatch($sformatf("%s: the read-back of tag %0d was not unexpected, followed by the page's own", label,
+                         other_tag));
+
+    note($sformatf("%s: one beat taken at cycle %0d, its reference word at %0d, the next first beat presented at %0d and taken at %0d, status at %0d",
+                   label, one_end, word_cycle, follower >= 0 ? readback_finished[follower].first_valid_cycle : -1,
+                   follower_taken, status_cycle));
+
+    // stimulus
+    if (status_cycle != status_at || status_at < 0)
+      mismatch($sformatf("%s: status taken at cycle %0d, planned for cycle %0d", label, status_cycle, status_at));
+    if (claimed && follower >= 0 &&
+        !(status_cycle > readback_finished[follower].first_valid_cycle && status_cycle <= word_cycle))
+      mismatch($sformatf("%s: status taken at cycle %0d, not after the first beat at cycle %0d and no later than the reference word at cycle %0d",
+                         label, status_cycle, readback_finished[follower].first_valid_cycle, word_cycle));
+
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: UNEXPECTED_READBACK or READBACK_FRAME not reported", label));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, busy_tag);
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, other_tag);
+      forget_expected_error(ERROR_READBACK_FRAME, tag);
+    end
+    if (pages[page].commands != 2 || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected twice and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified));
+    if (pages[other].commands != 1 || !pages[other].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected once and verified", label,
+                         page_name(other), pages[other].commands, pages[other].verified));
+    bursts = bursts_read_checked(page);
+    if (bursts < 33 || bursts > 34)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected 33 or 34", label, bursts, page_name(page)));
+    if (bursts_read_checked(other) != 32)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(other),
+                         page_name(other)));
+
+    if (finish)
+      finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
+  // one read-back of the page under test that ends early, and what follows it
+  typedef struct {
+    int beat;
+    bit other;
+    int follow;
+  } early_step_t;
+
+  // The page on channel 0 gets read-backs with rb_last on an early beat. Each fails the page, which is relocated
+  // in its own open stripe and programmed again. Each is followed, follow cycles after its rb_last, by a copy
+  // with the page's tag and data, which is unexpected, or by the read-back of a page on channel 1, 2 or 3 whose
+  // status was taken just before, which is that page's own and verifies it. The last read-back of the first page
+  // is whole and verifies it.
+  task automatic early_end_round(early_step_t steps [$], output bit ok, output string failed);
+    int page;
+    int tag;
+    int first;
+    int count;
+    int others [$];
+    int other;
+    int errors_before;
+    int saved_limit;
+    int position;
+    int bursts;
+    int least;
+    int most;
+    longint start;
+    string label;
+
+    label = "read-back after an early rb_last";
+    errors_before = error_count;
+    failed = "";
+    count = steps.size();
+    saved_limit = shadow_retry_limit;
+    firmware_write(REG_RETRY_LIMIT, 32'd15);
+    first = readback_finished.size();
+    page = make_page(0);
+    host_queue.push_back(page);
+    foreach (steps[step]) begin
+      if (!steps[step].other)
+        continue;
+      other = make_page(1 + others.size());
+      status_release_at[other] = 64'h7FFF_FFFF_FFFF_FFFF;
+      host_queue.push_back(other);
+      others.push_back(other);
+    end
+
+    other = 0;
+    for (int step = 0; step < count; step++) begin
+      readback_early_beat[page] = steps[step].beat;
+      start = cycle;
+      while (!(pages[page].commands == step + 1 && pages[page].awaiting_readback && readback_queue.size() == 1) &&
+             cycle - start < 3000)
+        @(posedge clk_core);
+      ok = pages[page].commands == step + 1 && pages[page].awaiting_readback && readback_queue.size() == 1;
+      if (ok)
+        ok = readback_queue[0].handle == page;
+      if (!ok) begin
+        mismatch($sformatf("%s: %s has no read-back of its own queued alone for its program %0d", label,
+                           page_name(page), step + 1));
+        readback_early_beat.delete(page);
+        foreach (others[index])
+          status_release_at[others[index]] = 0;
+        firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+        return;
+      end
+      tag = pages[page].tag;
+      if (!steps[step].other) begin
+        inject_readback(tag, page, 0, -1, steps[step].follow + late_cycles("copy"));
+        continue;
+      end
+
+      // The early read-back waits until the other page's read-back is queued behind it.
+      readback_queue[0].start_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_status_held(others[other], label, ok);
+      status_release_at[others[other]] = 0;
+      start = cycle;
+      while (readback_queue.size() < 2 && cycle - start < 200)
+        @(posedge clk_core);
+      ok = readback_queue.size() == 2;
+      if (ok)
+        ok = readback_queue[0].handle == page && readback_queue[1].handle == others[other];
+      if (!ok) begin
+        mismatch($sformatf("%s: the read-back of %s was not queued behind the early read-back", label,
+                           page_name(others[other])));
+        foreach (others[index])
+          status_release_at[others[index]] = 0;
+        firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+        return;
+      end
+      readback_queue[1].follow_cycles = steps[step].follow + late_cycles("copy");
+      readback_queue[0].start_cycle = cycle + 1;
+      other++;
+    end
+
+    start = cycle;
+    while (!(pages[page].verified && readback_finished.size() - first >= 2 * count + 1 && errors_settled()) &&
+           cycle - start < 8000)
+      @(posedge clk_core);
+    foreach (others[index])
+      while (!pages[others[index]].verified && cycle - start < 8000)
+        @(posedge clk_core);
+    wait_core_cycles(100);
+    firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+
+    // early read-back and what followed it, in turn, then the whole read-back
+    other = 0;
+    least = 32;
+    most = 32;
+    for (int step = 0; step < count; step++) begin
+      position = first + 2 * step;
+      least += (steps[step].beat + 16) / 16;
+      most += (steps[step].beat + 33) / 16 < 32 ? (steps[step].beat + 33) / 16 : 32;
+      if (readback_finished.size() < position + 2) begin
+        mismatch($sformatf("%s: %0d read-backs ended, %0d early read-backs and the ones behind them expected", label,
+                           readback_finished.size() - first, 2 * count));
+        failed = {failed, $sformatf(" %0d", step)};
+        break;
+      end
+      if (readback_finished[position].handle != page ||
+          readback_finished[position].final_beat != steps[step].beat ||
+          (!steps[step].other && (readback_finished[position + 1].handle >= 0 ||
+                                  readback_finished[position + 1].data_handle != page)) ||
+          (steps[step].other && readback_finished[position + 1].handle != others[other])) begin
+        mismatch($sformatf("%s: read-back %0d is not the read-back of %s ending on beat %0d followed by %s", label,
+                           2 * step, page_name(page), steps[step].beat,
+                           steps[step].other ? page_name(others[other]) : "its copy"));
+        failed = {failed, $sformatf(" %0d", step)};
+      end else if (readback_finished[position + 1].first_valid_cycle !=
+                   readback_finished[position].end_cycle + 1 + steps[step].follow) begin
+        mismatch($sformatf("%s: read-back behind beat %0d presented %0d cycles after rb_last, expected %0d", label,
+                           steps[step].beat,
+                           readback_finished[position + 1].first_valid_cycle - readback_finished[position].end_cycle,
+                           steps[step].follow + 1));
+        failed = {failed, $sformatf(" %0d", step)};
+      end
+      if (steps[step].other)
+        other++;
+    end
+    position = first + 2 * count;
+    if (readback_finished.size() <= position)
+      mismatch($sformatf("%s: %0d read-backs ended, expected %0d", label, readback_finished.size() - first,
+                         2 * count + 1));
+    else if (readback_finished[position].handle != page || readback_finished[position].final_beat != 511)
+      mismatch($sformatf("%s: the last read-back is not a whole one of %s", label, page_name(page)));
+
+    if (!errors_settled()) begin
+      mismatch($sformatf("%s: UNEXPECTED_READBACK or READBACK_FRAME for tag %0d not reported", label, tag));
+      forget_expected_error(ERROR_UNEXPECTED_READBACK, tag);
+      forget_expected_error(ERROR_READBACK_FRAME, tag);
+    end
+    if (pages[page].commands != count + 1 || !pages[page].verified)
+      mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected %0d times and verified", label,
+                         page_name(page), pages[page].commands, pages[page].verified, count + 1));
+    foreach (others[index]) begin
+      if (pages[others[index]].commands != 1 || !pages[others[index]].verified)
+        mismatch($sformatf("%s: %s programmed %0d times with verified %0d, expected once and verified", label,
+                           page_name(others[index]), pages[others[index]].commands, pages[others[index]].verified));
+      if (bursts_read_checked(others[index]) != 32)
+        mismatch($sformatf("%s: %0d read check bursts for %s, expected 32", label, bursts_read_checked(others[index]),
+                           page_name(others[index])));
+    end
+
+    // An early read-back fetches every burst up to its last beat and never more than 32 words past the beats
+    // taken, and a copy fetches none.
+    bursts = bursts_read_checked(page);
+    if (bursts < least || bursts > most)
+      mismatch($sformatf("%s: %0d read check bursts for %s, expected %0d to %0d", label, bursts, page_name(page),
+                         least, most));
+
+    finish_round(page, label);
+    ok = error_count == errors_before;
+  endtask
+
   // One page at a time on channel 0, read-back pages without gaps. A round that leaves pages or errors open
   // ends its case, because later rounds would start from an unknown state.
   task automatic readback_owner_cases();
     int leads [9] = '{3, 4, 5, 8, 10, 30, 60, 100, 120};
     int one_beat_offsets [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    int early_beats [6] = '{1, 1, 16, 16, 510, 510};
+    int early_follows [6] = '{0, 3, 3, 0, 0, 3};
+    early_step_t early_steps [$];
     int rounds;
     int first_beat_wait;
     int longest_wait;
+    int saved_limit;
+    int held [$];
     bit round_ok;
     bit counters_ok;
     string name;
@@ -2463,6 +3016,85 @@
     case_end("readback_after_one_beat_readback", round_ok && pages_settled() && counters_ok,
              $sformatf("copies 0 to 12 cycles after a one-beat rb_last, then another page's read-back 0 cycles after one, offsets with mismatches:%s",
                        failed));
+
+    // The six pages share one stripe, and the first page of each round is relocated once. All are queued at once
+    // with their statuses held, on channels of their own, so that a held status never stands in front of a
+    // relocated page's status.
+    case_begin("readback_status_after_one_beat_readback");
+    failed = "";
+    rounds = 0;
+    saved_limit = shadow_retry_limit;
+    firmware_write(REG_RETRY_LIMIT, 32'd15);
+    held.delete();
+    for (int channel = 0; channel < 6; channel++) begin
+      held.push_back(make_page(channel));
+      status_release_at[held[channel]] = 64'h7FFF_FFFF_FFFF_FFFF;
+      host_queue.push_back(held[channel]);
+    end
+    for (int timing = 0; timing <= 2; timing++) begin
+      status_after_one_beat_round(held[2 * timing], held[2 * timing + 1], timing, timing == 2, round_ok);
+      rounds++;
+      if (!round_ok) begin
+        failed = {failed, $sformatf(" %0d", timing)};
+        break;
+      end
+    end
+    foreach (held[index])
+      status_release_at[held[index]] = 0;
+    if (failed != "")
+      drain("readback_status_after_one_beat_readback", 20000, 1'b1);
+    firmware_write(REG_RETRY_LIMIT, 32'(saved_limit));
+    check_counters("readback_status_after_one_beat_readback", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_status_after_one_beat_readback",
+             rounds == 3 && failed == " none" && pages_settled() && counters_ok,
+             $sformatf("status 1 cycle after the first beat, with the reference word, and 2 cycles after the beat was taken, %0d rounds run, timings with mismatches:%s",
+                       rounds, failed));
+
+    // copies and other pages' read-backs in turn
+    foreach (early_beats[index])
+      early_steps.push_back('{early_beats[index], index % 2 == 1, early_follows[index]});
+    case_begin("readback_after_early_rb_last");
+    early_end_round(early_steps, round_ok, failed);
+    check_counters("readback_after_early_rb_last", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_after_early_rb_last", round_ok && pages_settled() && counters_ok,
+             $sformatf("rb_last on beats 1, 16 and 510, each followed 0 to 3 cycles later by a copy or another page's read-back, steps with mismatches:%s",
+                       failed));
+
+    // Seven pages on channels 0 to 6 fill one stripe, and the statuses on another channel come on channel 7.
+    // The first three rounds take the status on the page's own channel, behind a short read-back.
+    case_begin("readback_with_pass_status_busy_or_other_channel");
+    failed = "";
+    rounds = 0;
+    held.delete();
+    for (int channel = 0; channel < 7; channel++) begin
+      held.push_back(make_page(channel));
+      status_release_at[held[channel]] = 64'h7FFF_FFFF_FFFF_FFFF;
+      host_queue.push_back(held[channel]);
+    end
+    for (int round = 0; round < 7; round++) begin
+      readback_status_round(held[round], round % 3, round < 3 || round == 6, round < 3 ? round : 7, round == 6,
+                            round_ok);
+      rounds++;
+      if (!round_ok) begin
+        failed = {failed, $sformatf(" %0d", round)};
+        break;
+      end
+    end
+    foreach (held[index])
+      status_release_at[held[index]] = 0;
+    if (failed != "")
+      drain("readback_with_pass_status_busy_or_other_channel", 20000, 1'b1);
+    check_counters("readback_with_pass_status_busy_or_other_channel", counters_ok);
+    if (failed == "")
+      failed = " none";
+    case_end("readback_with_pass_status_busy_or_other_channel",
+             rounds == 7 && failed == " none" && pages_settled() && counters_ok,
+             $sformatf("status 0, 1 and 2 cycles after a first beat right behind rb_last, on another channel 0, 1 and 2 cycles after it on an idle stream and 0 cycles behind rb_last, %0d rounds run, rounds with mismatches:%s",
+                       rounds, failed));
 
     readback_gap_percent = 2;
     readback_delay_min = 4;
