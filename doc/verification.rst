@@ -61,16 +61,89 @@ Runs
        status is taken 0, 1 and 2 cycles after its first beat
        (``readback_with_pass_status``), and copies 0 to 12 cycles after
        one-beat read-backs, with another page's read-back in the cycle after
-       one more (``readback_after_one_beat_readback``). The sign-off bench
-       takes at most twelve runs, so these cases also run at the end of
-       ``firmware``, and only there in sign-off.
+       one more (``readback_after_one_beat_readback``). A pass status behind a
+       one-beat read-back, read-backs right after an early ``rb_last``, and
+       leads 0 to 2 on a busy stream or on another channel (the three cases
+       in the table below). The sign-off bench takes at most twelve runs, so
+       these cases also run at the end of ``firmware``, and only there in
+       sign-off.
 
 In the sign-off bench check of 2026-12-30 (``signoff run
 signoff/monohull_pvr.toml --only design,bench -j 6``) the longest run was
 ``firmware`` at 172,009 core cycles, against a watchdog of 2,000 us (about 230,000
 cycles). The cases for leads 0 to 2 and for one-beat read-backs, added after
-that check, bring ``firmware`` to 188,676 cycles (1,641 us). Each
+that check, bring ``firmware`` to 188,676 cycles (1,641 us). The three cases
+below bring it to 212,434 cycles (1,847 us), still inside the watchdog. Each
 counterexample of the Murphi models is one of these cases.
+
+Further read-back claim cases
+-----------------------------
+
+The interface specification (Page life at the ports, Read check) makes a
+read-back its page's own when the page's pass status has been taken on the
+channel of its command no later than the read-back's first beat, with no
+read-back of the page taken since. Behind a read-back that ended on its first
+beat, the next first beat counts as presented only once the block has checked
+that beat. The beat cannot be checked before its reference word has come over
+AXI4, so a status taken after the next first beat is presented, up to the
+cycle of that word's R handshake, still makes the read-back the page's own.
+The unit specification (Read check) lets the next first beat reach the port
+registers only once the beat has been compared, so a status taken two cycles
+after the block takes that first beat comes after the check. In each case the
+pages of the rounds share one stripe, which the last round closes, and every
+page must be verified with exactly 32 read-check bursts of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected outcome
+   * - ``readback_status_after_one_beat_readback``
+     - A 16-beat read-back of an unused tag, then in the next cycle a
+       read-back of page A with ``rb_last`` on beat 0, then in the cycle
+       after that ``rb_last`` a read-back with the tag and data of page B,
+       whose pass status is held. B's status is taken one cycle after that
+       first beat, in the cycle of the R handshake of A's beat 0, or two
+       cycles after the block takes B's first beat (three rounds, with A and
+       B on channels 0 and 1, 2 and 3, 4 and 5).
+     - ``UNEXPECTED_READBACK`` for the short read-back. A fails with
+       ``READBACK_FRAME``, is relocated in its open stripe without a pass and
+       is verified by its next read-back (33 or 34 bursts). In the first two
+       rounds the read-back behind A is B's own and verifies it, and B gets
+       no other read-back. In the third it is ``UNEXPECTED_READBACK``, and
+       B's own read-back follows and verifies it.
+   * - ``readback_after_early_rb_last``
+     - Six read-backs of page A (channel 0) with ``rb_last`` on beats 1, 1,
+       16, 16, 510 and 510, each followed by a copy with A's tag and data
+       (presented 0, 3 and 0 cycles after ``rb_last``) or by the read-back of
+       a page on channel 1, 2 or 3 whose status was taken just before (3, 0
+       and 3 cycles after), then a whole read-back of A.
+     - A fails six times with ``READBACK_FRAME``, is relocated in its open
+       stripe each time and is verified by the last read-back. It fetches at
+       least the bursts up to its last beat and no more than 32 words past
+       the beats taken. Every copy is ``UNEXPECTED_READBACK`` and fetches
+       nothing. Every other page is verified by its read-back.
+   * - ``readback_with_pass_status_busy_or_other_channel``
+     - Seven pages on channels 0 to 6, each with its pass status held, get a
+       read-back with their tag and data. For pages 0 to 2 it is presented in
+       the cycle after the ``rb_last`` of a 16-beat read-back of an unused
+       tag, and the page's status is taken on its own channel with leads 0, 1
+       and 2. For pages 3 to 5 it comes on an idle stream, and a pass status
+       with the tag is taken on channel 7 with leads 0, 1 and 2. Page 6 is
+       page 3 again, right behind a 16-beat read-back. Pages 3 to 6 have
+       their own status taken after that read-back has ended.
+     - The read-back of page 0 is its own and verifies it. For pages 1 to 6
+       it is ``UNEXPECTED_READBACK``, and the page's own read-back verifies
+       it. Pages 3 to 6 also give ``UNEXPECTED_STATUS`` on channel 7.
+
+All three pass on the current RTL. The one-beat rounds print their cycles. In
+the ``firmware`` run of the ``make bench`` check below, A's beat was taken one
+cycle after the short read-back ended, B's first beat was presented in the
+next cycle, and A's reference word came 13 cycles after that. The statuses of
+the first two rounds were taken 1 and 13 cycles after B's first beat, and in
+the third round the block took B's first beat 49 cycles after it was
+presented.
 
 Results
 -------
@@ -101,6 +174,12 @@ groups named.
        ``a2e936b``)
      - all twelve runs pass, ``firmware`` 188,676 cycles, the same three
        figures, 27.8 s of simulation in all
+     - 540, 7 and 512
+   * - ``design,bench`` (``make bench JOBS=3``, 2026-12-30, commit
+       ``2f97640``)
+     - all twelve runs pass, ``firmware`` 212,434 cycles (1,847 us against
+       the 2,000 us watchdog), the same three figures, 27.4 s of simulation
+       in all
      - 540, 7 and 512
 
 Surviving mutants
@@ -279,6 +358,59 @@ ERROR entry 0x00000007: code 7 tag 0``), as the interface specification
 requires for that lead. Its page then never verified, so the one-beat case
 after it failed as well.
 
+The three newer cases check their stimulus in the same way. We repeated the
+three runs with the sign-off build of commit ``2f97640`` (from ``make
+bench``), adding ``+mismatch_lines=400`` so that the lines past the first 40
+mismatches are printed:
+
+.. code-block:: sh
+
+   build/signoff/bench/bench/obj/bench +test=readback_owner +late_stimulus=copy +mismatch_lines=400 +period_ns=8.695
+
+Each run ended in ``BENCH FAIL``, and each new check failed in the first
+round that uses that kind of stimulus, with these first lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late
+     - Line printed
+   * - ``copy``
+     - ``status 1 cycle after the read-back behind a one-beat read-back:
+       read-back of tag 1 presented 2 cycles after the one-beat rb_last,
+       expected 1`` (cycle 134858)
+   * - ``copy``
+     - ``read-back after an early rb_last: read-back behind beat 1 presented
+       2 cycles after rb_last, expected 1`` (cycle 144444)
+   * - ``copy``
+     - ``pass status 0 cycles after the first beat right behind rb_last:
+       read-back of tag 0 presented 2 cycles after rb_last, expected 1``
+       (cycle 147174)
+   * - ``readback``
+     - ``status 1 cycle after the read-back behind a one-beat read-back:
+       one-beat read-back presented 2 cycles after rb_last, expected 1``
+       (cycle 129916)
+   * - ``readback``
+     - ``pass status on another channel 0 cycles after the first beat: the
+       read-back of tag 9 was not presented at cycle 160719`` (cycle 161869)
+   * - ``status``
+     - ``status 1 cycle after the read-back behind a one-beat read-back:
+       status taken at cycle 133467, planned for cycle 133466`` (cycle
+       134671)
+   * - ``status``
+     - ``pass status 0 cycles after the first beat right behind rb_last:
+       status taken at cycle 162511, 1 cycles after the read-back's first
+       beat`` (cycle 163124)
+
+The early ``rb_last`` case has no read-back or status stimulus of its own
+timing. A one-beat read-back presented one cycle late, after a free cycle,
+was not taken at once, so its reference word came before the next first
+beat. The check on the status window then failed as well (``status taken at
+cycle 128746, not after the first beat at cycle 128745 and no later than the
+reference word at cycle 128742``), and the block reported that read-back as
+``UNEXPECTED_READBACK``, as the interface specification requires for a status
+taken after the check.
+
 Gate-level runs of the final netlist
 ------------------------------------
 
@@ -331,17 +463,19 @@ What is not driven or checked
 * An AXI4 error on a reference word that arrives after an early ``rb_last``
   is dropped with the word.
 * The read-back claim is driven only in the cases of ``readback_owner``. A
-  pass status in the cycle of a read-back's first beat, or 1 or 2 cycles
-  after it, is driven on an idle stream only, on the page's own channel and
-  with the page's data. A one-beat read-back is followed only by a copy of its
-  page or by the read-back of a page whose status was handled long before.
-  So a pass status taken after the first beat of a read-back that follows a
-  one-beat read-back, but before the block has checked that one beat, is not
-  driven, although the interface specification makes that read-back the
-  page's own. An early ``rb_last`` on beats 1 to 510 followed at once by
-  another read-back is not driven either. How soon an unexpected read-back is
-  taken is printed but not judged (at most 4 cycles in the 2026-12-30 runs),
-  since the interface specification gives no bound.
+  pass status behind a one-beat read-back is driven up to the R handshake of
+  that beat's reference word, and from two cycles after the block has taken
+  the next first beat. In between (37 cycles in the third round of the
+  ``firmware`` run) the specifications give no cycle for the check of the
+  beat, so the outcome is neither derived nor driven. An early ``rb_last`` is
+  driven on beats 0, 1, 16 and 510 only, with the next read-back 0 or 3
+  cycles later (0 to 12 cycles for copies after beat 0). Leads 0 to 2 on a
+  busy stream follow only a 16-beat unexpected read-back, not the end of a
+  checked page, and a status on another channel comes only on channel 7,
+  which has no command then. How soon an unexpected read-back is taken is
+  printed but not judged (at most 4 cycles on an idle stream in the
+  2026-12-30 runs, and 49 cycles behind a one-beat read-back), since the
+  interface specification gives no bound.
 * ``test_mode`` has a zero input delay and no exception in the flow's own
   constraints. The sign-off modes hold it by case analysis. Nothing checks
   that a tester keeps it steady with the clocks running, which the integration
