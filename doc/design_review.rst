@@ -175,8 +175,8 @@ Second review
        of minimum width. On the first routed pass (one router pass, 295,652
        violations left) it fails: 1,314 trunk shapes on Metal5 lie off
        tracks 4k + 1 and 1,336 Metal5 shapes are closer to a reserved track
-       than the kit's spacing. On run Y4's final database both items pass
-       (``runs/route_15_clock_net_split.rst``).
+       than the kit's spacing. On run AA's final database both items pass
+       (``runs/route_17_readback_claim_layout.rst``), as on run Y4's.
 
 Floorplan review
 ----------------

@@ -10,10 +10,9 @@ the interface specification.
 
 The tables whose caption names a database are printed by ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which reads the
-final database by default. The ones here come from run Y4's final database,
-the one that sign-off passed (``make signoff`` of commit 0040417, run record
-"Route 15: clock nets split, detours measured by length, and a last ECO round
-that leaves the clock alone").
+final database by default. The ones here come from run AA's final database,
+the one that sign-off passed (run record "Route 17: the read-back claim laid
+out from an empty folder").
 
 Pins
 ----
@@ -28,7 +27,7 @@ over the kit's Metal2 minimum area) and sits on the die's edge,
 and neighbouring pins are 2.40 um (five Metal2 tracks) apart, also from one
 group to the next.
 
-.. table:: South edge pins, west to east (run Y4's final database, flow of commit 0040417)
+.. table:: South edge pins, west to east (run AA's final database, flow of commit 18d5b8b)
 
    =====  ==================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                               Pins  Layer   x from (um)  x to (um)
@@ -66,7 +65,7 @@ nearly every flop and clock gate. The two clock pins
 are on Metal4, so the chip can bring its clocks in on the trunk layers, and
 every other pin is on Metal2.
 
-.. table:: North edge pins, west to east (run Y4's final database, flow of commit 0040417)
+.. table:: North edge pins, west to east (run AA's final database, flow of commit 18d5b8b)
 
    =====  ====================================================================================================================  ====  ======  ===========  =========
    Order  Ports                                                                                                                 Pins  Layer   x from (um)  x to (um)
@@ -93,20 +92,20 @@ derates, at each corner. The SRAMs take their clock from nets of the
 read data, so their arrivals lie below the flops'. The ``hclk`` tree is small
 and shallow because its 100 flops sit under its pin.
 
-.. table:: Clock insertion delays from the clock pin, extracted parasitics, no OCV derates (run Y4's final database, flow of commit 0040417)
+.. table:: Clock insertion delays from the clock pin, extracted parasitics, no OCV derates (run AA's final database, flow of commit 18d5b8b)
 
    ========  ==================  ======  ========  =========  ========
    Clock     Sinks               Corner  Min (ns)  Mean (ns)  Max (ns)
    ========  ==================  ======  ========  =========  ========
-   clk_core  11556 flops         slow    2.191     2.590      3.132
-   clk_core  11556 flops         typ     1.316     1.567      1.921
-   clk_core  11556 flops         fast    0.899     1.075      1.369
-   clk_core  14 SRAM clock pins  slow    0.780     1.578      1.953
-   clk_core  14 SRAM clock pins  typ     0.458     0.943      1.174
-   clk_core  14 SRAM clock pins  fast    0.304     0.644      0.807
-   hclk      100 flops           slow    0.474     0.487      0.499
-   hclk      100 flops           typ     0.294     0.302      0.310
-   hclk      100 flops           fast    0.198     0.205      0.211
+   clk_core  11644 flops         slow    2.194     2.477      2.831
+   clk_core  11644 flops         typ     1.322     1.503      1.718
+   clk_core  11644 flops         fast    0.908     1.032      1.188
+   clk_core  14 SRAM clock pins  slow    1.185     1.630      1.835
+   clk_core  14 SRAM clock pins  typ     0.710     0.977      1.095
+   clk_core  14 SRAM clock pins  fast    0.481     0.670      0.750
+   hclk      100 flops           slow    0.477     0.485      0.493
+   hclk      100 flops           typ     0.294     0.301      0.307
+   hclk      100 flops           fast    0.198     0.204      0.209
    ========  ==================  ======  ========  =========  ========
 
 The delays come from the routed wires, extracted per corner with the
@@ -222,7 +221,7 @@ and the ``VDD`` strap 37.8 um east of its ``VSS`` strap. Below them the grid
 has Metal1 rails on every row and Metal5 straps of 0.84 um that alternate
 every 15.12 um.
 
-.. table:: TopMetal1 supply straps, centres and the height that every strap covers (run Y4's final database, flow of commit 0040417)
+.. table:: TopMetal1 supply straps, centres and the height that every strap covers (run AA's final database, flow of commit 18d5b8b)
 
    ===  ======  ==========  ==========  ============  ===========  ===========  =========
    Net  Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y from (um)  y to (um)
@@ -290,7 +289,7 @@ check-layout``: no shape on a reserved track and none closer than the kit's
 spacing); the routed database of the first full pass had 913 signal wires
 there.
 
-.. table:: Reserved tracks (run Y4's final database, flow of commit 0040417)
+.. table:: Reserved tracks (run AA's final database, flow of commit 18d5b8b)
 
    ======  ==========  =====  ============  ===========  ======  ==============  ===============
    Layer   Pitch (um)  Every  First y (um)  Last y (um)  Tracks  Index from die  Index from core
@@ -327,18 +326,18 @@ The block has full scan in eight chains, stitched by location after global
 placement, so their lengths and order follow the placement. Each chain stays
 in one clock domain. The scan-chain file of the hand-off gives every chain's
 flops in order. The lengths below are from the scan stitch stage of the build
-that made run Y4's final database, whose scan shift run saw the same lengths.
+that made run AA's final database, whose scan shift run saw the same lengths.
 
 =====  ============  ===============  ================  =====
 Chain  Clock         Scan in          Scan out          Flops
 =====  ============  ===============  ================  =====
-0      ``clk_core``  ``scan_in[0]``   ``scan_out[0]``   1,650
-1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   1,654
-2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   1,650
-3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   1,651
-4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   1,650
-5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   1,651
-6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   1,650
+0      ``clk_core``  ``scan_in[0]``   ``scan_out[0]``   1,663
+1      ``clk_core``  ``scan_in[1]``   ``scan_out[1]``   1,666
+2      ``clk_core``  ``scan_in[2]``   ``scan_out[2]``   1,663
+3      ``clk_core``  ``scan_in[3]``   ``scan_out[3]``   1,663
+4      ``clk_core``  ``scan_in[4]``   ``scan_out[4]``   1,663
+5      ``clk_core``  ``scan_in[5]``   ``scan_out[5]``   1,663
+6      ``clk_core``  ``scan_in[6]``   ``scan_out[6]``   1,663
 7      ``hclk``      ``scan_in[7]``   ``scan_out[7]``   100
 =====  ============  ===============  ================  =====
 

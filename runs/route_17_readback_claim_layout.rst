@@ -118,20 +118,83 @@ none (2,294 s). The second round's extraction (102 s) read::
     routed: setup 0.353 ns, hold -0.008 ns, 0 slew and capacitance violations
 
 It moved no SRAM, split three clock nets, swapped three clock drivers, and
-its clock session (9 nets, 1,422 trunk nets without their rule) ended. Its
-detailed route was running when this record was written (12:40).
+its clock session (9 nets, 1,422 trunk nets without their rule) ended.
 
+The later rounds
+----------------
+
+The second round's detailed route ended with no violation after 13 passes,
+and the round took 4,618 s in all. Each round reads its source on extracted parasitics first, and
+its repair then inserts hold buffers up to the ECO hold margin of 0.1 ns.
+The four rounds, with the next round's reading of each result on extracted
+parasitics (hold the worst of both corners)::
+
+    round  reads setup/hold (ns)  clock changes                      hold buffers  nets rerouted  stage (s)  antenna round
+    1      +0.372 / -0.221        2 SRAMs moved, 6 drivers swapped         1,104          2,209      6,365  5 nets, 10 diodes, 2,294 s
+    2      +0.353 / -0.008        3 clock nets split, 3 drivers swapped      161            322      4,618  7 nets, 12 diodes, 3,570 s
+    3      +0.349 / +0.037        none                                        20             40      3,436  no net, 45 s
+    4      +0.353 / +0.095        none (its clock-sink limit is 100 ns)        8             16      3,282  1 net, 1 diode, 1,615 s
+
+The second round's splits were the last clock changes, so the third round
+repaired what they left and the fourth changed only eight hold buffers. Each
+detailed route and each antenna round ended at no violation. The antenna
+rounds' detailed routes again started near 20,000 violations after their
+first pass, however few diodes went in, and took most of their time in the
+late passes. The final stage (103 s) and its report (99 s) read::
+
+    setup slow  WNS    0.356 ns  TNS      0.000 ns
+    hold  fast  WNS    0.094 ns  TNS      0.000 ns
+    hold  slow  WNS    0.218 ns  TNS      0.000 ns
+    max slew violations 0, max capacitance violations 0
+
+
+Sign-off
+--------
+
+The final stage's database passed the sign-off run in both modes (``make
+signoff-run`` within ``make signoff``, ended 19:56, commit ca26280, whose RTL and
+flow stages are those that run AA built)::
+
+    SIGNOFF PASS monohull_pvr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ===================  ===================
+Figure                      Run Y4 (old RTL)     Run AA
+==========================  ===================  ===================
+setup, slow corner          +0.155 ns            +0.356 ns
+hold, worst corner          +0.085 ns            +0.088 ns
+clock pin slew, typical     149.96 ps            117.53 ps
+static IR drop              0.10%                0.12% (VDD)
+wire                        6.54 m               6.53 m
+power                       58.2 mW              58.8 mW
+==========================  ===================  ===================
+
+The DRC, LVS, antenna, router-rule, parasitics and electrical items passed,
+and so did the bench, coverage and mutants of ca26280, whose bench has three
+more read-back claim cases than the RTL's commit. The project's own steps
+then ran on the final database: the scan shift and four-state reset runs,
+the current density check and the hand-off views with their checks passed,
+each bad case failed as it should, and two own checks failed as in run Y4.
+The layout check found 13,349 trunk shapes off Metal4 and Metal5 (12,969 in
+run Y4), and the clock report read::
+
+    FAIL clock/skew_slow_setup worst 0.514 ns into u_parity.u_acc1.cap_addr[0]$_DFF_P_/SCD against 0.300 ns
+    FAIL clock/skew_slow_hold worst 0.465 ns into u_regs.g_err[0].entry[17]$_DFF_P_/SCD against 0.300 ns
+    PASS clock/skew_fast_setup worst 0.237 ns into u_parity.u_acc1.cap_addr[0]$_DFF_P_/SCD against 0.300 ns
+    PASS clock/skew_fast_hold worst 0.214 ns into u_regs.g_err[0].entry[17]$_DFF_P_/SCD against 0.300 ns
+
+The worst skew fell from 0.845 to 0.514 ns at the slow corner with no change
+to the tree stage, and the fast corner now meets the budget. We have not
+traced why, so this is no fix of the skew. Both items stay in the pending
+list with these figures.
 
 What was not run
 ----------------
 
-Run AA had not finished its second ECO round, and had not run the third and
-fourth, the final stage, the sign-off run, the clock report, the layout checks
-or the hand-off views when this record was written, so no sign-off figure
-exists yet for the current RTL. Its stages up to the first ECO round's
-antenna round (``5_3_eco.odb``) are kept in its build folder and stamped by
-content, so ``make signoff`` of commit 18d5b8b or later over that folder
-resumes at the second round. The ECO rounds run the ECO stage of 18d5b8b, the
-stages before them that of 8c60333. The table's run T
-figures are copied from the run table. The first start's routed passes were
-not kept.
+The release run (``signoff run signoff/monohull_pvr.toml --release``) was not
+run on run AA's database. Run AA's stages were built in three parts over one
+build folder, stamped by content: the stages up to the first ECO round by the
+flow of 8c60333, the ECO rounds by the ECO stage of 18d5b8b, and the final
+stage and the sign-off steps in a checkout of ca26280, whose flow scripts are
+those of 18d5b8b. No build of the current commit from an empty folder has
+been made. The first start's routed passes were not kept, and the table's run
+T figures are copied from the run table.

@@ -93,6 +93,9 @@ route_17_readback_claim (f208fc8)        global route      +0.684    0          
 route_17_readback_claim (run AA)         global route      +0.908    0          -0.132  0         n/a      2,379,247
 route_17_readback_claim (run AA)         detail route      n/a       n/a        n/a     0         0        n/a
 route_17_readback_claim (run AA)         ECO round 1       +0.353    0          -0.008  n/a       0        n/a
+route_17_readback_claim (run AA)         ECO round 2       +0.349    0          +0.037  n/a       0        n/a
+route_17_readback_claim (run AA)         ECO round 3       +0.353    0          +0.095  n/a       0        n/a
+route_17_readback_claim (run AA)         sign-off run      +0.356    0          +0.088  n/a       0        n/a
 =======================================  ================  ========  =========  ======  ========  =======  ==========
 
 The ECO round row is the next round's reading of that round's result on
