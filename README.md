@@ -42,11 +42,12 @@ run gives **SIGNOFF PASS** in both modes (run record "Route 17: the
 read-back claim laid out from an empty folder",
 `runs/route_17_readback_claim_layout.rst`; figures in `runs/signoff.csv`).
 Run AA is `make signoff` from an empty build folder, resumed over that folder
-twice: commit 8c60333 built every stage up to the first ECO round, the ECO
-stage of 18d5b8b (whose global routes take the trunk nets' non-default rule
-off, since the first round stopped with GRT-0183 and then did not end) ran
-the four ECO rounds, and a checkout of ca26280, whose RTL and flow are
-18d5b8b's, ran the final stage and every sign-off step. The flow keeps the
+after each stop: commit 8c60333 built every stage up to the first ECO round,
+checkouts of 18d5b8b and then of ca26280, whose RTL and flow are 18d5b8b's,
+ran the four ECO rounds with the ECO stage of 18d5b8b (whose global routes
+take the trunk nets' non-default rule off, since the first round stopped
+with GRT-0183 and then did not end), and the checkout of ca26280 ran the
+final stage and every sign-off step. The flow keeps the
 frozen core. Its global route had no overflow, its detailed route and every
 ECO and antenna round ended with no router violation, and the final database
 meets setup by 0.356 ns and hold by 0.088 ns at sign-off, with the worst
