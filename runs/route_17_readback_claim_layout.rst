@@ -190,8 +190,13 @@ list with these figures.
 What was not run
 ----------------
 
-The release run (``signoff run signoff/monohull_pvr.toml --release``) was not
-run on run AA's database. Run AA's stages were built in three parts over one
+The release run (``signoff run signoff/monohull_pvr.toml --release``, 4 jobs)
+was run afterwards on run AA's database in the same checkout of ca26280 and
+gave ``SIGNOFF PASS monohull_pvr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` in 28 minutes, with the same setup and hold. As on
+run Y4, its DRC left out the kit's extra rules and density at this size
+(its notes), which the full sign-off run above ran clean, density aside. The
+release itself is not made. Run AA's stages were built in three parts over one
 build folder, stamped by content: the stages up to the first ECO round by the
 flow of 8c60333, the ECO rounds by the ECO stage of 18d5b8b, and the final
 stage and the sign-off steps in a checkout of ca26280, whose flow scripts are

@@ -169,9 +169,11 @@ itself has no open item.
   about twice as long as in runs T and Y, mostly in late router passes on
   one core; the final stage took a few minutes and the sign-off steps about an hour,
   most of it the sign-off run's DRC.
-- Release 1.0: not made. The release run (`signoff run
-  signoff/monohull_pvr.toml --release`) has not been run on run AA's final
-  database; it passed on run Y4's with commit 593d0d6's files (route 16).
+- Release 1.0: not made, since the release is to be a build of the release
+  commit from an empty folder in one go. The release run (`signoff run
+  signoff/monohull_pvr.toml --release`, 4 jobs) passed on run AA's final
+  database with the files of ca26280 (30 items passed, 28 minutes; route 17),
+  as it did on run Y4's (route 16).
 - Twelve net names of the netlist carry the absolute path of the checkout's
   RTL (`u_tracker.lowest32$func$<checkout>/rtl/pvr_page_tracker.v:712$636...`):
   the flow gives Yosys the RTL files by absolute path, and Yosys names a
