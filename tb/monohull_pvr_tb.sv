@@ -71,6 +71,12 @@ module monohull_pvr_tb;
   logic        irq;
   logic [7:0]  scan_out;
 
+  // The bus's HREADY is the block's own HREADYOUT, except in the data phase of a transfer to
+  // another slave on the same bus, which the AHB-Lite bus cases model with its own HREADYOUT.
+  logic        ahb_other_data_phase = 1'b0;
+  logic        ahb_other_readyout = 1'b1;
+  wire         ahb_hready_bus = ahb_other_data_phase ? ahb_other_readyout : ahb_hreadyout;
+
   monohull_pvr dut (
     .clk_core      (clk_core),
     .hclk          (hclk),
@@ -161,7 +167,7 @@ module monohull_pvr_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready_bus),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),

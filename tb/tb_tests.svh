@@ -606,6 +606,120 @@
     case_end("registers", ok, "reset values, RW fields, ERROR for size and alignment");
   endtask
 
+  // AHB-Lite takes a transfer only where ahb_hsel is high, ahb_htrans is NONSEQ or SEQ and ahb_hready
+  // is high. So the block must not take a transfer to another slave on the bus (ahb_hsel low), must
+  // give an IDLE or BUSY transfer a zero-wait OKAY response with no effect, and must hold an address
+  // phase to it while another slave's data phase has ahb_hready low, taking the write data of its
+  // own data phase. Outside its own data phases the block keeps ahb_hreadyout high and ahb_hresp low.
+  // Each step writes READ_THRESHOLD (16 bits) with a value of its own.
+
+  // one hclk cycle, with the block's response as it is at the edge that ends it
+  task automatic ahb_bus_cycle_idle(string label, inout bit ok);
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      mismatch($sformatf("%s: ahb_hreadyout %b and ahb_hresp %b with no transfer of the block in its data phase",
+                         label, ahb_hreadyout, ahb_hresp));
+      ok = 1'b0;
+    end
+  endtask
+
+  task automatic test_ahb_bus();
+    logic [1:0] idle_kinds [2] = '{2'b00, 2'b01};
+    int waited;
+    bit ok;
+    ok = 1'b1;
+    case_begin("ahb_transfers_not_taken");
+    firmware_write(REG_READ_THRESHOLD, 32'h0000_0A5A);
+
+    // a write to another slave: ahb_hsel low, NONSEQ, ahb_hready high; three wait states follow
+    ahb_acquire();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_READ_THRESHOLD;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    ahb_bus_cycle_idle("address phase to another slave", ok);
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0000_BEEF;
+    ahb_other_data_phase <= 1'b1;
+    ahb_other_readyout <= 1'b0;
+    repeat (3)
+      ahb_bus_cycle_idle("wait state of another slave", ok);
+    ahb_other_readyout <= 1'b1;
+    ahb_bus_cycle_idle("last cycle of another slave's data phase", ok);
+    ahb_other_data_phase <= 1'b0;
+    repeat (4)
+      ahb_bus_cycle_idle("after another slave's transfer", ok);
+    ahb_release();
+    firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_0A5A, "READ_THRESHOLD after a write to another slave");
+
+    // IDLE and BUSY transfers with ahb_hsel high
+    foreach (idle_kinds[index]) begin
+      ahb_acquire();
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= idle_kinds[index];
+      ahb_haddr <= REG_READ_THRESHOLD;
+      ahb_hwrite <= 1'b1;
+      ahb_hsize <= 3'd2;
+      ahb_bus_cycle_idle("before an IDLE or BUSY transfer", ok);
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwdata <= 32'h0000_CAFE;
+      ahb_bus_cycle_idle(idle_kinds[index] == 2'b00 ? "data phase of an IDLE transfer"
+                                                    : "data phase of a BUSY transfer", ok);
+      repeat (4)
+        ahb_bus_cycle_idle("after an IDLE or BUSY transfer", ok);
+      ahb_release();
+      firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_0A5A,
+                      idle_kinds[index] == 2'b00 ? "READ_THRESHOLD after an IDLE transfer"
+                                                 : "READ_THRESHOLD after a BUSY transfer");
+    end
+
+    // an address phase to the block held for three cycles behind another slave's wait states
+    ahb_acquire();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= 12'h7F0;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    ahb_bus_cycle_idle("address phase to another slave", ok);
+    ahb_other_data_phase <= 1'b1;
+    ahb_other_readyout <= 1'b0;
+    ahb_hwdata <= 32'h0000_0BAD;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_READ_THRESHOLD;
+    repeat (3)
+      ahb_bus_cycle_idle("address phase held by another slave's wait state", ok);
+    ahb_other_readyout <= 1'b1;
+    ahb_bus_cycle_idle("address phase taken at the end of another slave's data phase", ok);
+    ahb_other_data_phase <= 1'b0;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0000_0777;
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout)
+        break;
+      waited++;
+      if (waited > 400)
+        break;
+    end
+    if (waited > 400 || ahb_hresp) begin
+      mismatch($sformatf("write held behind another slave's wait states ended with %s",
+                         waited > 400 ? "no response" : "ERROR"));
+      ok = 1'b0;
+    end
+    repeat (2)
+      ahb_bus_cycle_idle("after the held write", ok);
+    ahb_release();
+    firmware_expect(REG_READ_THRESHOLD, 32'h0000_FFFF, 32'h0000_0777,
+                    "READ_THRESHOLD after a write held behind another slave's wait states");
+    case_end("ahb_transfers_not_taken", ok,
+             "a write to another slave, an IDLE and a BUSY write with ahb_hsel high, a write held 3 cycles by ahb_hready low");
+  endtask
+
   // answers that beat a core reset, by the hclk edge after the assertion at which they completed
   int late_answers [3];
 
@@ -710,6 +824,7 @@
     rst_core_n = 1'b1;
     repeat (16) @(posedge hclk);
     test_registers();
+    test_ahb_bus();
     firmware_write(REG_READ_THRESHOLD, 32'd100);
 
     // length of one access without a reset
