@@ -613,7 +613,9 @@
   // own data phase. Outside its own data phases the block keeps ahb_hreadyout high and ahb_hresp low.
   // Each step writes READ_THRESHOLD (16 bits) with a value of its own.
 
-  // one hclk cycle, with the block's response as it is at the edge that ends it
+  // One hclk cycle, with the block's response as it is at the edge that ends it. Verilator runs the
+  // non-blocking assignments of a task as blocking ones, so this case drives the bus 1 ns after each
+  // edge, and every input that the block samples at an edge is the one driven in the cycle before it.
   task automatic ahb_bus_cycle_idle(string label, inout bit ok);
     @(posedge hclk);
     if (!ahb_hreadyout || ahb_hresp) begin
@@ -621,6 +623,7 @@
                          label, ahb_hreadyout, ahb_hresp));
       ok = 1'b0;
     end
+    #(1.0);
   endtask
 
   task automatic test_ahb_bus();
@@ -633,6 +636,7 @@
 
     // a write to another slave: ahb_hsel low, NONSEQ, ahb_hready high; three wait states follow
     ahb_acquire();
+    #(1.0);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b10;
     ahb_haddr <= REG_READ_THRESHOLD;
@@ -656,6 +660,7 @@
     // IDLE and BUSY transfers with ahb_hsel high
     foreach (idle_kinds[index]) begin
       ahb_acquire();
+      #(1.0);
       ahb_hsel <= 1'b1;
       ahb_htrans <= idle_kinds[index];
       ahb_haddr <= REG_READ_THRESHOLD;
@@ -677,6 +682,7 @@
 
     // an address phase to the block held for three cycles behind another slave's wait states
     ahb_acquire();
+    #(1.0);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b10;
     ahb_haddr <= 12'h7F0;
@@ -711,6 +717,7 @@
                          waited > 400 ? "no response" : "ERROR"));
       ok = 1'b0;
     end
+    #(1.0);
     repeat (2)
       ahb_bus_cycle_idle("after the held write", ok);
     ahb_release();
