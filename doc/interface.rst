@@ -409,8 +409,12 @@ Where requests meet
 Registers
 ---------
 
-The register port takes 32-bit accesses (``ahb_hsize`` 2) at word addresses. Any
-other size or an unaligned address gets an ERROR response. Every access to a
+The register port takes a transfer only when ``ahb_hsel`` is high,
+``ahb_htrans`` is NONSEQ or SEQ and ``ahb_hready`` is high. It answers an IDLE
+or BUSY transfer with a zero-wait OKAY response and no effect, and outside the
+data phases of its own transfers it holds ``ahb_hreadyout`` high and
+``ahb_hresp`` low. It takes 32-bit accesses (``ahb_hsize`` 2) at word
+addresses. Any other size or an unaligned address gets an ERROR response. Every access to a
 register takes a few ``hclk`` cycles, with ``ahb_hreadyout`` low, because it
 crosses to ``clk_core``. An ERROR response is the usual two cycles. Addresses
 not listed read as 0 and ignore writes. Bits outside the listed fields read as

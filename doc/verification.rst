@@ -29,8 +29,9 @@ Runs
    * - ``reset_random``
      - 100 ns resets at random points of traffic, core, AHB-Lite and both
    * - ``reset_sweep``
-     - the register map, and 100 ns resets swept over every cycle of a
-       register transfer between the clocks
+     - the register map, transfers that the register port must not take
+       (``ahb_transfers_not_taken``, below), and 100 ns resets swept over
+       every cycle of a register transfer between the clocks
    * - ``review_a``
      - R5, R9, R10 and second-review cases 3 and 4
    * - ``review_r1``
@@ -181,6 +182,12 @@ groups named.
        the 2,000 us watchdog), the same three figures, 27.4 s of simulation
        in all
      - 540, 7 and 512
+   * - ``lock,design,bench,mutants,coverage`` (``-j 8``, 2026-12-31,
+       commit ``4652e14``, with ``ahb_transfers_not_taken``)
+     - all twelve runs pass with the same three figures, 43.6 s of
+       simulation in all; 99.5% of lines, 99.0% of branches; 26 of 30 and 18
+       of 20 mutants, with the six survivors below
+     - as above
 
 Surviving mutants
 -----------------
@@ -303,6 +310,98 @@ Two earlier survivors are now caught by the ``limits`` run:
        or two stripes, held back by their parity statuses, keep the low tags
        busy, so tags 10 to 29 park as well. Tag 26 then stays parked and its
        page is never reissued.
+
+AHB-Lite transfers that are not the block's
+-------------------------------------------
+
+AHB-Lite lets a slave take a transfer only when its ``HSEL`` is high,
+``HTRANS`` is NONSEQ or SEQ and ``HREADY`` is high, and the interface
+specification (Registers) states this for the register port. The bench used
+to tie ``ahb_hready`` to the block's own ``ahb_hreadyout`` and to raise
+``ahb_hsel`` only with NONSEQ, so none of the three terms was ever the one
+that held a transfer off. The bench now drives the bus's ``HREADY`` from a
+modelled second slave during that slave's data phases and from
+``ahb_hreadyout`` at all other times. The case ``ahb_transfers_not_taken`` in
+the ``reset_sweep`` run writes ``READ_THRESHOLD``, first 0x0A5A through the
+register port and then, in four steps, with other values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+     - Expected
+   * - another slave's write
+     - ``ahb_hsel`` low, NONSEQ write to ``READ_THRESHOLD`` with
+       ``ahb_hready`` high, then a data phase of 0xBEEF with three wait
+       states of the other slave
+     - ``READ_THRESHOLD`` still 0x0A5A
+   * - IDLE write, BUSY write
+     - ``ahb_hsel`` high, ``ahb_htrans`` IDLE (then BUSY), write to
+       ``READ_THRESHOLD``, data 0xCAFE
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low in the data phase (a
+       zero-wait OKAY), ``READ_THRESHOLD`` still 0x0A5A
+   * - held write
+     - another slave's write at 0x7F0 with data 0x0BAD and three wait states;
+       in its data phase a NONSEQ write to ``READ_THRESHOLD`` with
+       ``ahb_hsel`` high waits, is taken with the other slave's last cycle,
+       and has data 0x0777
+     - OKAY, ``READ_THRESHOLD`` reads 0x0777
+
+In every cycle outside the block's own data phase the case requires
+``ahb_hreadyout`` high and ``ahb_hresp`` low. Verilator runs the non-blocking
+assignments of the bench's tasks as blocking ones (its ``INITIALDLY``
+warning), so the case drives the bus 1 ns after each ``hclk`` edge, and the
+block samples at each edge what was driven in the cycle before it. On commit
+``4652e14`` the case passes.
+
+We ran the ``reset_sweep`` run on four RTL copies, each with one change to the
+start condition of ``pvr_ahb_slave.v`` (line 46, ``wire start = (state ==
+IDLE) & ahb_hsel & ahb_htrans[1] & ahb_hready;``), built with the sign-off
+bench's Verilator command line and seed 1 (2026-12-31, bench of commit
+``4652e14``). Each run ended in ``BENCH FAIL`` with ``ahb_transfers_not_taken``
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start condition
+     - Mismatches
+     - What the case saw
+   * - ``(state == IDLE) & ahb_hsel | ahb_htrans[1] & ahb_hready``
+     - 26
+     - ``ahb_hreadyout`` low in the other slave's data phases, in the IDLE
+       and BUSY data phases and while the held address phase waited;
+       ``READ_THRESHOLD`` read 0xBEEF, 0xCAFE and 0xCAFE after the first
+       three steps in place of 0x0A5A, and 0xCAFE in place of 0x0777 after
+       the held write
+   * - ``ahb_hsel`` left out
+     - 17
+     - ``ahb_hreadyout`` low after both of the other slave's address phases;
+       ``READ_THRESHOLD`` read 0xBEEF after the first step and still 0xBEEF
+       after the IDLE, BUSY and held writes. One more mismatch came later in
+       the run (a south output high during a core reset), and
+       ``reset_sweep_core`` failed with it
+   * - ``ahb_htrans[1]`` left out
+     - 12
+     - ``ahb_hreadyout`` low in and after the IDLE and BUSY data phases;
+       ``READ_THRESHOLD`` read 0xCAFE after each
+   * - ``ahb_hready`` left out
+     - 4
+     - ``ahb_hreadyout`` low while the held address phase waited;
+       ``READ_THRESHOLD`` read 0x0BAD, the other slave's write data, in place
+       of 0x0777
+
+The bench's other AHB-Lite tasks (``ahb_transfer``) also drive in the time
+step of the edge. They hold the address and control through the edge that
+takes the address phase and change ``ahb_hsel`` and ``ahb_htrans`` at that
+edge, so a simulator that let the block see the new values there would show
+every access as never accepted, a timeout and a mismatch, not a pass.
+
+The other AHB-Lite rules that a bus can show the register port are not
+driven: SEQ transfers, a BUSY between the beats of a burst, and a transfer
+to another slave while the block's own ERROR response is in its second
+cycle.
 
 Stimulus checks of the read-back claim cases
 --------------------------------------------

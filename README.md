@@ -88,7 +88,14 @@ member's. The outline stays as frozen through both changes.
 The bench, coverage and mutant figures are from `make ci` on a clean
 checkout of ca26280, and the sign-off run read the same bench. The commits
 after ca26280 change the documents, the pending list's figures, the run
-record and `runs/signoff.csv`.
+record and `runs/signoff.csv`, and add one bench case with no RTL change:
+`ahb_transfers_not_taken` in the `reset_sweep` run, which drives transfers
+that the register port must not take (to another slave, IDLE and BUSY, and an
+address phase held by `ahb_hready` low) and fails on each of four changes of
+the slave's start condition (`doc/verification.rst`, AHB-Lite transfers that
+are not the block's). With it, the lock, design, bench, mutants and coverage
+checks on 4652e14 give the same figures as on ca26280; run AA's sign-off run
+did not run this case.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
